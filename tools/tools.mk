@@ -45,19 +45,53 @@ export ROUTED_REPAIR_TCL = $(abspath $(TOOLS_DIR)/routed_repair.tcl)
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # EQUIVALENCE
+# The placed netlist is the last one that the integration builds, with scan
+# flops, stitched chains and repair buffers. It is proved with the test
+# controls held off, and the scan outputs, which the RTL ties low and the
+# chains drive, are taken off both sides. The synthesized netlist is proved
+# with the test controls free, which covers the clock gates' test enable and
+# the reset bypass that the placed proof holds still.
 EQUIV_DIR = $(BUILD)/equivalence
+EQUIV_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+EQUIV_TEST_CONTROLS = scan_en=0 test_mode=0
+EQUIV_SCAN_OUTPUTS = scan_out
 
-$(EQUIV_DIR)/passed: $(STAMPS)/synth.done $(TOOLS_DIR)/equivalence.py
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/inputs
-	cp $(RESULTS_DIR)/1_2_yosys.v $(EQUIV_DIR)/inputs/netlist.v
-	cd $(EQUIV_DIR) && $(SYNTH_EXE) ref --top $(DESIGN_NAME) \
-		$(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)) \
-		--findings inputs/reference.findings -o inputs/reference.v $(abspath $(RTL_FILES))
-	$(PYTHON) $(TOOLS_DIR)/equivalence.py --top $(DESIGN_NAME) --clocks "$(CLOCK_PORTS)" \
-		--libs "$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" --stages $(SYNTH_STAGES) \
-		--budget $(EQUIV_BUDGET_S) --threads $(NUM_CORES) $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > check.log 2>&1; \
-		status=$$?; tail -n 20 check.log; \
-		if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, see $(EQUIV_DIR)/check.log"; exit 1; fi
+# prove FOLDER NETLIST PORTS_REMOVED CONSTANTS
+define equivalence_proof
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	cd $(1) && $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) \
+		$(addprefix --remove-port ,$(3)) \
+		--findings inputs/reference.findings -o inputs/reference.v $(abspath $(RTL_FILES)) > ref.log 2>&1 \
+		|| { tail -n 20 $(1)/ref.log; exit 1; }
+	$(PYTHON) $(TOOLS_DIR)/equivalence.py job --top $(DESIGN_NAME) --clocks "$(CLOCK_PORTS)" \
+		--libs "$(EQUIV_LIBS)" --stages $(SYNTH_STAGES) --netlist $(2) \
+		--remove-ports "$(3)" --constants "$(4)" \
+		--budget $(EQUIV_BUDGET_S) --threads $(NUM_CORES) $(1)/job.yaml
+	cd $(1) && { $(EQUIV_EXE) --config job.yaml > check.log 2>&1; \
+		$(PYTHON) $(abspath $(TOOLS_DIR))/equivalence.py result --status $$? $(1); }
+endef
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/placed.passed $(EQUIV_DIR)/synth.passed
 	touch $@
+
+$(EQUIV_DIR)/placed.passed: $(STAMPS)/place.done $(TOOLS_DIR)/equivalence.py $(TOOLS_DIR)/placed_netlist.tcl
+	rm -f $@
+	mkdir -p $(EQUIV_DIR)
+	NETLIST_ODB=$(RESULTS_DIR)/3_place.odb NETLIST_OUT=$(EQUIV_DIR)/placed.v \
+		$(PNR_RUN) $(TOOLS_DIR)/placed_netlist.tcl > $(EQUIV_DIR)/placed_netlist.log 2>&1 \
+		|| { tail -n 20 $(EQUIV_DIR)/placed_netlist.log; exit 1; }
+	$(call equivalence_proof,$(EQUIV_DIR)/placed,$(EQUIV_DIR)/placed.v,$(EQUIV_SCAN_OUTPUTS),$(EQUIV_TEST_CONTROLS))
+	touch $@
+
+$(EQUIV_DIR)/synth.passed: $(STAMPS)/synth.done $(TOOLS_DIR)/equivalence.py
+	rm -f $@
+	$(call equivalence_proof,$(EQUIV_DIR)/synth,$(RESULTS_DIR)/1_2_yosys.v,,)
+	touch $@
+
+# Any netlist, proved as the placed one is, for planted faults:
+# make equivalence_netlist NETLIST=FILE EQUIV_OUT=FOLDER
+.PHONY: equivalence_netlist
+equivalence_netlist:
+	$(if $(and $(NETLIST),$(EQUIV_OUT)),,$(error equivalence_netlist needs NETLIST and EQUIV_OUT))
+	$(call equivalence_proof,$(shell realpath -m $(EQUIV_OUT)),$(abspath $(NETLIST)),$(EQUIV_SCAN_OUTPUTS),$(EQUIV_TEST_CONTROLS))
