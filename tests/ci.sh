@@ -33,7 +33,7 @@ step model python3 -m unittest discover -s model -p "test_*.py"
 cases_check() {
     rm -rf "$LOGS/cases"
     python3 model/make_cases.py --out "$LOGS/cases" &&
-        diff -r -x floorplan_bad -x checks_bad "$LOGS/cases" tests/cases
+        diff -r -x floorplan_bad -x checks_bad -x equivalence_bad "$LOGS/cases" tests/cases
 }
 step cases cases_check
 
@@ -44,6 +44,8 @@ step function signoff run signoff/marietta_hpp.toml --only lock,design,bench,cov
 # FLOW THROUGH PLACEMENT AND EQUIVALENCE
 step flow make place BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
 step equivalence make equivalence BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
+step equivalence_bad make -C tests/cases/equivalence_bad check BUILD="$(realpath -m "$BUILD_DIR/equivalence_bad")" \
+    GOOD_BUILD="$(realpath -m "$BUILD_DIR")" NUM_CORES="$NUM_CORES"
 
 # CONSTRAINTS ON THE PLACED DESIGN
 step early signoff run signoff/marietta_hpp.toml --early "$RESULTS/3_place.def" \
