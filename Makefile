@@ -41,9 +41,11 @@ all: final
 # A stage is redone when the content of its inputs changes. Each stage keeps a
 # list of their hashes, which is rewritten only when it differs, so make sees
 # a new date only then. The list of the stage before it is one of the inputs.
+# Paths in the build folder are written relative to it, so that a copied build
+# goes on from where its original stood.
 define inputs_stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(sort $(2)) /dev/null; echo "$(3)"; } > $(1).new
+	@{ sha256sum $(sort $(2)) /dev/null | sed 's| $(BUILD)/| BUILD/|'; echo "$(3)"; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
