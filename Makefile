@@ -58,8 +58,9 @@ FLOORPLAN_INPUTS = flow/config.mk flow/macros.mk $(SDC_FILES) \
 PLACE_INPUTS = flow/scripts/write_placed_def.tcl tools/router_settings.tcl $(STAMPS)/floorplan.sum
 CTS_INPUTS = $(shell find flow/cts -type f) flow/stage_margins.mk $(SDC_FILES) $(STAMPS)/place.sum
 GRT_INPUTS = $(shell find flow/route -type f) flow/stage_margins.mk $(STAMPS)/cts.sum
-ROUTE_INPUTS = tools/routed_repair.tcl $(STAMPS)/grt.sum
-FINAL_INPUTS = $(STAMPS)/route.sum
+ROUTE_INPUTS = $(STAMPS)/grt.sum
+ECO_INPUTS = flow/eco/eco.tcl tools/routed_repair.tcl $(STAMPS)/route.sum
+FINAL_INPUTS = flow/eco/fill.tcl $(STAMPS)/eco.sum
 
 $(STAMPS)/platform.sum: FORCE
 	$(call inputs_stamp,$@,$(PLATFORM_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
@@ -82,7 +83,10 @@ $(STAMPS)/grt.sum: $(STAMPS)/cts.sum FORCE
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call inputs_stamp,$@,$(ROUTE_INPUTS),$(NUM_CORES))
 
-$(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
+	$(call inputs_stamp,$@,$(ECO_INPUTS),$(NUM_CORES))
+
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call inputs_stamp,$@,$(FINAL_INPUTS),)
 
 # PLATFORM
@@ -176,17 +180,33 @@ route: $(STAMPS)/route.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_tim
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/grt.done
 	rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_MAKE) do-5_2_route
+	touch $@
+
+# ECO
+# The repair on extracted wires reads the detailed routes and saves its own
+# database, 5_2_eco.odb, which fill and the final step take. A metal-only or
+# functional change later goes into this stage.
+.PHONY: eco
+eco: $(STAMPS)/eco.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
+	rm -f $(RESULTS_DIR)/5_2_eco.* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.* $(REPORTS_DIR)/eco.txt
+	ECO_REPORT=$(REPORTS_DIR)/eco.txt $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
+	cat $(REPORTS_DIR)/eco.txt
 	touch $@
 
 # FINAL
-# The final step writes the DEF, the netlist and the extracted wires, and the
-# GDS takes in the memories' layout from the kit.
+# Fill cells go into the ECO stage's database. The final step writes the DEF,
+# the netlist and the extracted wires, and the GDS takes in the memories'
+# layout from the kit.
 final: $(STAMPS)/final.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt $(REPORTS_DIR)/final_timing.txt \
 	$(REPORTS_DIR)/final_timing_func.txt $(REPORTS_DIR)/final_timing_shift.txt $(REPORTS_DIR)/final.png
 
-$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
-	$(FLOW_MAKE) clean_finish do-finish do-gds
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
+	rm -f $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco/fill.tcl) RUN_LOG_NAME_STEM=5_3_fillcell
+	$(FLOW_MAKE) do-5_route do-5_route.sdc clean_finish do-finish do-gds
 	touch $@
 
 $(REPORTS_DIR)/final_timing.txt: $(STAMPS)/final.done flow/scripts/stage_timing.tcl

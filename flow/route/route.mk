@@ -9,8 +9,5 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/after_global_route.tcl
 
 # DETAILED ROUTE
-# The router's repair on extracted wires follows the routing. The flow drops
-# HOLD_SLACK_MARGIN from this step, so it goes under a name of our own.
+# The repair on extracted wires is a stage of its own after this one.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
-export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
