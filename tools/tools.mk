@@ -36,8 +36,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
-# Settings and a repair on extracted wires that only this router has, which
-# the flow's hooks name.
+# Settings that only this router has, which the flow's hooks name, and its
+# repair on extracted wires, which the ECO stage sources.
 export ROUTER_SETTINGS_TCL = $(abspath $(TOOLS_DIR)/router_settings.tcl)
 export ROUTED_REPAIR_TCL = $(abspath $(TOOLS_DIR)/routed_repair.tcl)
 
