@@ -221,43 +221,73 @@ $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 # HAND-OFF
 # The views that chip integration takes from the routed block. The GDS and the
 # netlist are the final step's. The router writes the abstract, the wires at
-# three RC corners, the func-mode constraints and a timing view for each
-# corner in a session of its own, and OpenROAD reads the abstract and the
-# views back and checks them before the stamp is set.
+# each RC corner, each mode's constraints, and for each mode and corner a
+# timing view and the block's own port timing, every one in a session of its
+# own. OpenROAD and Python then read the views back against the layout and
+# the timing they come from, and the stamp is set only if every check passes.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_REPORT = $(REPORTS_DIR)/handoff_views.txt
-HANDOFF_INPUTS = $(shell find flow/handoff -type f) tools/handoff_extract.tcl $(SDC_FILES) $(STAMPS)/final.sum
+HANDOFF_MODES = func shift
+# Capacitance of each RC corner on the nominal extraction
+HANDOFF_RC_CORNERS = slow:1.12 typ:1.00 fast:0.88
+HANDOFF_INPUTS = $(shell find flow/handoff -type f -not -name '*.pyc' -not -path 'flow/handoff/faults/*') \
+	tools/handoff_extract.tcl $(SDC_FILES) $(STAMPS)/final.sum
 HANDOFF_ENV = $(SCRIPT_ENV) DESIGN_NAME=$(DESIGN_NAME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_REPORT=$(HANDOFF_REPORT) HANDOFF_EXTRACT_TCL=$(abspath tools/handoff_extract.tcl) \
+	HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" \
 	TYP_LIB_FILES="$(PLATFORM_OUT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lib/$(macro)_typ_1p20V_25C.lib)"
 HANDOFF_CHECK = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: handoff
+.PHONY: handoff handoff-faults
 handoff: final $(STAMPS)/handoff.done
 
 $(STAMPS)/handoff.sum: $(STAMPS)/final.sum FORCE
-	$(call inputs_stamp,$@,$(HANDOFF_INPUTS),)
+	$(call inputs_stamp,$@,$(HANDOFF_INPUTS),$(HANDOFF_MODES) $(HANDOFF_RC_CORNERS))
 
 $(STAMPS)/handoff.done: $(STAMPS)/handoff.sum $(STAMPS)/final.done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_REPORT)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	for step in layout_views constraints; do \
-		$(HANDOFF_ENV) $(PNR_RUN) flow/handoff/$$step.tcl > $(HANDOFF_WORK)/$$step.log 2>&1 \
-			|| { tail -n 20 $(HANDOFF_WORK)/$$step.log; exit 1; }; \
+	$(HANDOFF_ENV) $(PNR_RUN) flow/handoff/layout_views.tcl > $(HANDOFF_WORK)/layout_views.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_WORK)/layout_views.log; exit 1; }
+	for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_ENV) MODE=$$mode $(PNR_RUN) flow/handoff/constraints.tcl > $(HANDOFF_WORK)/constraints_$$mode.log 2>&1 \
+			|| { tail -n 20 $(HANDOFF_WORK)/constraints_$$mode.log; exit 1; }; \
+		for corner in slow typ fast; do \
+			for step in timing_view port_timing; do \
+				log=$(HANDOFF_WORK)/$${step}_$${mode}_$$corner.log; \
+				$(HANDOFF_ENV) MODE=$$mode CORNER=$$corner $(PNR_RUN) flow/handoff/$$step.tcl > $$log 2>&1 \
+					|| { tail -n 20 $$log; exit 1; }; \
+			done; \
+		done; \
+		$(HANDOFF_ENV) MODE=$$mode tclsh flow/handoff/top_constraints.tcl || exit 1; \
 	done
-	for corner in slow typ fast; do \
-		$(HANDOFF_ENV) CORNER=$$corner $(PNR_RUN) flow/handoff/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$$corner.log 2>&1 \
-			|| { tail -n 20 $(HANDOFF_WORK)/timing_view_$$corner.log; exit 1; }; \
-	done
-	for check in check_abstract check_timing_views; do \
-		$(HANDOFF_ENV) $(HANDOFF_CHECK) flow/handoff/$$check.tcl > $(HANDOFF_WORK)/$$check.log 2>&1 \
-			|| { tail -n 20 $(HANDOFF_WORK)/$$check.log; cat $(HANDOFF_REPORT); exit 1; }; \
-	done
-	cat $(HANDOFF_REPORT)
+	status=0; \
+	$(HANDOFF_ENV) $(PYTHON) -B flow/handoff/check_parasitics.py > $(HANDOFF_WORK)/check_parasitics.log 2>&1 \
+		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_parasitics.log; }; \
+	$(HANDOFF_ENV) $(HANDOFF_CHECK) flow/handoff/check_abstract.tcl > $(HANDOFF_WORK)/check_abstract.log 2>&1 \
+		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_abstract.log; }; \
+	for mode in $(HANDOFF_MODES); do \
+		for check in check_constraints check_timing_views; do \
+			log=$(HANDOFF_WORK)/$${check}_$$mode.log; \
+			$(HANDOFF_ENV) MODE=$$mode $(HANDOFF_CHECK) flow/handoff/$$check.tcl > $$log 2>&1 \
+				|| { status=1; tail -n 5 $$log; }; \
+		done; \
+	done; \
+	cat $(HANDOFF_REPORT); \
+	if [ $$status -ne 0 ]; then echo "handoff: a check failed or did not run"; exit 1; fi
 	touch $@
+
+# PLANTED FAULTS
+# Each case in flow/handoff/faults spoils one view of the finished hand-off,
+# and its check must fail on it. They need a routed build, so the
+# integration run leaves them out, and they are no input of the hand-off.
+handoff-faults: $(STAMPS)/handoff.done
+	rm -rf $(BUILD)/handoff_faults
+	$(HANDOFF_ENV) $(PYTHON) -B flow/handoff/plant_faults.py --cases flow/handoff/faults \
+		--work $(BUILD)/handoff_faults --openroad "$(HANDOFF_CHECK)" --python "$(PYTHON) -B"
 
 # SIGN-OFF
 # Sign-off reads the files of this build folder and writes where the

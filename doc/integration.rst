@@ -7,7 +7,8 @@ the mapper to the south. Figures come from run s4 unless they name another.
 Views
 -----
 
-``make handoff`` writes, from the routed database:
+``make handoff`` writes the views below from the routed database. Figures in this section come from the
+handoff build of run s4's flow on commit b088881.
 
 .. list-table::
    :header-rows: 1
@@ -16,24 +17,159 @@ Views
      - Contents
    * - ``marietta_hpp.gds``
      - merged layout with the kit's memories
-   * - ``marietta_hpp.lef``
-     - abstract: outline, signal pins, obstructions over the whole die on Metal1 to Metal5, supply pins on
-       TopMetal1
-   * - ``marietta_hpp_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib``
-     - timing models, one written per session and corner
    * - ``marietta_hpp.v``
      - final netlist, without supply pins and fill
+   * - ``marietta_hpp.lef``
+     - abstract: outline, signal pins as in the layout, obstructions over the whole die on Metal1 to Metal5,
+       and the TopMetal1 stripes as supply pins
    * - ``marietta_hpp_{slow,typ,fast}.spef``
-     - parasitics with the sign-off corners' capacitance (nominal times 1.12, 1, 0.88)
-   * - ``marietta_hpp.sdc``
-     - the ``func`` constraints as the block is timed, written after the tree, with port delays as numbers
-       against named reference registers
+     - parasitics of the block's nets at the three RC corners
+   * - ``marietta_hpp_{func,shift}.sdc``
+     - the block's own constraints in each mode, written after the tree, with port delays as numbers against
+       named reference registers
+   * - ``marietta_hpp_{func,shift}_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib``
+     - timing views, one for each mode and corner, each from that corner's libraries and parasitics
+   * - ``marietta_hpp_top_{func,shift}.sdc``
+     - what the top adds to its own constraints where it times the block by the timing views
 
-The timing models hold nominal delays: the 5% derates of the block's constraints are not in them, and the
-top must apply its own. The model writer drops exceptions that end on a ``-to``, so the reset pins show as
-synchronous inputs of both clocks and the ``scan_out`` bound is missing. The top must carry the reset and scan
-exceptions of the block's constraints itself. Time the views with propagated clocks; with ideal clocks the
-timer subtracts the block's insertion delay from every arc.
+The netlist, the block's SDC and the SPEF are for flat timing of the block inside the chip. The timing
+views with the top's constraints are for timing the block as a cell. The top reads the view of the mode it
+times, and sets ``marietta_hpp_instance`` to the block's instance before it reads the top's constraints.
+
+Parasitics
+~~~~~~~~~~
+
+The router extracts every net with the flow's rules and the kit's cut resistance. The rules hold a single
+model, so the slow and fast files are the nominal extraction with its capacitance scaled by 1.12 and 0.88
+and its resistance unchanged. Sign-off makes its RC corners on this kit the same way. The extraction holds
+58,074 nets, 934.4 pF and 12,526 kohm in total. Sign-off's own extraction of the same layout gives 915.9 pF
+and 12,579 kohm.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view holds the block's times with the 5% derates of its constraints. The writer applies the derates to
+the input checks and the pulse widths but writes clock-to-output and clock tree arcs at nominal delay, so
+the hand-off scales those arcs afterwards, the late ones by 1.05 and the early ones by 0.95. Each
+clock-to-output arc appears twice: the late one plain and the early one under an ``sdf_cond``. A timer takes
+the larger for setup and the smaller for hold. The top must therefore not derate the block's arcs again,
+and its constraints file sets a derate of 1 on the instance.
+
+The views hold no clock uncertainty in their setup and hold arcs, and the top applies its own. The minimum
+period of each clock pin is the block's own with its setup uncertainty included. In ``func`` at the slow
+corner this is 6.914 ns for ``sys_clk`` and 3.497 ns for ``line_clk``. The arcs are tables over input
+transition and output load, and the clock ports are taken as ideal, so the top's own drivers and loads
+apply. Time the views with propagated clocks. With ideal clocks the timer subtracts the block's insertion
+delay from every arc.
+
+The writer cannot express a bound set with ``set_max_delay``. In ``func`` this affects three groups of ports:
+
+- ``sys_rst_n`` and ``line_rst_n`` assert asynchronously, and the block bounds them by 7.0 ns from the pin to
+  its synchronizers. Written as they are, they would show as synchronous inputs of both clocks. The views
+  are therefore written with both pins as false paths and carry no arc for them. The top's ``func``
+  constraints bound the top's path to each pin by the least that the block's own path leaves at any corner,
+  which is the slow corner's: 5.045 ns for ``sys_rst_n`` and 5.926 ns for ``line_rst_n``.
+- ``scan_in`` and ``scan_out`` carry ordinary setup, hold and clock-to-output arcs of their clock. The
+  block's 7.0 ns bounds on the chain ends are part of its own sign-off, and the top needs nothing for them
+  in ``func`` beyond its own test constraints.
+- ``scan_en`` and ``test_mode`` are held by case analysis and carry no arc.
+
+In ``shift`` every port but ``scan_en`` and ``test_mode`` has ordinary arcs, the reset pins included, and the
+top's constraints hold only the derates. The exceptions between the two clocks inside the block reach no
+port, so they do not change any arc.
+
+Checks
+~~~~~~
+
+The hand-off reads every view back with OpenROAD or Python, and the target fails if any check fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Compared with
+     - Tolerance
+     - Worst difference
+   * - abstract, 385 signal pins
+     - pins of the final DEF: use, direction, layer, position and size
+     - 5 nm
+     - 0.000 um
+   * - abstract, VDD and VSS
+     - the 42 TopMetal1 stripes of each net in the final DEF
+     - 5 nm
+     - 0.000 um
+   * - abstract, obstructions
+     - the die, on each of Metal1 to Metal5 and no other layer
+     - whole die
+     - none
+   * - SPEF, each corner
+     - the nominal extraction and the nets with wires in the final DEF
+     - each net within 0.1% of its corner's factor
+     - 0.000%, no net missing
+   * - block SDC, each mode
+     - the final netlist
+     - no message on reading
+     - none
+   * - top's constraints, each mode
+     - the views at the top
+     - no message on reading but that a bounded pin is no endpoint (STA-1551), and each bound as the block
+       leaves it, to 1 ps
+     - 1 ps (rounding)
+   * - timing views, each mode and corner
+     - the router's timing of the routed block with that corner's parasitics and derates
+     - 20 ps on every arc
+     - see below
+
+The timing views are checked on every port arc: 173 input checks in ``func`` and 177 in ``shift``, and 206
+clock-to-output arcs, each against both clocks where a path exists. The worst differences in ps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup
+     - Hold
+     - Clock to output, late
+     - Clock to output, early
+   * - ``func``, slow
+     - 0.0
+     - 0.0
+     - +4.2
+     - -0.3
+   * - ``func``, typical
+     - 0.0
+     - 0.0
+     - +2.0
+     - -0.3
+   * - ``func``, fast
+     - 0.0
+     - 0.0
+     - +1.4
+     - 0.0
+   * - ``shift``, slow
+     - +0.1
+     - 0.0
+     - +4.2
+     - -0.3
+   * - ``shift``, typical
+     - +0.1
+     - 0.0
+     - +2.0
+     - -0.3
+   * - ``shift``, fast
+     - +0.2
+     - 0.0
+     - +1.4
+     - 0.0
+
+The clock-to-output arcs are tables whose lowest load lies above the zero load of the check, which
+accounts for their few ps.
+
+``make handoff-faults`` plants one fault for each check in a copy of the views and runs that check on it:
+a pin moved by 0.1 um, a missing stripe, a missing obstruction, a slow SPEF at nominal capacitance, a
+missing net, the slow view in place of the typical one, one arc 50 ps late, an unknown register in the
+block's SDC and an unknown pin in the top's constraints. Every check fails on its fault. The cases need a
+finished hand-off, so the integration run leaves them out.
 
 Outline and pins
 ----------------

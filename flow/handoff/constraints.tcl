@@ -1,5 +1,7 @@
 set design $::env(DESIGN_NAME)
 set handoff $::env(HANDOFF_DIR)
+set work $::env(HANDOFF_WORK)
+set mode $::env(MODE)
 
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
@@ -7,34 +9,64 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $handoff/${design}_slow.spef
 
-# FUNC MODE
-# The project's SDC as sign-off reads it for the func mode, after the tree and
+# BLOCK CONSTRAINTS
+# The project's SDC as sign-off reads it for this mode, after the tree and
 # with the wires in place, so that the port budgets count from this layout's
 # mean clock arrival. The written file holds the result in plain SDC, with the
 # budgets' reference registers named.
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-write_sdc $handoff/$design.sdc
+write_sdc $handoff/${design}_$mode.sdc
 
-# TIMING VIEWS
-# The timing writer counts the clock port's driving cell into every arc, so the
-# views are written from the same constraints without set_driving_cell.
-set source [open $handoff/$design.sdc]
-set target [open $::env(HANDOFF_WORK)/views.sdc w]
+# VIEW CONSTRAINTS
+# The timing writer takes clocks, case analysis, derates and the exceptions
+# inside the block. It sets its own port delays and loads, and it counts the
+# clock port's driving cell into every arc, so those lines are left out. A
+# bound from input ports to cells inside, as on the resets, cannot be
+# written as an arc: those ports are made false paths for the writer, and the
+# bound goes to the top's constraints with the block's share taken off.
+set source [open $handoff/${design}_$mode.sdc]
+set views [open $work/views_$mode.sdc w]
+set bounds [open $work/bounds_$mode.sdc w]
 set command ""
+set kept 0
 set dropped 0
+set bounded {}
 foreach line [split [read $source] \n] {
   append command $line \n
   if {[string index $line end] eq "\\"} continue
-  if {[string match "set_driving_cell *" $command]} {
+  regexp {^\s*(\S*)} $command -> name
+  if {$name in {set_driving_cell set_input_delay set_output_delay set_load}} {
     incr dropped
-  } else {
-    puts -nonewline $target $command
+  } elseif {[string match "set_*_path" $name] || [string match "set_*_delay" $name]} {
+    if {![string match "*get_ports*" $command]} {
+      puts -nonewline $views $command
+      incr kept
+    } else {
+      incr dropped
+      if {$name eq "set_max_delay" && [regexp -- {-from [^-]*get_ports.*-to [^-]*get_(cells|pins)} $command]} {
+        puts -nonewline $bounds $command
+        foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $command] {
+          lappend bounded $port
+        }
+      }
+    }
+  } elseif {$name ne ""} {
+    puts -nonewline $views $command
+    incr kept
   }
   set command ""
 }
 close $source
-close $target
-puts "views.sdc: $dropped set_driving_cell lines left out"
+close $bounds
+close $views
+
+set ports [lsort -unique $bounded]
+set false_paths [open $work/view_false_paths_$mode.sdc w]
+if {[llength $ports]} {
+  puts $false_paths "set_false_path -from \[get_ports {$ports}\]"
+}
+close $false_paths
+puts "views_$mode.sdc: $kept commands kept, $dropped left out, bounded inputs made false paths: $ports"

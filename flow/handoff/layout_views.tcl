@@ -24,14 +24,24 @@ foreach line [split [read $tech_lef] \n] {
 close $tech_lef
 
 # EXTRACTION
-set nominal_spef $handoff/${design}_typ.spef
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set nominal_spef $work/nominal.spef
 source $::env(HANDOFF_EXTRACT_TCL)
 
 # RC CORNERS
-# Sign-off's RC corners on this kit keep the resistance of the flow's rules and
-# scale their capacitance by 1.12 (max) and 0.88 (min). The slow and fast files
-# are the nominal one with that factor in the capacitance unit.
-foreach {corner factor} {slow 1.12 fast 0.88} {
+# The flow's rules hold one model, so each corner is the nominal extraction
+# with its factor in the capacitance unit. Sign-off's RC corners on this kit
+# are made the same way, keeping the resistance and scaling the capacitance
+# by 1.12 (max) and 0.88 (min).
+set rules [open $extraction_rules]
+set models [regexp -all -line {^DensityModel\s+\d+\s*$} [read $rules]]
+close $rules
+if {$models != 1} {
+  error "handoff: the extraction rules hold $models models, so each corner needs its own extraction"
+}
+
+foreach item $::env(HANDOFF_RC_CORNERS) {
+  lassign [split $item :] corner factor
   set source [open $nominal_spef]
   set target [open $handoff/${design}_$corner.spef w]
   fconfigure $source -translation binary
