@@ -8,7 +8,8 @@ if {$wiring_faults > 0} {
 
 # EXTRACTION
 # One model of the rules, every net priced exactly whatever effort the session
-# runs at. The caller names the file in nominal_spef.
+# runs at. The caller names the rules in extraction_rules and the output in
+# nominal_spef.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -exact -ext_model_file $extraction_rules
 write_spef $nominal_spef
