@@ -6,6 +6,8 @@ import shutil
 import sys
 from pathlib import Path
 
+from make_fitted_rc import write_rc
+
 HERE = Path(__file__).resolve().parent
 STOCK = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
@@ -124,6 +126,7 @@ def main():
     copy_macros(output)
     write_tracks(output)
     write_fastroute(output)
+    write_rc(HERE / "fitted_rc.tsv", output)
     dont_use = write_config(output, sorted(cells - set(approved)))
     (output / "dont_use.txt").write_text("\n".join(dont_use) + "\n")
     (output / "clock_cells.txt").write_text("\n".join(clock) + "\n")

@@ -4,7 +4,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PLATFORM_DIR)/setRC_slow.tcl
 estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/place_timing.txt w]

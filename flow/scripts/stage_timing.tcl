@@ -10,7 +10,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 set database [dict get {cts 4_cts.odb grt 5_1_grt.odb final 6_final.odb} $stage]
 read_db $results/$database
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PLATFORM_DIR)/setRC_$corner.tcl
 
 proc parasitics {} {
     switch $::stage {
