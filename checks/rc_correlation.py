@@ -254,7 +254,8 @@ def measure(args):
     layers, vias = read_lef(args.lef)
     nets = read_def(args.def_file, vias)
     extracted = {"typical": read_spef(args.typical, with_resistance=True),
-                 "slow": read_spef(args.slow), "fast": read_spef(args.fast)}
+                 "slow": read_spef(args.slow, with_resistance=True),
+                 "fast": read_spef(args.fast, with_resistance=True)}
 
     # NETS COUNTED
     # Routed signal and clock nets over the length limit. Each must have extracted wires.
@@ -287,38 +288,41 @@ def measure(args):
 
     with open(args.work / "nets.tsv", "w") as stream:
         stream.write("\t".join(["net", "use"] + [f"{layer}_um" for layer in metals] + cut_layers +
-                               [f"{corner}_ff" for corner in CORNERS] + ["typical_ohm"]) + "\n")
+                               [f"{corner}_ff" for corner in CORNERS] + [f"{corner}_ohm" for corner in CORNERS]) + "\n")
         for name in counted:
             values = [f"{value:.3f}" for value in lengths(name) + cuts(name)]
             values += [f"{extracted[corner][name]['capacitance']:.4f}" for corner in CORNERS]
-            values.append(f"{extracted['typical'][name]['resistance']:.2f}")
+            values += [f"{extracted[corner][name]['resistance']:.2f}" for corner in CORNERS]
             stream.write("\t".join([name, nets[name]["use"]] + values) + "\n")
 
     # FITTED VALUES
-    # Layers and cuts on the signal nets at the typical corner. The single values of
-    # set_wire_rc weigh the layers by the signal wire on each, and the clock's capacitance
-    # is fitted on the clock nets alone, whose wider spacing couples less.
-    typical = extracted["typical"]
-    capacitance = fit([lengths(name) for name in signals], [typical[name]["capacitance"] for name in signals])
-    resistance = fit([lengths(name) + cuts(name) for name in signals],
-                     [typical[name]["resistance"] for name in signals])
+    # Layers and cuts on the signal nets, at each corner. The single values of set_wire_rc
+    # weigh the layers by the signal wire on each, as placement meets them, and the clock's
+    # capacitance is fitted on the clock nets alone, whose wider spacing couples less.
     wire = [sum(nets[name]["length"].get(layer, 0.0) for name in signals) for layer in metals]
     with open(args.work / "fitted_rc.tsv", "w") as stream:
-        stream.write("kind\tname\tresistance_ohm\tcapacitance_ff\tnets\tshare\n")
-        for index, layer in enumerate(metals):
-            stream.write(f"layer\t{layer}\t{resistance[index]:.5g}\t{capacitance[index]:.5g}\t{len(signals)}\t"
-                         f"{wire[index] / sum(wire):.4f}\n")
-        for index, cut in enumerate(cut_layers):
-            stream.write(f"via\t{cut}\t{resistance[len(metals) + index]:.5g}\t\t{len(signals)}\t\n")
-        mixed = [sum(value * length for value, length in zip(values, wire)) / sum(wire)
-                 for values in (resistance[:len(metals)], capacitance)]
-        stream.write(f"wire\tsignal\t{mixed[0]:.5g}\t{mixed[1]:.5g}\t{len(signals)}\t\n")
-        if clocks:
-            clock_wire = [sum(nets[name]["length"].get(layer, 0.0) for name in clocks) for layer in metals]
-            clock_resistance = sum(value * length for value, length in zip(resistance, clock_wire)) / sum(clock_wire)
-            clock_capacitance = fit([[sum(lengths(name))] for name in clocks],
-                                    [typical[name]["capacitance"] for name in clocks])[0]
-            stream.write(f"wire\tclock\t{clock_resistance:.5g}\t{clock_capacitance:.5g}\t{len(clocks)}\t\n")
+        stream.write("corner\tkind\tname\tresistance_ohm\tcapacitance_ff\tnets\tshare\n")
+        for corner in CORNERS:
+            values = extracted[corner]
+            capacitance = fit([lengths(name) for name in signals], [values[name]["capacitance"] for name in signals])
+            resistance = fit([lengths(name) + cuts(name) for name in signals],
+                             [values[name]["resistance"] for name in signals])
+            for index, layer in enumerate(metals):
+                stream.write(f"{corner}\tlayer\t{layer}\t{resistance[index]:.5g}\t{capacitance[index]:.5g}\t"
+                             f"{len(signals)}\t{wire[index] / sum(wire):.4f}\n")
+            for index, cut in enumerate(cut_layers):
+                stream.write(f"{corner}\tvia\t{cut}\t{resistance[len(metals) + index]:.5g}\t\t{len(signals)}\t\n")
+            mixed = [sum(value * length for value, length in zip(values_, wire)) / sum(wire)
+                     for values_ in (resistance[:len(metals)], capacitance)]
+            stream.write(f"{corner}\twire\tsignal\t{mixed[0]:.5g}\t{mixed[1]:.5g}\t{len(signals)}\t\n")
+            if clocks:
+                clock_wire = [sum(nets[name]["length"].get(layer, 0.0) for name in clocks) for layer in metals]
+                clock_resistance = (sum(value * length for value, length in zip(resistance, clock_wire)) /
+                                    sum(clock_wire))
+                clock_capacitance = fit([[sum(lengths(name))] for name in clocks],
+                                        [values[name]["capacitance"] for name in clocks])[0]
+                stream.write(f"{corner}\twire\tclock\t{clock_resistance:.5g}\t{clock_capacitance:.5g}\t"
+                             f"{len(clocks)}\t\n")
     print(f"rc_correlation: {len(signals)} signal and {len(clocks)} clock nets over {MIN_LENGTH_UM:.0f} um, "
           f"fitted values in {args.work / 'fitted_rc.tsv'}")
 
@@ -344,12 +348,14 @@ def row(title, errors):
 HEADER = f"{'estimate':<36} {'nets':>6} {'within 10%':>10} {'median e':>10} {'median |e|':>10} {'p95 |e|':>10}"
 
 
-def read_fitted(path):
+def read_fitted(path, corner):
     layers = {}
     cuts = {}
     wires = {}
     with open(path) as stream:
         for entry in csv.DictReader(stream, delimiter="\t"):
+            if entry["corner"] != corner:
+                continue
             resistance = float(entry["resistance_ohm"])
             if entry["kind"] == "via":
                 cuts[entry["name"]] = resistance
@@ -357,6 +363,8 @@ def read_fitted(path):
                 layers[entry["name"]] = (resistance, float(entry["capacitance_ff"]))
             else:
                 wires[entry["name"]] = (resistance, float(entry["capacitance_ff"]))
+    if not layers:
+        finish(False, f"{path} has no layer values for the {corner} corner")
     return layers, cuts, wires
 
 
@@ -365,11 +373,14 @@ def judge(args):
         nets = list(csv.DictReader(stream, delimiter="\t"))
     metals = [key[:-3] for key in nets[0] if key.endswith("_um")]
     cut_layers = [key for key in nets[0] if key not in ("net", "use") and not key.endswith(("_um", "_ff", "_ohm"))]
-    flow_layers, flow_cuts, flow_wires = read_rc(args.rc)
-    fitted_layers, fitted_cuts, fitted_wires = read_fitted(args.work / "fitted_rc.tsv")
-    unknown = [layer for layer in metals if layer not in flow_layers]
-    if unknown:
-        finish(False, f"{args.rc} has no value for {', '.join(unknown)}")
+    flow = {}
+    fitted = {}
+    for corner in CORNERS:
+        flow[corner] = read_rc(args.rc_dir / f"setRC_{corner}.tcl")
+        fitted[corner] = read_fitted(args.work / "fitted_rc.tsv", corner)
+        unknown = [layer for layer in metals if layer not in flow[corner][0]]
+        if unknown:
+            finish(False, f"setRC_{corner}.tcl has no value for {', '.join(unknown)}")
 
     def estimate(net, layers, cuts=None):
         if cuts is None:
@@ -385,68 +396,81 @@ def judge(args):
     print()
 
     # ROUTED WIRES
-    print("Wire capacitance: per-layer values on the routed wires against sign-off's extraction")
+    # The flow times the slow and the fast corner, so those two are judged; the typical
+    # corner is shown. The fitted values are fitted again on this layout, for comparison.
+    print("Wire capacitance: per-layer values on the routed wires against sign-off's extraction, each corner")
     print("(e: estimate less extraction, over extraction; negative where the estimate is optimistic)")
     print(HEADER)
-    flow = [estimate(net, flow_layers) for net in signals]
-    fitted = [estimate(net, fitted_layers) for net in signals]
-    typical = [float(net["typical_ff"]) for net in signals]
-    line, flow_share, flow_median = row("flow's values, typical", relative(flow, typical))
-    print(line)
-    for corner in CORNERS[1:]:
-        print(row(f"flow's values, {corner}", relative(flow, [float(net[f"{corner}_ff"]) for net in signals]))[0])
-    line, fitted_share, _ = row("fitted values, typical", relative(fitted, typical))
-    print(line)
-    for kind, wires in (("flow's", flow_wires), ("fitted", fitted_wires)):
-        if "signal" in wires:
-            single = [wires["signal"][1] * sum(float(net[f"{layer}_um"]) for layer in metals) for net in signals]
-            print(row(f"{kind} set_wire_rc -signal, typical", relative(single, typical))[0])
-    if clocks:
-        clock_typical = [float(net["typical_ff"]) for net in clocks]
-        for kind, layers in (("flow's", flow_layers), ("fitted", fitted_layers)):
-            print(row(f"clock nets, {kind} values, typical",
-                      relative([estimate(net, layers) for net in clocks], clock_typical))[0])
+    judged = {}
+    for corner in CORNERS:
+        extraction = [float(net[f"{corner}_ff"]) for net in signals]
+        line, share, median = row(f"flow's values, {corner}",
+                                  relative([estimate(net, flow[corner][0]) for net in signals], extraction))
+        print(line)
+        if corner != "typical":
+            judged[corner] = (share, median)
+    for corner in CORNERS:
+        extraction = [float(net[f"{corner}_ff"]) for net in signals]
+        print(row(f"fitted on this layout, {corner}",
+                  relative([estimate(net, fitted[corner][0]) for net in signals], extraction))[0])
+    for corner in ("slow",):
+        extraction = [float(net[f"{corner}_ff"]) for net in signals]
+        for kind, wires in (("flow's", flow[corner][2]), ("fitted", fitted[corner][2])):
+            if "signal" in wires:
+                single = [wires["signal"][1] * sum(float(net[f"{layer}_um"]) for layer in metals) for net in signals]
+                print(row(f"{kind} set_wire_rc -signal, {corner}", relative(single, extraction))[0])
+        if clocks:
+            clock_extraction = [float(net[f"{corner}_ff"]) for net in clocks]
+            for kind, values in (("flow's", flow[corner]), ("fitted", fitted[corner])):
+                print(row(f"clock nets, {kind} values, {corner}",
+                          relative([estimate(net, values[0]) for net in clocks], clock_extraction))[0])
     print()
 
     # BY LAYER
     # A net counts under the layer that carries most of its wire.
-    print("By the layer that carries most of each signal net's wire, typical corner")
+    slow = [float(net["slow_ff"]) for net in signals]
+    estimates = {kind: [estimate(net, values[0]) for net in signals]
+                 for kind, values in (("flow's", flow["slow"]), ("fitted", fitted["slow"]))}
+    print("By the layer that carries most of each signal net's wire, slow corner")
     print(HEADER)
     for layer in metals:
         members = [at for at, net in enumerate(signals)
                    if max(metals, key=lambda other: float(net[f"{other}_um"])) == layer]
         if not members:
             continue
-        for kind, values in (("flow's", flow), ("fitted", fitted)):
+        for kind, values in estimates.items():
             print(row(f"{layer}, {kind} values", relative([values[at] for at in members],
-                                                          [typical[at] for at in members]))[0])
+                                                          [slow[at] for at in members]))[0])
     print()
 
     # GLOBAL ROUTES
     # The flow's own estimate at global routing, for the same nets where that stage has them.
     # The global routes differ from the final wires in length and layer, and the routed
     # repair changed some nets since, so this is shown and not judged.
-    print("Wire capacitance: estimate on the global routes (5_1_grt) against extraction, typical")
+    print("Wire capacitance: estimate on the global routes (5_1_grt) against extraction, slow corner")
     print(HEADER)
     for kind, path in (("flow's", args.grt_flow), ("fitted", args.grt_fitted)):
-        estimates = read_spef(path)
-        found = [at for at, net in enumerate(signals) if net["net"] in estimates]
+        grt = read_spef(path)
+        found = [at for at, net in enumerate(signals) if net["net"] in grt]
         if len(found) < len(signals) / 2:
             finish(False, f"only {len(found)} of {len(signals)} nets are in the global-route estimate {path}")
-        print(row(f"global routes, {kind} values", relative([estimates[signals[at]["net"]]["capacitance"]
-                                                             for at in found], [typical[at] for at in found]))[0])
+        print(row(f"global routes, {kind} values", relative([grt[signals[at]["net"]]["capacitance"]
+                                                             for at in found], [slow[at] for at in found]))[0])
     print()
 
-    print("Wire resistance, typical corner (not judged)")
+    print("Wire resistance, slow corner (not judged)")
     print(HEADER)
-    resistance = [float(net["typical_ohm"]) for net in signals]
-    for kind, layers, cuts in (("flow's", flow_layers, flow_cuts), ("fitted", fitted_layers, fitted_cuts)):
-        print(row(f"{kind} values", relative([estimate(net, layers, cuts) for net in signals], resistance))[0])
+    resistance = [float(net["slow_ohm"]) for net in signals]
+    for kind, values in (("flow's", flow["slow"]), ("fitted", fitted["slow"])):
+        print(row(f"{kind} values", relative([estimate(net, values[0], values[1]) for net in signals], resistance))[0])
     print()
 
     # VALUES
-    print("Per-layer values (ohm/um, fF/um; vias in ohm a cut) and the share of the signal wire on each layer")
+    print("Per-layer values at the slow corner (ohm/um, fF/um; vias in ohm a cut) and the share of the "
+          "signal wire on each layer")
     print(f"{'':<14} {'flow R':>9} {'fitted R':>9} {'flow C':>9} {'fitted C':>9} {'wire':>7}")
+    flow_layers, flow_cuts, flow_wires = flow["slow"]
+    fitted_layers, fitted_cuts, fitted_wires = fitted["slow"]
     shares = {layer: sum(float(net[f"{layer}_um"]) for net in signals) / length for layer in metals}
     for layer in metals:
         print(f"{layer:<14} {flow_layers[layer][0]:>9.4f} {fitted_layers[layer][0]:>9.4f} "
@@ -459,12 +483,13 @@ def judge(args):
             print(f"{'wire ' + kind:<14} {flow_value[0]:>9.4f} {fitted_wires[kind][0]:>9.4f} "
                   f"{flow_value[1]:>9.4f} {fitted_wires[kind][1]:>9.4f}")
     print()
-    print(f"with the fitted values {100 * fitted_share:.1f}% of the signal nets would be within 10%")
 
-    if flow_share < REQUIRED_SHARE:
-        finish(False, f"wire capacitance within 10% of extraction on {100 * flow_share:.1f}% of {len(signals)} "
-                      f"signal nets over {MIN_LENGTH_UM:.0f} um (median error {100 * flow_median:+.1f}%), "
-                      f"below {100 * REQUIRED_SHARE:.0f}%")
+    failures = [f"{corner} {100 * share:.1f}% (median error {100 * median:+.1f}%)"
+                for corner, (share, median) in judged.items() if share < REQUIRED_SHARE]
+    if failures:
+        finish(False, f"wire capacitance within 10% of extraction on fewer than {100 * REQUIRED_SHARE:.0f}% of "
+                      f"{len(signals)} signal nets over {MIN_LENGTH_UM:.0f} um with the flow's values: "
+                      f"{', '.join(failures)}")
     finish(True)
 
 
@@ -477,11 +502,11 @@ def main():
     parser.add_argument("--typical", type=Path)
     parser.add_argument("--slow", type=Path)
     parser.add_argument("--fast", type=Path)
-    parser.add_argument("--rc", type=Path)
+    parser.add_argument("--rc-dir", type=Path, help="the folder of the flow's setRC_CORNER.tcl files")
     parser.add_argument("--grt-flow", type=Path)
     parser.add_argument("--grt-fitted", type=Path)
     args = parser.parse_args()
-    needed = {"measure": ["def_file", "lef", "typical", "slow", "fast"], "judge": ["rc", "grt_flow", "grt_fitted"]}
+    needed = {"measure": ["def_file", "lef", "typical", "slow", "fast"], "judge": ["rc_dir", "grt_flow", "grt_fitted"]}
     absent = [name for name in needed[args.step] if getattr(args, name) is None]
     if absent:
         parser.error(f"{args.step} needs --{' --'.join(name.replace('_', '-') for name in absent)}")
