@@ -55,7 +55,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/scr
 FLOORPLAN_INPUTS = flow/config.mk flow/macros.mk $(SDC_FILES) \
 	$(shell find flow/floorplan flow/scan flow/hooks -type f -not -name '*.pyc' 2>/dev/null) \
 	$(wildcard flow/pdn.tcl) $(STAMPS)/synth.sum
-PLACE_INPUTS = flow/scripts/write_placed_def.tcl tools/router_settings.tcl $(STAMPS)/floorplan.sum
+PLACE_INPUTS = flow/scripts/write_placed_def.tcl tools/router_settings.tcl flow/stage_margins.mk $(STAMPS)/floorplan.sum
 CTS_INPUTS = $(shell find flow/cts -type f) flow/stage_margins.mk $(SDC_FILES) $(STAMPS)/place.sum
 GRT_INPUTS = $(shell find flow/route -type f) flow/stage_margins.mk $(STAMPS)/cts.sum
 ROUTE_INPUTS = $(STAMPS)/grt.sum

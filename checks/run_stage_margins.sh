@@ -5,7 +5,7 @@ source "$(dirname "$0")/correlation.sh"
 check_start stage_margins "${1:-}"
 signoff_folder "${2:-}"
 
-FLOW_RC=$PLATFORM/setRC.tcl
+FLOW_RC=${FLOW_RC:-$PLATFORM/setRC_slow.tcl}
 need "$FLOW_RC"
 slow_libs
 shopt -s nullglob

@@ -70,7 +70,7 @@ include $(FLOW_DIR)/stage_margins.mk
 # PLACE
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/before_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/check_place_stage.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/after_detail_place.tcl
 
 # LATER STAGES
 # Each stage after placement keeps its settings beside its scripts, so that a

@@ -1,12 +1,13 @@
 # STAGE MARGINS
 # Setup slack that a stage's estimate must give up so that what is left is at
 # most 0.15 ns optimistic against sign-off on 95% of the 500 worst endpoints.
-# The least such margins on the build of run s4 were 0.92, 0.55 and 0.55 ns
-# (0.70, 0.10 and 0.52 on run s1, record c1); each is set 0.05 ns higher so
-# that the next build keeps the share. The stage reports give each stage's
-# worst slack less its margin.
-# Repair does not use them yet: with them, the tree step repaired other
-# endpoints and the layout changed.
-export PLACE_STAGE_MARGIN = 0.97
-export CTS_STAGE_MARGIN = 0.60
-export GRT_STAGE_MARGIN = 0.60
+# Setup repair at placement, after the tree and on the global routes aims at
+# these margins, and the stage reports give each stage's worst slack less its
+# margin. They were derived on the build of run b1, whose flow timed with the
+# fitted layer RC and repaired to no margin: the least margins there were
+# 0.20 ns at placement, none after the tree (0.00) and none on the global
+# routes (-0.12, pessimistic). Each is set 0.05 ns higher so that the next
+# build keeps the share, and none below zero.
+export PLACE_STAGE_MARGIN = 0.25
+export CTS_STAGE_MARGIN = 0.05
+export GRT_STAGE_MARGIN = 0.00

@@ -12,6 +12,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
+# Setup is repaired to the stage margin of the tree's estimate.
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_STAGE_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -6,6 +6,7 @@ ROUTE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # antenna areas on their pins, so the flow's antenna repair covers the nets
 # into them.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/after_global_route.tcl
 
 # DETAILED ROUTE
