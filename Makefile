@@ -201,7 +201,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 # the netlist and the extracted wires, and the GDS takes in the memories'
 # layout from the kit.
 final: $(STAMPS)/final.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt $(REPORTS_DIR)/final_timing.txt \
-	$(REPORTS_DIR)/final_timing_func.txt $(REPORTS_DIR)/final_timing_shift.txt $(REPORTS_DIR)/final.png
+	$(REPORTS_DIR)/final_timing_func.txt $(REPORTS_DIR)/final_timing_shift.txt $(REPORTS_DIR)/final.png \
+	$(REPORTS_DIR)/scan_enable.txt
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
 	rm -f $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
@@ -214,6 +215,13 @@ $(REPORTS_DIR)/final_timing.txt: $(STAMPS)/final.done flow/scripts/stage_timing.
 
 $(REPORTS_DIR)/final_timing_%.txt: $(STAMPS)/final.done flow/scripts/stage_timing.tcl
 	$(call stage_timing,final,$*)
+
+# The scan enable tree in shift mode, with scan_en released
+$(REPORTS_DIR)/scan_enable.txt: $(STAMPS)/final.done flow/scripts/scan_enable_timing.tcl
+	$(SCRIPT_ENV) STAGE=final $(PNR_RUN) flow/scripts/scan_enable_timing.tcl > $(REPORTS_DIR)/scan_enable.log 2>&1 \
+		|| { tail -n 20 $(REPORTS_DIR)/scan_enable.log; exit 1; }
+	grep -A3 '^scan_en, ' $(REPORTS_DIR)/scan_enable.log > $@
+	cat $@
 
 $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 	$(SCRIPT_ENV) PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_ROUTED=1 $(PICTURE)

@@ -10,6 +10,8 @@ import netlist
 
 CHAINS = 8
 CHAIN_CLOCKS = {0: "line_clk"} | {index: "sys_clk" for index in range(1, CHAINS)}
+SYSTEM_CHAINS = [index for index, clock in CHAIN_CLOCKS.items() if clock == "sys_clk"]
+BALANCE_PERCENT = 10
 MARGIN = 64
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
@@ -254,12 +256,32 @@ def judge(args):
             result += f", pattern seen after {delay} cycles" if delay is not None else ", pattern never seen"
             failures.append(f"chain {index} ({length} flops): {result}")
         print(f"{index:>5} {clock:>9} {length:>7} {pattern:>8} {initial_x:>10} {len(wrong):>11}  {result}")
-    lengths = [chain["length"] for chain in plan["chains"]]
-    print(f"shift cycles: {plan['cycles']}, system chains {min(lengths[1:])} to {max(lengths[1:])} flops, "
-          f"line chain {lengths[0]}")
+    print(f"shift cycles: {plan['cycles']}")
+    failures += balance([chain["length"] for chain in plan["chains"]])
     if failures:
         finish(False, "; ".join(failures))
     finish(True)
+
+
+# The line domain has too few flops for its one chain to match the system
+# chains, so only the system chains are held to each other. The longest chain
+# sets the shift time, and it is held to the mean of all eight instead.
+def balance(lengths):
+    system = [lengths[index] for index in SYSTEM_CHAINS]
+    longest = max(lengths)
+    mean = sum(lengths) / len(lengths)
+    print(f"system chains {min(system)} to {max(system)} flops "
+          f"({100 * (max(system) / min(system) - 1):.1f}% apart, {BALANCE_PERCENT}% allowed)")
+    print(f"longest chain {longest} flops, mean of all {len(lengths)} {mean:.1f} "
+          f"({100 * (longest / mean - 1):.1f}% over, {BALANCE_PERCENT}% allowed)")
+    failures = []
+    if 100 * max(system) > (100 + BALANCE_PERCENT) * min(system):
+        failures.append(f"system chains of {min(system)} to {max(system)} flops are not within "
+                        f"{BALANCE_PERCENT}% of each other")
+    if 100 * longest * len(lengths) > (100 + BALANCE_PERCENT) * sum(lengths):
+        failures.append(f"the longest chain of {longest} flops is more than {BALANCE_PERCENT}% over "
+                        f"the mean of {mean:.1f}")
+    return failures
 
 
 def measured_delay(sent, seen, inverted, pattern):

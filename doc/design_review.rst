@@ -116,6 +116,15 @@ not stand.
        insertion delay cancels. The related need, port registers at the west, north and south pins close to
        that mean, stays in the clock plan.
      - sign-off timing checks ``clocks`` and ``slack``
+   * - DR-13
+     - Later finding. The plan held all eight scan chains within 10% of each other. The first synthesis gave
+       1,184 line-domain flops of 12,693, and the mean of eight chains is 1,587, so the line chain could
+       reach the others' length only with system flops in it, which the plan forbids.
+     - low
+     - The rule now holds the seven system chains within 10% of each other and the longest chain within
+       10% of the mean of all eight, with domains still unmixed. On run s4 the system chains hold 1,642 and
+       1,643 flops, and the longest is 3.7% over the mean of 1,585.
+     - the project's scan-chain check ``scan_shift`` on the signed-off layout
    * - AR-1
      - Later change. With only "other side in reset" flags through two-flop synchronizers, ``line_rst_n``
        zeroes the FIFO write pointer at once while the read side still samples it through its synchronizer.

@@ -298,8 +298,12 @@ the nets behind the clock gates and then on the taps, and taps that end early ge
 of them. Insertion delay is at most 3.0 ns and skew at most 0.6 ns. Port delays count from the mean clock arrival at
 the port registers, so the registers at the west, north and south pins must all arrive near that mean.
 Wide registers with an enable sit behind integrated clock gates (sg13g2_slgcp_1, test enable from
-``scan_en``). Eight scan chains, one for the line domain and seven for the system domain, are balanced within
-10%. No chain mixes domains or ends on a synchronizer's first stage.
+``scan_en``). There are eight scan chains, one for the line domain and seven for the system domain, and no
+chain mixes domains or ends on a synchronizer's first stage. The seven system chains are within 10% of each
+other, and the longest chain is within 10% of the mean of all eight. The line domain has too few flops for its
+chain to match the others, and the rule allows for that. ``scan_en`` reaches the scan flops and clock gates
+through a buffer tree of fanout 8 at most, which is built by location once the chains are stitched and is kept
+out of later repairs.
 
 Figures the testbench reports
 -----------------------------

@@ -96,7 +96,7 @@ dict for {clock count} $::scan_chains {
 }
 
 # STITCH
-set lengths {}
+set lengths [dict create]
 foreach chain $chains {
   lassign $chain index clock members
   set net [scan_port_net $block "$::scan_in_port\[$index\]"]
@@ -108,12 +108,23 @@ foreach chain $chains {
     set net [[$inst findITerm Q] getNet]
   }
   scan_drive_output $block "$::scan_out_port\[$index\]" $net
-  lappend lengths [llength $members]
+  dict lappend lengths $clock [llength $members]
   puts "scan_stitch: chain $index on $clock, [llength $members] flops"
 }
 
-set shortest [tcl::mathfunc::min {*}$lengths]
-set longest [tcl::mathfunc::max {*}$lengths]
-if { $longest > 1.1 * $shortest } {
-  puts "scan_stitch: chains of $shortest to $longest flops are not balanced within 10%"
+# BALANCE
+# Chains of one clock within 10% of each other, and the longest within 10% of
+# the mean of all. The line domain's one chain is shorter by design.
+set all [concat {*}[dict values $lengths]]
+dict for {clock counts} $lengths {
+  set shortest [tcl::mathfunc::min {*}$counts]
+  set longest [tcl::mathfunc::max {*}$counts]
+  if { $longest > 1.1 * $shortest } {
+    puts "scan_stitch: $clock chains of $shortest to $longest flops are not within 10% of each other"
+  }
+}
+set mean [expr { double([tcl::mathop::+ {*}$all]) / [llength $all] }]
+if { [tcl::mathfunc::max {*}$all] > 1.1 * $mean } {
+  puts [format "scan_stitch: the longest chain of %d flops is more than 10%% over the mean of %.1f" \
+    [tcl::mathfunc::max {*}$all] $mean]
 }
