@@ -26,6 +26,17 @@ UPRIGHT_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 READ_REGISTER_REACH = 100.0
 READ_CHAIN_CELLS = 4            # buffers or inverters before the register
 
+# Each lane's port and select registers, cell boxes, within its quarter's south
+# band. One row of slack covers a legalizer's nudge at the band's edge.
+OUTPUT_STAGE_TOLERANCE = 3.78
+# Reach of a port buffer, pin to cell centre (Manhattan, um). Placement leaves them
+# up to 61 um from their pins, and one left beside a register far off is caught.
+PORT_BUFFER_REACH = 100.0
+PORT_CHAIN_CELLS = 8            # buffers, inverters or delay cells between a port register and its pin
+SELECT_BITS = 4                 # select registers of a lane at least, one for each bit
+SCAN_PINS = {"SCD", "SCE"}
+SEQUENTIAL = ("flop", "scan_flop", "latch", "clock_gate")
+
 # Expected edge of each port, by name
 PORT_EDGES = [
     (r"line_(data|frame|row)\b", "top"),
@@ -679,6 +690,163 @@ def check_read_registers(design, masters, kinds, netlist, report):
                     f"from their pins, median {sorted(distances)[len(distances) // 2]:.1f} um")
 
 
+def output_lane(port):
+    """Lane of a map_ port, lane 0 in map_data[127:120], map_spe[15] and map_j1[15]."""
+    data = re.match(r"map_data\[(\d+)\]$", port)
+    if data:
+        return 15 - int(data.group(1)) // 8
+    flag = re.match(r"map_(spe|j1)\[(\d+)\]$", port)
+    if flag:
+        return 15 - int(flag.group(2))
+    return "control"
+
+
+def check_output_stages(design, masters, kinds, netlist, plan, report):
+    def kind(inst):
+        master = masters[design["components"][inst]["master"]]
+        return "block" if master["class"] == "BLOCK" else kinds.get(design["components"][inst]["master"])
+
+    def outputs(inst):
+        master = masters[design["components"][inst]["master"]]
+        return [netlist.pin_net[(inst, pin)] for pin, info in master["pins"].items()
+                if info["direction"] == "OUTPUT" and (inst, pin) in netlist.pin_net]
+
+    def cone(register):
+        """Registers that reach a register's data input through logic."""
+        found, seen = set(), set()
+        nets = [netlist.pin_net.get((register, "D"))]
+        while nets:
+            net = nets.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            source = netlist.net_driver.get(net)
+            if source is None or source[0] != "inst":
+                continue
+            driver = source[1]
+            if kind(driver) in SEQUENTIAL:
+                found.add(driver)
+            elif kind(driver) != "block":
+                nets += [netlist.pin_net.get((driver, pin)) for pin in netlist.signal_inputs(driver)]
+        return found
+
+    def reaches_only(register, allowed):
+        """Whether the register's data reach no register, port or macro but the allowed ones."""
+        seen = set()
+        nets = outputs(register)
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if any(inst == "PIN" for inst, _ in design["nets"].get(net, [])):
+                return False
+            for inst, pin in netlist.net_loads[net]:
+                if inst == register or pin in SCAN_PINS or masters[design["components"][inst]["master"]]["physical"]:
+                    continue
+                if kind(inst) in SEQUENTIAL or kind(inst) == "block":
+                    if inst not in allowed:
+                        return False
+                    continue
+                nets += outputs(inst)
+        return True
+
+    # Quarter of each port, from the floorplan's stretches of the south edge
+    quarter_of = {}
+    for quarter in plan["quarters"]:
+        for region in plan["pin_regions"]:
+            start, end = region["span"]
+            if region["edge"] == "bottom" and quarter["box"][0] <= start and end <= quarter["box"][2]:
+                quarter_of.update((port, quarter) for port in region["ports"] if port.startswith("map_"))
+    if not quarter_of:
+        die("the floorplan places no map_ ports under a quarter")
+
+    lanes = defaultdict(list)
+    for port in quarter_of:
+        lanes[output_lane(port)].append(port)
+
+    checked = 0
+    for lane, ports in sorted(lanes.items(), key=lambda item: str(item[0])):
+        quarters = {quarter_of[port]["quarter"] for port in ports}
+        if len(quarters) != 1:
+            report.fail("output stages", f"the pins of lane {lane} are planned under quarters {sorted(quarters)}")
+            continue
+        quarter = quarter_of[ports[0]]
+        if "band" not in quarter:
+            die(f"the floorplan gives quarter {quarter['quarter']} no south band")
+        band = quarter["band"]
+
+        # Port registers, with the buffers between them and their pins
+        stage = {}
+        buffers = {}
+        registers = set()
+        for port in sorted(ports):
+            if port not in design["pins"]:
+                report.fail("output stages", f"port {port} of lane {lane} is missing from the layout")
+                continue
+            net = design["pins"][port]["net"]
+            register = None
+            for _ in range(PORT_CHAIN_CELLS + 1):
+                source = netlist.net_driver.get(net)
+                if source is None or source[0] != "inst":
+                    break
+                inst = source[1]
+                cell = design["components"][inst]["master"]
+                if kind(inst) in ("flop", "scan_flop"):
+                    register = inst
+                    break
+                if not re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+                    break
+                # Delay cells of hold repair come after the tree and may stand off
+                if not cell.startswith("sg13g2_dlygate"):
+                    buffers[inst] = port
+                inputs = netlist.signal_inputs(inst)
+                net = netlist.pin_net.get((inst, inputs[0])) if len(inputs) == 1 else None
+            if register is None:
+                report.fail("output stages", f"{port} of lane {lane} is not driven by a register")
+                continue
+            registers.add(register)
+            stage[register] = f"port register of {port}"
+
+        # Select registers: those in the port registers' cones whose data reach nothing else
+        if lane != "control" and registers:
+            candidates = set().union(*(cone(register) for register in registers)) - registers
+            selects = sorted(c for c in candidates if reaches_only(c, registers))
+            if len(selects) < SELECT_BITS:
+                report.fail("output stages", f"lane {lane} has {len(selects)} select registers, "
+                                             f"expected {SELECT_BITS} or more")
+            stage.update((inst, "select register") for inst in selects)
+
+        allowed = [band[0] - OUTPUT_STAGE_TOLERANCE, band[1] - OUTPUT_STAGE_TOLERANCE,
+                   band[2] + OUTPUT_STAGE_TOLERANCE, band[3] + OUTPUT_STAGE_TOLERANCE]
+        for inst, role in sorted(stage.items()):
+            component = design["components"][inst]
+            checked += 1
+            if component["x"] is None:
+                report.fail("output stages", f"{role} {inst} of lane {lane} is not placed")
+                continue
+            box, _ = placed_box(component, masters[component["master"]])
+            if not contains(allowed, box, 0.0):
+                report.fail("output stages", f"{role} {inst} of lane {lane} at ({box[0]:.1f}, {box[1]:.1f}) lies "
+                                             f"outside the south band of quarter {quarter['quarter']}, "
+                                             f"{band[0]:.1f} to {band[2]:.1f} by {band[1]:.1f} to {band[3]:.1f} um")
+        for inst, port in sorted(buffers.items()):
+            component = design["components"][inst]
+            checked += 1
+            if component["x"] is None or not design["pins"][port]["places"]:
+                report.fail("output stages", f"buffer {inst} of {port} or its pin is not placed")
+                continue
+            box, _ = placed_box(component, masters[component["master"]])
+            pin_x, pin_y = design["pins"][port]["places"][0]
+            distance = abs((box[0] + box[2]) / 2 - pin_x) + abs((box[1] + box[3]) / 2 - pin_y)
+            if distance > PORT_BUFFER_REACH:
+                report.fail("output stages", f"buffer {inst} lies {distance:.1f} um from the pin of {port}, "
+                                             f"the limit is {PORT_BUFFER_REACH:.0f} um")
+    report.note(f"{checked} cells of {len(lanes)} mapper output stages: registers within "
+                f"{OUTPUT_STAGE_TOLERANCE} um of their quarters' south bands, port buffers within "
+                f"{PORT_BUFFER_REACH:.0f} um of their pins")
+
+
 def check_scan(design, masters, kinds, netlist, scan_plan, report):
     scan_masters = set(scan_plan["equivalents"].values())
     flops = {}
@@ -750,9 +918,8 @@ def check_scan(design, masters, kinds, netlist, scan_plan, report):
     for clock, count in scan_plan["chains"].items():
         if per_clock.get(clock, 0) != count:
             report.fail("scan chains", f"{per_clock.get(clock, 0)} chains on {clock}, {count} planned")
-    # Chains of one clock are held to the balance. The line domain has too few flops
-    # for its one chain to reach the system chains' length, so a shorter chain there
-    # is reported as unmet rather than failed; it never sets the shift time.
+    # Chains of one clock are held to the balance, and the longest chain to the
+    # mean of all. The line domain's one chain is shorter, since no chain mixes domains.
     by_clock = defaultdict(list)
     for length, _, clock in lengths:
         by_clock[clock].append(length)
@@ -760,10 +927,12 @@ def check_scan(design, masters, kinds, netlist, scan_plan, report):
         if max(counts) > (1 + CHAIN_BALANCE) * min(counts):
             report.fail("scan chains", f"{clock} chains of {min(counts)} to {max(counts)} flops are not balanced "
                                        f"within {100 * CHAIN_BALANCE:.0f}%")
-    longest = max(lengths)[0] if lengths else 0
-    if lengths and longest > (1 + CHAIN_BALANCE) * min(lengths)[0]:
-        report.note(f"unmet: chains across clocks span {min(lengths)[0]} to {longest} flops, outside "
-                    f"{100 * CHAIN_BALANCE:.0f}%, because the line domain holds only {min(lengths)[0]} flops")
+    if lengths:
+        longest = max(lengths)[0]
+        mean = sum(length for length, _, _ in lengths) / len(lengths)
+        if longest > (1 + CHAIN_BALANCE) * mean:
+            report.fail("scan chains", f"the longest chain of {longest} flops is more than "
+                                       f"{100 * CHAIN_BALANCE:.0f}% over the mean of {mean:.1f}")
     for name in scan_flops:
         if name not in in_chain and name not in self_tied:
             report.fail("scan chains", f"scan flop {name} is on no chain")
@@ -836,6 +1005,7 @@ def main():
     check_pins(design, plan, report)
     netlist = Netlist(design, masters)
     check_read_registers(design, masters, kinds, netlist, report)
+    check_output_stages(design, masters, kinds, netlist, plan, report)
     check_scan(design, masters, kinds, netlist, read_scan_plan(), report)
     sys.exit(report.finish())
 

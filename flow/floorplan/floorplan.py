@@ -121,7 +121,8 @@ def plan(cell_area, lef_dir):
         macros.append({"role": "delay", "index": q, "master": UPRIGHT_MACRO, "orient": "R270",
                        "box": [macro_x, macro_y, round(macro_x + upright_w, 3), top], "pins": "west"})
         quarters.append({"quarter": q, "lanes": [4 * q + i for i in range(4)], "box": [x0, bottom, x1, top],
-                         "column": [x0, bottom, round(macro_x - HALO, 3), top]})
+                         "column": [x0, bottom, round(macro_x - HALO, 3), top],
+                         "band": [x0, bottom, x1, round(bottom + SOUTH_BAND, 3)]})
     band = [west_box[2], bottom, right, round(bottom + SOUTH_BAND, 3)]
 
     # TOPMETAL1 PATTERN, OFFSET FROM THE CORE'S WEST EDGE
@@ -193,6 +194,7 @@ def write_outputs(floorplan, regions, out):
         f"export CORE_AREA = {core}\n"
         f"export MACRO_PLACEMENT_TCL = {out / 'macros.tcl'}\n"
         f"export IO_CONSTRAINTS = {out / 'pins.tcl'}\n"
+        f"export OUTPUT_BANDS_TCL = {out / 'output_bands.tcl'}\n"
         "export MACRO_PLACE_HALO = 0 0\n"
         f"export FLOORPLAN_JSON = {out / 'floorplan.json'}\n"
         f"export PDN_STRIPE_PITCH = {floorplan['grid']['pitch']:g}\n"
@@ -216,6 +218,13 @@ def write_outputs(floorplan, regions, out):
     lines.append("}")
     lines.append(f"source {HERE / 'place_pins.tcl'}")
     (out / "pins.tcl").write_text("\n".join(lines) + "\n")
+
+    lines = ["set output_bands {"]
+    for quarter in floorplan["quarters"]:
+        lines.append(f"  {{{quarter['quarter']} {tcl_list(quarter['band'])}}}")
+    lines.append("}")
+    lines.append(f"source {HERE / 'place_output_stages.tcl'}")
+    (out / "output_bands.tcl").write_text("\n".join(lines) + "\n")
 
     floorplan = dict(floorplan, pin_regions=regions)
     (out / "floorplan.json").write_text(json.dumps(floorplan, indent=1) + "\n")

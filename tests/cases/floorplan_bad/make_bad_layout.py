@@ -77,12 +77,13 @@ def main():
     # A FEW CELLS
     column = plan["quarters"][0]["column"]
     x = column[0] + 20.0
-    y = column[1] + 40 * 3.78
+    y = column[1] + 10 * 3.78
     cells = [
         ("u_output.map_valid_reg", "sg13g2_sdfrbp_1", x, y),
         ("u_output.map_frame_reg", "sg13g2_dfrbp_1", x + 20.0, y),      # fault: not a scan flop
         ("u_fifo.write_pointer_reg", "sg13g2_sdfrbp_1", x + 40.0, y),
         ("u_fifo.gen_write_sync\\[0\\].u_sync.stage\\[0\\]", "sg13g2_dfrbp_1", x + 60.0, y),
+        ("u_output.map_row_reg", "sg13g2_sdfrbp_1", x + 80.0, y),
         ("u_output.drive", "sg13g2_buf_1", x, y + 3.78),
     ]
     channel = plan["channels"][0]["placeable"]
@@ -97,16 +98,56 @@ def main():
         nets.setdefault(net, []).extend(terms)
 
     connect("sys_clk", "( PIN sys_clk )", "( u_output.map_valid_reg CLK )", "( u_output.map_frame_reg CLK )",
-            "( u_fifo.gen_write_sync\\[0\\].u_sync.stage\\[0\\] CLK )", "( u_config.request_reg CLK )")
+            "( u_output.map_row_reg CLK )", "( u_fifo.gen_write_sync\\[0\\].u_sync.stage\\[0\\] CLK )",
+            "( u_config.request_reg CLK )")
     connect("line_clk", "( PIN line_clk )", "( u_fifo.write_pointer_reg CLK )")
-    connect("scan_en", "( PIN scan_en )", "( u_output.map_valid_reg SCE )", "( u_fifo.write_pointer_reg SCE )",
-            "( u_config.request_reg SCE )")
+    connect("scan_en", "( PIN scan_en )", "( u_output.map_valid_reg SCE )", "( u_output.map_row_reg SCE )",
+            "( u_fifo.write_pointer_reg SCE )", "( u_config.request_reg SCE )")
     for flop in ("u_output.map_valid_reg", "u_fifo.write_pointer_reg", "u_config.request_reg"):
         connect(f"{flop}_q", f"( {flop} Q )", f"( {flop} SCD )")
     connect("u_fifo.write_pointer_reg_q", "( u_fifo.gen_write_sync\\[0\\].u_sync.stage\\[0\\] D )")
     connect("u_output.map_valid_reg_q", "( u_output.drive A )")
     connect("map_valid", "( u_output.drive X )")
+    connect("map_frame", "( u_output.map_frame_reg Q )")
+    connect("map_row", "( u_output.map_row_reg Q )", "( u_output.map_row_reg SCD )")
     connect("u_config.request_reg_q", "( u_config.in_halo A )", "( u_output.map_frame_reg D )")
+
+    # MAPPER OUTPUT STAGES
+    # Each lane has four select registers and ten port registers, a gate of the
+    # selects before each, under the lane's own pins in the south band.
+    along = {}
+    for region in plan["pin_regions"]:
+        start, end = region["span"]
+        step = (end - start) / (len(region["ports"]) + 1)
+        along.update((port, start + k * step) for k, port in enumerate(region["ports"], 1))
+    bottom = plan["south_band"][1]
+    for lane in range(16):
+        ports = [f"map_data[{b}]" for b in range(127 - 8 * lane, 119 - 8 * lane, -1)]
+        ports += [f"map_spe[{15 - lane}]", f"map_j1[{15 - lane}]"]
+        shift = 0.0
+        # Fault: the output stage of lane 1 sits in the band of quarter 3, far from its pins
+        if lane == 1:
+            shift = plan["quarters"][3]["box"][0] + 150.0 - along[ports[0]]
+        selects = [f"u_slot_map.select_reg_{lane}_{bit}" for bit in range(4)]
+        for bit, select in enumerate(selects):
+            sx = along[ports[0]] + shift + 20.0 * bit
+            components.append(f"- {select} sg13g2_sdfrbp_1 + PLACED ( {dbu(sx)} {dbu(bottom + 5 * 3.78)} ) N ;")
+            connect("sys_clk", f"( {select} CLK )")
+            connect("scan_en", f"( {select} SCE )")
+            connect(f"{select}_q", f"( {select} Q )", f"( {select} SCD )")
+        for k, port in enumerate(ports):
+            register = f"u_crossbar.map_reg_{lane}_{k}"
+            gate = f"u_crossbar.map_gate_{lane}_{k}"
+            px = along[port] + shift
+            components.append(f"- {gate} sg13g2_and4_1 + PLACED ( {dbu(px)} {dbu(bottom + 4 * 3.78)} ) N ;")
+            components.append(f"- {register} sg13g2_sdfrbp_1 + PLACED "
+                              f"( {dbu(px)} {dbu(bottom + (2 + k % 2) * 3.78)} ) N ;")
+            for select, pin in zip(selects, "ABCD"):
+                connect(f"{select}_q", f"( {gate} {pin} )")
+            connect(f"{gate}_x", f"( {gate} X )", f"( {register} D )")
+            connect("sys_clk", f"( {register} CLK )")
+            connect("scan_en", f"( {register} SCE )")
+            connect(port, f"( {register} Q )", f"( {register} SCD )")
 
     # READ REGISTERS AT THE DELAY-LINE PINS
     # Each sits 45 um out from its pin, past the halo, as the flow leaves it. Two
