@@ -5,12 +5,18 @@ import csv
 import math
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
+
+import supply_sources
 
 BUCKET_UM = 10.0
 TOLERANCE_UM = 0.002
 VIA_REACH_UM = 1.0
+# A wire or via carries current from 1 uA on, about one cell's mean draw. A stripe that is fed
+# along its whole length shows only the solver's rounding.
+CARRIES_MA = 1e-3
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
            "Node1 Y location", "Current"]
 
@@ -123,10 +129,39 @@ def via_for(shapes, cut, points):
     return best
 
 
+def supply_model(def_path, config_path):
+    """The stripes of each net, after the sources that sign-off was given are found to be the points
+    where the chip's straps cross them."""
+    try:
+        expected, rows, stripes = supply_sources.sources(def_path)
+    except (supply_sources.DefError, OSError) as error:
+        finish(False, f"cannot find the stripes: {error}")
+    try:
+        with open(config_path, "rb") as stream:
+            given = tomllib.load(stream).get("power", {}).get("sources", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        finish(False, f"cannot read {config_path}: {error}")
+    for net in sorted(expected):
+        if net not in given:
+            finish(False, f"{config_path} gives no power.sources for {net}, so sign-off feeds its stripes "
+                          f"along their length")
+        points = {(layer, round(x, 3), round(y, 3)) for layer, x, y in given[net]}
+        if points != {tuple(point) for point in expected[net]}:
+            finish(False, f"the {net} sources in {config_path} are not where the straps cross the stripes "
+                          f"of {def_path}; write them again with supply_sources.py")
+        print(f"model: sign-off feeds {net} only at the {len(points)} points where {supply_sources.STRAP_LAYER} "
+              f"straps at y = {', '.join(f'{y:g}' for y in rows[net])} um cross its {len(stripes[net])} "
+              f"{supply_sources.STRIPE_LAYER} stripes, and each wire and via is held to the current that its IR "
+              f"analysis gives it")
+    return stripes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="technology LEF with the limits")
     parser.add_argument("--shapes", required=True, help="table that supply_shapes.tcl wrote")
+    parser.add_argument("--def", dest="def_path", required=True, help="the DEF that the shapes come from")
+    parser.add_argument("--config", required=True, help="sign-off configuration with power.sources")
     parser.add_argument("--currents", nargs="+", required=True, help="NET.current.csv files, in amperes")
     args = parser.parse_args()
 
@@ -136,6 +171,17 @@ def main():
     if sorted(given) != sorted(nets):
         finish(False, f"current files for {', '.join(sorted(given)) or 'no net'}, "
                       f"but the layout's supply nets are {', '.join(sorted(nets))}")
+    stripes = supply_model(args.def_path, args.config)
+    if sorted(stripes) != sorted(nets):
+        finish(False, f"{supply_sources.STRIPE_LAYER} stripes on {', '.join(sorted(stripes))}, "
+                      f"but the layout's supply nets are {', '.join(sorted(nets))}")
+
+    # The stripes, every cut of the stacks under them and the rails must carry current.
+    stripe_layer = supply_sources.STRIPE_LAYER
+    if "Metal1" not in order or stripe_layer not in order:
+        finish(False, f"the technology LEF has no Metal1 or {stripe_layer}")
+    needed = ["Metal1"] + [layer for layer in order[order.index("Metal1"):order.index(stripe_layer)]
+                           if kinds[layer] == "CUT"] + [stripe_layer]
 
     worst = {}
     counts = defaultdict(int)
@@ -143,6 +189,8 @@ def main():
         shapes = nets[net]
         via_current = defaultdict(float)
         via_info = {}
+        seen = set()
+        fed_stripes = set()
         with open(path) as stream:
             reader = csv.reader(stream)
             header = [name.strip() for name in next(reader, [])]
@@ -157,7 +205,12 @@ def main():
                 except ValueError:
                     finish(False, f"{path}:{number}: cannot read '{','.join(row)}'")
                 milliamperes = abs(amperes) * 1e3
+                carries = milliamperes >= CARRIES_MA
                 if layer0 == layer1:
+                    if carries:
+                        seen.add(layer0)
+                    if carries and layer0 == stripe_layer and x0 == x1:
+                        fed_stripes.update(x for x, *_ in stripes[net] if abs(x - x0) <= TOLERANCE_UM)
                     if layer0 not in limits:
                         finish(False, f"{path}:{number}: {layer0} has no current limit")
                     width = wire_width(shapes, layer0, x0, y0, x1, y1)
@@ -174,6 +227,8 @@ def main():
                     if not known or abs(order.index(layer0) - order.index(layer1)) != 2:
                         finish(False, f"{path}:{number}: no single cut layer between {layer0} and {layer1}")
                     cut = order[(order.index(layer0) + order.index(layer1)) // 2]
+                    if carries:
+                        seen.add(cut)
                     if cut not in limits:
                         finish(False, f"{path}:{number}: {cut} has no current limit")
                     via = via_for(shapes, cut, [(x0, y0), (x1, y1)])
@@ -184,6 +239,15 @@ def main():
                     # The solver may split one via array into several resistors, which all run in parallel.
                     via_current[(cut, key)] += milliamperes
                     via_info[(cut, key)] = (cuts, box)
+        missing = [layer for layer in needed if layer not in seen]
+        if missing:
+            finish(False, f"{path} has no current on {', '.join(missing)}, so the IR analysis did not feed "
+                          f"{net} through its stripes and via stacks")
+        unfed = sorted(x for x, *_ in stripes[net] if x not in fed_stripes)
+        if unfed:
+            finish(False, f"{len(unfed)} {net} stripes carry no current in {path}, the first at x = {unfed[0]:g}")
+        print(f"{net}: {len(fed_stripes)} of {len(stripes[net])} stripes carry current")
+
         for (cut, key), milliamperes in via_current.items():
             cuts, box = via_info[(cut, key)]
             if cuts < 1:

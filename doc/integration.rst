@@ -189,9 +189,65 @@ Supplies
 
 VDD and VSS are 42 TopMetal1 stripes each, 2.2 um wide, running north-south over the full height in pairs
 10 um apart at a pitch of 89.76 um. TopMetal2 is free for the chip's grid, which must land on every stripe.
-The block's own static drop is 0.345% (4.14 mV) at 60.5 mW on the workload with every stripe fed along its
-length, so the chip's grid may take the rest of the 2% budget less whatever its landing pitch adds along the
-stripes.
+
+The chip's grid is not drawn yet, so sign-off assumes one. Its straps run east-west on TopMetal2, one VDD
+and one VSS in every 180 um, with the VDD straps 45 um south and the VSS straps 45 um north of the die's
+centre line. Five straps of each net cross the block, VDD at y = 76.95 to 796.95 um and VSS at 166.95 to
+886.95 um, and each net is fed only at the 210 points where its straps cross its stripes. The stripes then
+carry the current between those points, and the via stacks under them carry the cells' current. The points
+are written from the final DEF, and the current density check fails if they no longer lie on the stripes.
+
+We chose the pitch from the stripes' own drop. A stripe has 9.5 mOhm per um, and one that draws j per um
+drops j r P^2 / 8 midway between straps P apart and j r e^2 / 2 at an end e past its last strap. The most
+loaded stripe draws 2.0 mA, or 2.1 uA per um (run e1). At 180 um, with ends of up to 156 um, that is under
+0.3 mV, about 1% of the 24 mV budget, and doubling the pitch would raise it about fourfold. Each crossing
+feeds at most its stripe's 2.0 mA, which a single TopVia2 cut carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - Worst static drop
+     - Run
+   * - every stripe along its length
+     - 0.345% (4.14 mV, VDD)
+     - s4
+   * - the straps' crossings only
+     - 0.361% (4.33 mV, VDD), with VSS at 0.326% (3.91 mV)
+     - e1
+
+The worst drop rose by 0.19 mV, within the estimate above. The block thus uses 0.36% of the 2% limit, or
+18% of it, and the chip's grid, straps and pads included, may take the remaining 1.64% (19.7 mV). The
+workload draws 60.5 mW (run e1), which is 50.4 mA on each net.
+
+The DC current density of every supply wire and via is held to the kit's limits under the same model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+     - Worst (run e1)
+     - Share of the limit
+   * - Metal1 rails
+     - 1 mA per um
+     - 0.703 mA per um
+     - 0.70
+   * - Via1 to Via4 stacks
+     - 0.4 mA per cut
+     - 0.042 mA per cut
+     - 0.11
+   * - TopVia1
+     - 1.4 mA per cut
+     - 0.106 mA per cut
+     - 0.08
+   * - TopMetal1 stripes
+     - 15 mA per um
+     - 0.305 mA per um
+     - 0.02
+
+The worst rail and via stack lie at the south-east end of the core, and the worst stripe segment is the VSS
+stripe at x = 3,273.52 um next to its southern strap. Metal4 and Metal5 carry under 0.01 of their limits.
 
 Clocks and ports
 ----------------

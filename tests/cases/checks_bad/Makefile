@@ -12,18 +12,20 @@ SIGNOFF = signoff/marietta_hpp
 # The correlation checks read sign-off's outputs from elsewhere when this is set.
 unexport SIGNOFF_DIR
 
-# expect NAME, then the text that the FAIL line must hold
+# expect NAME, then the text that the FAIL line must hold, then the case's folder if it is not NAME
 define expect
-	status=0; bash $(ROOT)/checks/run_$(1).sh $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1 || status=$$?; \
-	tail -n 1 $(BUILD)/$(1).log; \
-	if [ $$status -ne 1 ]; then echo "checks_bad: $(1) exited $$status, expected 1"; exit 1; fi; \
-	tail -n 1 $(BUILD)/$(1).log | grep -q 'CHECK $(1) FAIL: .*$(2)' || \
-		{ echo "checks_bad: $(1) failed for another reason than the planted one"; exit 1; }; \
-	echo "checks_bad: $(1) rejected its bad input as expected"
+	status=0; bash $(ROOT)/checks/run_$(1).sh $(BUILD)/$(or $(3),$(1)) > $(BUILD)/$(or $(3),$(1)).log 2>&1 || status=$$?; \
+	tail -n 1 $(BUILD)/$(or $(3),$(1)).log; \
+	if [ $$status -ne 1 ]; then echo "checks_bad: $(or $(3),$(1)) exited $$status, expected 1"; exit 1; fi; \
+	tail -n 1 $(BUILD)/$(or $(3),$(1)).log | grep -q 'CHECK $(1) FAIL: .*$(2)' || \
+		{ echo "checks_bad: $(or $(3),$(1)) failed for another reason than the planted one"; exit 1; }; \
+	echo "checks_bad: $(or $(3),$(1)) rejected its bad input as expected"
 endef
 
-.PHONY: check scan_shift reset_x clock_tree utilization current_density rc_correlation stage_margins
-check: scan_shift reset_x clock_tree utilization current_density rc_correlation stage_margins
+.PHONY: check scan_shift scan_balance_system scan_balance_mean reset_x clock_tree utilization current_density \
+	current_density_one_cut current_density_along rc_correlation stage_margins
+check: scan_shift scan_balance_system scan_balance_mean reset_x clock_tree utilization current_density \
+	current_density_one_cut current_density_along rc_correlation stage_margins
 
 # Chain 5 loses its data at its second flop.
 scan_shift:
@@ -31,6 +33,26 @@ scan_shift:
 	mkdir -p $(BUILD)/$@/$(RESULTS)
 	cp bad_netlist.v $(BUILD)/$@/$(RESULTS)/6_final.v
 	@$(call expect,$@,chain 5 (2 flops): first mismatch)
+
+# Chains that shift, with system chains of 10 and 12 flops and a line chain of 12.
+# The longest chain is 2% over the mean, so only the system rule is broken.
+scan_balance_system:
+	rm -rf $(BUILD)/$@
+	mkdir -p $(BUILD)/$@/$(RESULTS)
+	$(PYTHON) chain_netlist.py --lengths 12,10,12,12,12,12,12,12 $(BUILD)/$@/$(RESULTS)/6_final.v
+	@$(call expect,scan_shift,system chains of 10 to 12 flops are not within 10%,$@)
+	@tail -n 1 $(BUILD)/$@.log | grep -qx 'CHECK scan_shift FAIL: system chains of 10 to 12 flops are not within 10% of each other' \
+		|| { echo "checks_bad: $@ failed for more than the planted reason"; exit 1; }
+
+# Seven system chains of 10 flops and a line chain of one: the system chains
+# are equal, but the longest chain is 13% over the mean of 8.9.
+scan_balance_mean:
+	rm -rf $(BUILD)/$@
+	mkdir -p $(BUILD)/$@/$(RESULTS)
+	$(PYTHON) chain_netlist.py --lengths 1,10,10,10,10,10,10,10 $(BUILD)/$@/$(RESULTS)/6_final.v
+	@$(call expect,scan_shift,longest chain of 10 flops is more than 10% over the mean of 8.9,$@)
+	@tail -n 1 $(BUILD)/$@.log | grep -qx 'CHECK scan_shift FAIL: the longest chain of 10 flops is more than 10% over the mean of 8.9' \
+		|| { echo "checks_bad: $@ failed for more than the planted reason"; exit 1; }
 
 # map_valid comes from a flop that is never reset.
 reset_x:
@@ -60,27 +82,53 @@ utilization:
 	cp bad_netlist.v $(BUILD)/$@/$(RESULTS)/1_2_yosys.v
 	@$(call expect,$@,the final DEF cannot be read)
 
-# A Metal1 rail of 0.44 um carries 0.8 mA.
+# SUPPLY CASES
+# One rail, one via stack and one stripe, fed where a strap crosses the stripe.
+# Unbroken, the case passes with Metal1 at 0.91 of its limit.
+current_density current_density_one_cut current_density_along: export SIGNOFF_CONFIG = $(CURDIR)/sources.toml
+
+define supply_case
+	rm -rf $(BUILD)/$(1)
+	mkdir -p $(BUILD)/$(1)/$(RESULTS) $(BUILD)/$(1)/$(SIGNOFF)/ir
+	ln -s $(GOOD)/platform $(BUILD)/$(1)/platform
+	cp supply.def $(BUILD)/$(1)/$(RESULTS)/6_final.def
+	cp VDD.current.csv $(BUILD)/$(1)/$(SIGNOFF)/ir/VDD.current.csv
+endef
+
+# The west half of the 0.44 um rail carries the whole 0.8 mA.
 current_density:
-	rm -rf $(BUILD)/$@
-	mkdir -p $(BUILD)/$@/$(RESULTS) $(BUILD)/$@/$(SIGNOFF)/ir
-	ln -s $(GOOD)/platform $(BUILD)/$@/platform
-	cp bad_supply.def $(BUILD)/$@/$(RESULTS)/6_final.def
-	cp bad_VDD.current.csv $(BUILD)/$@/$(SIGNOFF)/ir/VDD.current.csv
+	$(call supply_case,$@)
+	sed -i 's/^Metal1,0.0000,10.0800,Metal1,20.1600,10.0800,4.000e-04$$/Metal1,0.0000,10.0800,Metal1,20.1600,10.0800,8.000e-04/' \
+		$(BUILD)/$@/$(SIGNOFF)/ir/VDD.current.csv
+	grep -q '^Metal1,0.0000,10.0800,Metal1,20.1600,10.0800,8.000e-04$$' $(BUILD)/$@/$(SIGNOFF)/ir/VDD.current.csv
 	@$(call expect,$@,Metal1 at 1.82 times its limit)
 
-# The typical extraction gives its unit as fF where its values are in pF.
+# The Via4 array of the stack has one cut in place of five.
+current_density_one_cut:
+	$(call supply_case,$@)
+	sed -i '/^ *- via4_5_/s/+ ROWCOL 1 5 /+ ROWCOL 1 1 /' $(BUILD)/$@/$(RESULTS)/6_final.def
+	grep -q '^ *- via4_5_.*+ ROWCOL 1 1 ' $(BUILD)/$@/$(RESULTS)/6_final.def
+	@$(call expect,current_density,Via4 at 2.00 times its limit,$@)
+
+# The currents of a model that feeds the stripe along its length, which leaves it none.
+current_density_along:
+	$(call supply_case,$@)
+	sed -i '/^TopMetal1,/d' $(BUILD)/$@/$(SIGNOFF)/ir/VDD.current.csv
+	! grep -q '^TopMetal1,' $(BUILD)/$@/$(SIGNOFF)/ir/VDD.current.csv
+	@$(call expect,current_density,has no current on TopMetal1,$@)
+
+# The slow extraction gives its unit as fF where its values are in pF.
 rc_correlation:
 	rm -rf $(BUILD)/$@
 	mkdir -p $(BUILD)/$@/$(RESULTS) $(BUILD)/$@/$(SIGNOFF)/parasitics
 	ln -s $(GOOD)/platform $(BUILD)/$@/platform
 	ln -s $(GOOD)/$(RESULTS)/6_final.def $(GOOD)/$(RESULTS)/5_1_grt.odb $(BUILD)/$@/$(RESULTS)/
-	ln -s $(GOOD)/$(SIGNOFF)/parasitics/slow_*.spef $(GOOD)/$(SIGNOFF)/parasitics/fast_*.spef $(BUILD)/$@/$(SIGNOFF)/parasitics/
-	for spef in $(GOOD)/$(SIGNOFF)/parasitics/typ_*.spef; do \
+	ln -s $(GOOD)/$(SIGNOFF)/parasitics/typ_*.spef $(GOOD)/$(SIGNOFF)/parasitics/fast_*.spef $(BUILD)/$@/$(SIGNOFF)/parasitics/
+	for spef in $(GOOD)/$(SIGNOFF)/parasitics/slow_*.spef; do \
 		sed '/^\*C_UNIT/s/ PF$$/ FF/' $$spef > $(BUILD)/$@/$(SIGNOFF)/parasitics/$$(basename $$spef) || exit 1; \
 		grep -q '^\*C_UNIT 1 FF$$' $(BUILD)/$@/$(SIGNOFF)/parasitics/$$(basename $$spef) || exit 1; \
 	done
-	@$(call expect,$@,within 10% of extraction on 0.0% of)
+	@$(call expect,$@,with the flow's values: slow 0.0%)
 
 # The placed design's constraints take half of every late delay.
 stage_margins:
