@@ -202,7 +202,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 # layout from the kit.
 final: $(STAMPS)/final.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt $(REPORTS_DIR)/final_timing.txt \
 	$(REPORTS_DIR)/final_timing_func.txt $(REPORTS_DIR)/final_timing_shift.txt $(REPORTS_DIR)/final.png \
-	$(REPORTS_DIR)/scan_enable.txt
+	$(REPORTS_DIR)/scan_enable.txt $(REPORTS_DIR)/map_outputs.txt
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
 	rm -f $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
@@ -215,6 +215,12 @@ $(REPORTS_DIR)/final_timing.txt: $(STAMPS)/final.done flow/scripts/stage_timing.
 
 $(REPORTS_DIR)/final_timing_%.txt: $(STAMPS)/final.done flow/scripts/stage_timing.tcl
 	$(call stage_timing,final,$*)
+
+# The mapper lanes' clock to output
+$(REPORTS_DIR)/map_outputs.txt: $(STAMPS)/final.done flow/scripts/map_outputs.tcl
+	$(SCRIPT_ENV) REPORT=$@ $(PNR_RUN) flow/scripts/map_outputs.tcl > $(REPORTS_DIR)/map_outputs.log 2>&1 \
+		|| { tail -n 20 $(REPORTS_DIR)/map_outputs.log; exit 1; }
+	cat $@
 
 # The scan enable tree in shift mode, with scan_en released
 $(REPORTS_DIR)/scan_enable.txt: $(STAMPS)/final.done flow/scripts/scan_enable_timing.tcl
