@@ -23,9 +23,9 @@ define expect
 endef
 
 .PHONY: check scan_shift scan_balance_system scan_balance_mean reset_x clock_tree utilization current_density \
-	current_density_one_cut current_density_along rc_correlation stage_margins
+	current_density_one_cut current_density_along rc_correlation stage_margins cell_lists_approved cell_lists_clock
 check: scan_shift scan_balance_system scan_balance_mean reset_x clock_tree utilization current_density \
-	current_density_one_cut current_density_along rc_correlation stage_margins
+	current_density_one_cut current_density_along rc_correlation stage_margins cell_lists_approved cell_lists_clock
 
 # Chain 5 loses its data at its second flop.
 scan_shift:
@@ -143,3 +143,26 @@ stage_margins:
 	grep -q '^set_timing_derate -late 0.5000$$' $(BUILD)/$@/$(RESULTS)/3_place.sdc
 	ln -s $(GOOD)/$(SIGNOFF)/timing/func/slow_* $(BUILD)/$@/$(SIGNOFF)/timing/func/
 	@$(call expect,$@,worst endpoints: placement)
+
+# CELL LIST CASES
+define cell_list_case
+	rm -rf $(BUILD)/$(1)
+	mkdir -p $(BUILD)/$(1)/$(RESULTS)
+	ln -s $(GOOD)/platform $(BUILD)/$(1)/platform
+	cp $(GOOD)/$(RESULTS)/6_final.v $(BUILD)/$(1)/$(RESULTS)/6_final.v
+endef
+
+# A reset synchronizer's first flop becomes the unapproved sg13g2_dfrbp_2, whose extra Q_N is left open.
+cell_lists_approved:
+	$(call cell_list_case,$@)
+	sed -i 's/^ *sg13g2_dfrbpq_1 \\u_reset\.u_sys_main\.stage\[0\]/ sg13g2_dfrbp_2 \\u_reset.u_sys_main.stage[0]/' \
+		$(BUILD)/$@/$(RESULTS)/6_final.v
+	grep -q '^ sg13g2_dfrbp_2 \\u_reset\.u_sys_main\.stage\[0\]' $(BUILD)/$@/$(RESULTS)/6_final.v
+	@$(call expect,cell_lists,cells outside the approved list: sg13g2_dfrbp_2 (1)$$,$@)
+
+# The root buffer of the sys_clk trunk becomes sg13g2_buf_1, which is approved but not a clock cell.
+cell_lists_clock:
+	$(call cell_list_case,$@)
+	sed -i 's/^ *sg13g2_buf_16 sys_clk_trunk_root / sg13g2_buf_1 sys_clk_trunk_root /' $(BUILD)/$@/$(RESULTS)/6_final.v
+	grep -q '^ sg13g2_buf_1 sys_clk_trunk_root ' $(BUILD)/$@/$(RESULTS)/6_final.v
+	@$(call expect,cell_lists,sys_clk network driven by cells outside the clock list: sg13g2_buf_1 (1)$$,$@)
