@@ -202,7 +202,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 # layout from the kit.
 final: $(STAMPS)/final.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt $(REPORTS_DIR)/final_timing.txt \
 	$(REPORTS_DIR)/final_timing_func.txt $(REPORTS_DIR)/final_timing_shift.txt $(REPORTS_DIR)/final.png \
-	$(REPORTS_DIR)/scan_enable.txt $(REPORTS_DIR)/map_outputs.txt
+	$(REPORTS_DIR)/scan_enable.txt $(REPORTS_DIR)/map_outputs.txt $(REPORTS_DIR)/overview.png
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
 	rm -f $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
@@ -215,6 +215,12 @@ $(REPORTS_DIR)/final_timing.txt: $(STAMPS)/final.done flow/scripts/stage_timing.
 
 $(REPORTS_DIR)/final_timing_%.txt: $(STAMPS)/final.done flow/scripts/stage_timing.tcl
 	$(call stage_timing,final,$*)
+
+# Macros, lane quarters, south band, output-stage fences and clock trunks
+$(REPORTS_DIR)/overview.png: $(STAMPS)/final.done flow/scripts/overview_picture.py
+	$(PYTHON) flow/scripts/overview_picture.py --def $(RESULTS_DIR)/6_final.def \
+		--lef $(PLATFORM_OUT)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lef/$(macro).lef) \
+		--floorplan $(FLOORPLAN_OUT)/floorplan.json $@
 
 # The mapper lanes' clock to output
 $(REPORTS_DIR)/map_outputs.txt: $(STAMPS)/final.done flow/scripts/map_outputs.tcl
