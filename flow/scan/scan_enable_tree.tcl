@@ -81,7 +81,7 @@ proc scan_tree_buffer { block name x y } {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm X] connect $net
   lappend ::scan_tree_cells $inst
   lappend ::scan_tree_nets $net
