@@ -428,6 +428,14 @@ def check_layers(design, layers, report):
         report.fail("routing layers", f"supply wires on {layer}, which belongs to the chip")
 
 
+# Verilog gives cells and nets one name space, so a netlist written from a
+# layout where a cell and a net share a name cannot be read back.
+def check_names(design, report):
+    shared = sorted(set(design["components"]) & set(design["nets"]))
+    if shared:
+        report.fail("names", f"{len(shared)} cells share their name with a net, such as {shared[0]}")
+
+
 def check_macros(design, masters, plan, report):
     core = plan["core"]
     placed = {}
@@ -999,6 +1007,7 @@ def main():
             die(f"no LEF for {component['master']} ({name})")
 
     check_layers(design, layers, report)
+    check_names(design, report)
     placed = check_macros(design, masters, plan, report)
     check_keepouts(design, masters, placed, plan, report)
     check_utilization(design, masters, plan, report, args.tolerance)

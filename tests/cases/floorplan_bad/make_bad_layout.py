@@ -108,6 +108,8 @@ def main():
     connect("u_fifo.write_pointer_reg_q", "( u_fifo.gen_write_sync\\[0\\].u_sync.stage\\[0\\] D )")
     connect("u_output.map_valid_reg_q", "( u_output.drive A )")
     connect("map_valid", "( u_output.drive X )")
+    # Fault: the halo buffer's output net takes the buffer's own name
+    connect("u_config.in_halo", "( u_config.in_halo X )")
     connect("map_frame", "( u_output.map_frame_reg Q )")
     connect("map_row", "( u_output.map_row_reg Q )", "( u_output.map_row_reg SCD )")
     connect("u_config.request_reg_q", "( u_config.in_halo A )", "( u_output.map_frame_reg D )")
