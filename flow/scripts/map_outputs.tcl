@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 # CLOCK TO OUTPUT BY LANE
 # The latest arrival at each mapper port from the launching edge at the
 # clock pin, so clock latency included, and the worst port of each lane.
+# Lane 0 is in map_data[127:120], map_spe[15] and map_j1[15].
 set lanes [dict create]
 foreach port [get_ports map_*] {
     set name [get_full_name $port]
@@ -22,7 +23,7 @@ foreach port [get_ports map_*] {
     set lane control
     if {[regexp {^map_(data|spe|j1)\[(\d+)\]} $name -> field bit]} {
         set width [dict get {data 8 spe 1 j1 1} $field]
-        set lane [expr {$bit / $width}]
+        set lane [expr {15 - $bit / $width}]
     }
     if {![dict exists $lanes $lane] || $delay > [lindex [dict get $lanes $lane] 0]} {
         dict set lanes $lane [list $delay $name [get_property $path slack]]
