@@ -11,6 +11,25 @@ uplevel #0 [list source $::env(CONSTRAINTS_SDC)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TREE KEPT FROM REPAIR
+# Repair sizes cells for slack and area, the tree's buffers too, and once took
+# 204 leaf buffers down to buf_1, which is no clock cell. Every buffer and
+# inverter that drives a clock net is kept as the tree builder sized it.
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "after_tree: $kept clock buffers and inverters kept from repair"
+
 # REPAIR
 # Setup is repaired to the stage margin of the tree's estimate.
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_STAGE_MARGIN)
