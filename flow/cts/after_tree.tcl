@@ -11,6 +11,9 @@ uplevel #0 [list source $::env(CONSTRAINTS_SDC)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TREE CELLS ALLOWED AGAIN
+unset_dont_use $::tree_barred_cells
+
 # TREE KEPT FROM REPAIR
 # Repair sizes cells for slack and area, the tree's buffers too, and once took
 # 204 leaf buffers down to buf_1, which is no clock cell. Every buffer and

@@ -42,5 +42,26 @@ foreach bterm [$block getBTerms] {
   puts "port buffer: [$bterm getName]"
 }
 
+# TREE CELLS
+# The tree builder sizes leaf buffers from every usable buffer, whatever its
+# buffer list says, and built 203 leaves of buf_1 on run s8, which is no clock
+# cell. Buffers, inverters and delay cells outside the clock list are barred
+# while the trees are built, and allowed again after the tree.
+set stream [open $::env(PLATFORM_DIR)/clock_cells.txt]
+set clock_cells [split [string trim [read $stream]] "\n"]
+close $stream
+set ::tree_barred_cells {}
+foreach cell [get_lib_cells */sg13g2_*] {
+  set name [get_name $cell]
+  if {[regexp {^sg13g2_(buf|inv|dlygate)} $name] && $name ni $clock_cells && $name ni $::env(DONT_USE_CELLS)} {
+    lappend ::tree_barred_cells $cell
+  }
+}
+if {[llength $::tree_barred_cells] == 0} {
+  error "before_tree: no buffer outside the clock list to bar"
+}
+set_dont_use $::tree_barred_cells
+puts "before_tree: [llength $::tree_barred_cells] buffers, inverters and delay cells barred from the trees"
+
 # TRUNKS
 source [file join [file dirname [info script]] trunk.tcl]
