@@ -15,9 +15,9 @@ estimate_parasitics -placement
 unset_dont_use $::tree_barred_cells
 
 # TREE KEPT FROM REPAIR
-# Repair sizes cells for slack and area, the tree's buffers too, and once took
-# 204 leaf buffers down to buf_1, which is no clock cell. Every buffer and
-# inverter that drives a clock net is kept as the tree builder sized it.
+# Repair sizes cells for slack and area, the tree's buffers too, and buf_1 is
+# allowed again. Every buffer and inverter that drives a clock net is kept as
+# the tree builder sized it, so that clock nets keep to the clock cells.
 set kept 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
