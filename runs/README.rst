@@ -162,6 +162,96 @@ that depend on them are estimates.
      - not run
      - not read
      - c1: correlation of the flow's estimates with sign-off (section c2)
+   * - s5
+     - b088881 (s4's flow, rebuilt on a new machine)
+     - sign-off
+     - +0.245 (sign-off, func slow)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 1,300,070
+     - c3: fitted RC in the flow, routing rules, stage margins
+   * - t3
+     - s5 with double spacing on nets over 100 um (not committed)
+     - detailed routing, stopped
+     - n/a
+     - n/a
+     - n/a
+     - rule dropped on over 1,000 nets
+     - 402,170 after the first pass
+     - n/a
+     - c3 (section on capacitance)
+   * - t4
+     - s5 with Metal4 and Metal5 held to 55% of their tracks (not committed)
+     - routed, sign-off parasitics
+     - +0.807 (flow)
+     - 0
+     - +0.100 (flow, fast)
+     - 0
+     - 0
+     - 1,302,603
+     - c3 (section on capacitance)
+   * - b1
+     - fitted RC per corner, no stage margin (commit be27b16's flow)
+     - routed, sign-off slack
+     - +0.842 (sign-off, func slow)
+     - 0
+     - +0.113 (sign-off)
+     - 0
+     - 0
+     - 1,295,306
+     - c3 (section on stage margins)
+   * - e1
+     - s5's layout with the strap feed points
+     - sign-off IR drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - integration notes, supplies
+   * - s6
+     - f22a30e
+     - sign-off
+     - +0.852 (sign-off, func slow)
+     - 0
+     - +0.062 (sign-off, fast)
+     - 0
+     - 0
+     - 1,288,242
+     - s6 to s9: sign-off after the closure work
+   * - s7
+     - 73d36aa
+     - sign-off
+     - +0.852 (sign-off, func slow)
+     - 0
+     - +0.062 (sign-off, fast)
+     - 0
+     - 0
+     - 1,318,931
+     - s6 to s9: sign-off after the closure work
+   * - s8
+     - cc2c979
+     - routed, cell-list check; sign-off stopped
+     - +0.974 (flow)
+     - 0
+     - +0.205 (flow, slow)
+     - 0
+     - 0
+     - not read
+     - s6 to s9: sign-off after the closure work
+   * - s9
+     - 1de7233 (release 1.0)
+     - sign-off
+     - +0.939 (sign-off, func slow)
+     - 0
+     - +0.069 (sign-off, fast)
+     - 0
+     - 0
+     - 1,287,529
+     - s6 to s9: sign-off after the closure work
 
 Sign-off's function checks, run on the RTL and the bench alone:
 

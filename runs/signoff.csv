@@ -1,16 +1,16 @@
 name,figure,value
 marietta_hpp,bench_pass_cycles,86
 marietta_hpp,bench_words_per_cycle,1
-marietta_hpp,cell_area_um2,1.30007e+06
+marietta_hpp,cell_area_um2,1.28753e+06
 marietta_hpp,core_area_um2,3.52257e+06
 marietta_hpp,die_area_um2,3.62689e+06
 marietta_hpp,excepted_endpoints,574
 marietta_hpp,exceptions,13
-marietta_hpp,hold_slack_ns,0.067158
+marietta_hpp,hold_slack_ns,0.068749
 marietta_hpp,max_delays_ns,7
 marietta_hpp,period_ns,7.142
-marietta_hpp,power_mw,60.4979
-marietta_hpp,setup_slack_ns,0.244857
+marietta_hpp,power_mw,61.4746
+marietta_hpp,setup_slack_ns,0.93863
 marietta_hpp,synth_cells,40920
 marietta_hpp,timed_endpoints,66004
-marietta_hpp,wire_length_um,5.83683e+06
+marietta_hpp,wire_length_um,6.33555e+06
