@@ -2,13 +2,14 @@ Integration notes
 =================
 
 These notes are for the chip team that places Marietta-HPP between the line-overhead block to the north and
-the mapper to the south. Figures come from run s4 unless they name another.
+the mapper to the south. Figures come from run s9, the sign-off run of release 1.0 at commit 1de7233, unless
+they name another.
 
 Views
 -----
 
 ``make handoff`` writes the views below from the routed database. Figures in this section come from the
-handoff build of run s4's flow on commit b088881.
+hand-off of run s9.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +43,7 @@ Parasitics
 The router extracts every net with the flow's rules and the kit's cut resistance. The rules hold a single
 model, so the slow and fast files are the nominal extraction with its capacitance scaled by 1.12 and 0.88
 and its resistance unchanged. Sign-off makes its RC corners on this kit the same way. The extraction holds
-58,074 nets, 934.4 pF and 12,526 kohm in total. Sign-off's own extraction of the same layout gives 915.9 pF
-and 12,579 kohm.
+56,663 nets, 1,019.5 pF and 12,727 kohm in total. Sign-off's own extraction of the same layout gives 1,013.1 pF.
 
 Timing views
 ~~~~~~~~~~~~
@@ -57,7 +57,7 @@ and its constraints file sets a derate of 1 on the instance.
 
 The views hold no clock uncertainty in their setup and hold arcs, and the top applies its own. The minimum
 period of each clock pin is the block's own with its setup uncertainty included. In ``func`` at the slow
-corner this is 6.914 ns for ``sys_clk`` and 3.497 ns for ``line_clk``. The arcs are tables over input
+corner this is 6.212 ns for ``sys_clk`` and 3.424 ns for ``line_clk``. The arcs are tables over input
 transition and output load, and the clock ports are taken as ideal, so the top's own drivers and loads
 apply. Time the views with propagated clocks. With ideal clocks the timer subtracts the block's insertion
 delay from every arc.
@@ -68,7 +68,7 @@ The writer cannot express a bound set with ``set_max_delay``. In ``func`` this a
   its synchronizers. Written as they are, they would show as synchronous inputs of both clocks. The views
   are therefore written with both pins as false paths and carry no arc for them. The top's ``func``
   constraints bound the top's path to each pin by the least that the block's own path leaves at any corner,
-  which is the slow corner's: 5.045 ns for ``sys_rst_n`` and 5.926 ns for ``line_rst_n``.
+  which is the slow corner's: 5.738 ns for ``sys_rst_n`` and 5.526 ns for ``line_rst_n``.
 - ``scan_in`` and ``scan_out`` carry ordinary setup, hold and clock-to-output arcs of their clock. The
   block's 7.0 ns bounds on the chain ends are part of its own sign-off, and the top needs nothing for them
   in ``func`` beyond its own test constraints.
@@ -134,30 +134,30 @@ clock-to-output arcs, each against both clocks where a path exists. The worst di
    * - ``func``, slow
      - 0.0
      - 0.0
-     - +4.2
-     - -0.3
+     - +3.1
+     - 0.0
    * - ``func``, typical
      - 0.0
      - 0.0
      - +2.0
-     - -0.3
+     - -0.1
    * - ``func``, fast
      - 0.0
      - 0.0
      - +1.4
      - 0.0
    * - ``shift``, slow
-     - +0.1
      - 0.0
-     - +4.2
-     - -0.3
+     - 0.0
+     - +3.1
+     - -0.1
    * - ``shift``, typical
-     - +0.1
+     - 0.0
      - 0.0
      - +2.0
-     - -0.3
+     - -0.1
    * - ``shift``, fast
-     - +0.2
+     - 0.0
      - 0.0
      - +1.4
      - 0.0
@@ -174,9 +174,9 @@ finished hand-off, so the integration run leaves them out.
 Outline and pins
 ----------------
 
-The die is 3,762.72 by 963.90 um, with the core at (10.08, 11.34) to (3,752.64, 952.56) (run s4; the outline
-before the second review's RTL change was 3,728.16 by 952.56 um). Pins are on Metal2
-and Metal3:
+The die is 3,762.72 by 963.90 um (3,626,886 um2, within the outline goal of 3,627,000 um2), with the core at
+(10.08, 11.34) to (3,752.64, 952.56). It is unchanged since run s4; before the second review's RTL change it
+was 3,728.16 by 952.56 um. Pins are on Metal2 and Metal3:
 
 - north edge: ``line_data``, ``line_frame`` and ``line_row``, lanes 4q to 4q+3 over lane quarter q, lane 0 at
   the west;
@@ -199,9 +199,9 @@ are written from the final DEF, and the current density check fails if they no l
 
 We chose the pitch from the stripes' own drop. A stripe has 9.5 mOhm per um, and one that draws j per um
 drops j r P^2 / 8 midway between straps P apart and j r e^2 / 2 at an end e past its last strap. The most
-loaded stripe draws 2.0 mA, or 2.1 uA per um (run e1). At 180 um, with ends of up to 156 um, that is under
-0.3 mV, about 1% of the 24 mV budget, and doubling the pitch would raise it about fourfold. Each crossing
-feeds at most its stripe's 2.0 mA, which a single TopVia2 cut carries.
+loaded stripe drew 2.0 mA, or 2.1 uA per um, on the layout of run s5 (run e1). At 180 um, with ends of up to
+156 um, that is under 0.3 mV, about 1% of the 24 mV budget, and doubling the pitch would raise it about
+fourfold. Each crossing feeds at most its stripe's 2.0 mA, which a single TopVia2 cut carries.
 
 .. list-table::
    :header-rows: 1
@@ -212,13 +212,16 @@ feeds at most its stripe's 2.0 mA, which a single TopVia2 cut carries.
    * - every stripe along its length
      - 0.345% (4.14 mV, VDD)
      - s4
-   * - the straps' crossings only
-     - 0.361% (4.33 mV, VDD), with VSS at 0.326% (3.91 mV)
+   * - the straps' crossings only, on the same layout
+     - 0.361% (4.33 mV, VDD)
      - e1
+   * - the straps' crossings only
+     - 0.188% (2.26 mV, VSS), with VDD at 0.14% (1.71 mV)
+     - s9
 
-The worst drop rose by 0.19 mV, within the estimate above. The block thus uses 0.36% of the 2% limit, or
-18% of it, and the chip's grid, straps and pads included, may take the remaining 1.64% (19.7 mV). The
-workload draws 60.5 mW (run e1), which is 50.4 mA on each net.
+The block uses 0.19% of the 2% limit, so the chip's grid, straps and pads included, may take the remaining
+1.81% (21.7 mV). The workload draws 61.5 mW. The drop of run e1 came from a dense cluster of cells at the
+south-east of the core in the layouts of runs s4 and s5, which later placements no longer have.
 
 The DC current density of every supply wire and via is held to the kit's limits under the same model:
 
@@ -227,27 +230,26 @@ The DC current density of every supply wire and via is held to the kit's limits 
 
    * - Layer
      - Limit
-     - Worst (run e1)
+     - Worst (run s9)
      - Share of the limit
    * - Metal1 rails
      - 1 mA per um
-     - 0.703 mA per um
-     - 0.70
+     - 0.249 mA per um
+     - 0.25
    * - Via1 to Via4 stacks
      - 0.4 mA per cut
-     - 0.042 mA per cut
-     - 0.11
+     - 0.021 mA per cut
+     - 0.05
    * - TopVia1
      - 1.4 mA per cut
-     - 0.106 mA per cut
-     - 0.08
+     - 0.053 mA per cut
+     - 0.04
    * - TopMetal1 stripes
      - 15 mA per um
-     - 0.305 mA per um
-     - 0.02
+     - 0.192 mA per um
+     - 0.013
 
-The worst rail and via stack lie at the south-east end of the core, and the worst stripe segment is the VSS
-stripe at x = 3,273.52 um next to its southern strap. Metal4 and Metal5 carry under 0.01 of their limits.
+Metal4 and Metal5 carry under 0.01 of their limits.
 
 Clocks and ports
 ----------------
@@ -259,15 +261,15 @@ Clocks and ports
      - Insertion delay slow / fast (ns)
      - Skew slow / fast (ns)
    * - ``sys_clk``
-     - 2.416 / 1.125
-     - 0.309 / 0.176
+     - 2.423 / 1.085
+     - 0.331 / 0.177
    * - ``line_clk``
-     - 2.155 / 1.006
-     - 0.069 / 0.032
+     - 2.135 / 0.974
+     - 0.079 / 0.053
 
 Insertion delay is the latest clock-pin arrival, memories included; skew is the spread over every flop and
 memory clock pin. Port budgets count from the mean clock arrival at the port registers, so the mapper and the
-line-overhead block see the registers at the pins within 0.140 ns of that mean. The budgets are 5.8 ns into
+line-overhead block see the registers at the pins within 0.115 ns of that mean. The budgets are 5.8 ns into
 the line bus, 2.9 ns out to the mapper (15 fF), and 3.9 ns each way on configuration (30 fF). Inputs are
 taken as driven by sg13g2_buf_4.
 
@@ -280,4 +282,10 @@ Resets and test
 - In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry the 25 MHz shift clock. The reset
   pins then act on the registers directly and are timed as shift-clock inputs with 10 ns of budget.
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chain 0 on ``line_clk`` with 1,184 flops, chains 1
-  to 7 on ``sys_clk`` with 1,642 or 1,643 flops each.
+  to 7 on ``sys_clk`` with 1,642 or 1,643 flops each. The seven system chains are within 10% of each other
+  and the longest is 3.7% over the mean of all eight.
+- With ``test_mode`` at 1, ``scan_en`` at 1 shifts the chains and ``scan_en`` at 0 captures. A full load takes
+  1,643 cycles of the 25 MHz shift clock on both clock pins. ``scan_en`` reaches its 12,939
+  flops and clock gates through a buffer tree nine levels deep with a fanout of 8 at most, 2.14 to 3.26 ns
+  after the pin at the slow corner (run s9), so a change of ``scan_en`` settles well within one shift
+  cycle.

@@ -269,6 +269,10 @@ that is 3,743 by 941 um, in a die of 3,763 by 964 um (run s4; the first synthesi
   in the resolver's registers; the pass budget counts these stages.
 - The north pins of each quarter's lanes sit over its logic column. The mapper pins of lanes 4q to 4q+3 sit
   under quarter q.
+- Each mapper lane's output stage (its port registers and the select registers that feed only that lane's
+  output registers) is held in a five-row fence under the lane's own pins, one row above the core edge. Left
+  free, placement drew lanes 0 and 1 towards the crossbar at x = 3,000 um, and the lanes' clock-to-output
+  spread over 1.7 ns; fenced, it spreads over 0.4 ns.
 - Macros keep 40 um halos on their pin edges only. Every macro's pins face logic.
 
 Power grid
@@ -304,6 +308,21 @@ other, and the longest chain is within 10% of the mean of all eight. The line do
 chain to match the others, and the rule allows for that. ``scan_en`` reaches the scan flops and clock gates
 through a buffer tree of fanout 8 at most, which is built by location once the chains are stitched and is kept
 out of later repairs.
+
+Parasitic estimates and stage margins
+-------------------------------------
+
+Placement, the tree and global routing estimate wires with per-layer R and C fitted at the slow and the fast
+corner to sign-off's extraction of run s5, and judged on run s9. The platform's values had half the
+extracted Metal5 capacitance, on the layer with 43% of the signal wire, and a tenth of the kit's via
+resistance. Per-layer values cannot follow coupling, which spreads a net's capacitance per micron from 0.115
+to 0.210 fF/um, so the capacitance target of 95% of nets within 10% is not met (run records c1 and c3).
+
+Setup repair at placement, after the tree and on the global routes aims at each stage's margin, the
+optimism of its estimate against sign-off on the 500 worst endpoints. The margins of 0.60, 0.53 and 0.00 ns
+were derived on run s6 and fixed before runs s7 to s9. The first ones, derived on run b1 before the output
+stages were fenced, held only on the global routes of run s6. Only clock cells may drive clock nets, so the tree's
+buffers are kept from that repair, and other buffers are barred while the trees are built.
 
 Figures the testbench reports
 -----------------------------

@@ -133,6 +133,66 @@ survivors of the first draws, and what was done about each:
    * - ``hpp_cfg_request``: the ready rule waits for an empty buffer
      - Only lowers the request rate, which the specification leaves free.
 
+Netlists and layout
+-------------------
+
+Integration proves the placed netlist equal to the RTL: the netlist of the placed database, with scan flops,
+stitched chains and the placement repairs, is compared with ``scan_en`` and ``test_mode`` held at 0 and the
+scan outputs taken off both sides. The synthesized netlist is proved with the test controls free, which covers
+the clock gates' test enable and the reset bypass. A copy of the placed netlist with the gate before the
+``cfg_req_ready`` register changed from NOR2 to NAND2 must fail the proof at that gate, and does. Sign-off's
+own equivalence check compares the final netlist.
+
+The project's own checks run after sign-off on the same build. Each has a planted bad input that it must
+reject for its own reason only (``tests/cases/checks_bad``, the floorplan's ``tests/cases/floorplan_bad`` and
+the hand-off's ``make handoff-faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Planted faults
+     - Run s6
+   * - scan shift
+     - a pattern shifted through every chain of the final netlist in the simulator; chain lengths and the
+       balance rule
+     - a chain that loses its data at its second flop; unbalanced system chains; a longest chain over the mean
+     - pass; every chain shifts; line 1,184 flops, system 1,642 to 1,643, longest 3.7% over the mean
+   * - reset X
+     - no control output unknown after reset, in a four-state simulation of the final netlist
+     - ``map_valid`` from a flop that is never reset
+     - pass; every output known in reset, ``cfg_req_ready`` 66 cycles after the release
+   * - clock tree
+     - insertion delay and skew at both corners from sign-off's parasitics
+     - a thousand times the load on the ``sys_clk`` port net
+     - pass; ``sys_clk`` 2.423 ns latest, skew 0.331 ns (slow)
+   * - cell lists
+     - every cell approved, every clock-network cell a clock cell
+     - a reset synchronizer flop of another master; the trunk root made a ``buf_1``
+     - pass; 55,994 instances of 57 masters, only clock cells on the clock networks
+   * - utilization
+     - starting and final utilization against the plan
+     - a final DEF that stops inside a component
+     - pass; 50.0% at the floorplan, 56.1% final
+   * - current density
+     - Metal1 rails, via stacks, TopVia1 and the TopMetal1 stripes under the chip's straps, against the kit's
+       limits
+     - an overloaded rail; a via array cut to one cut; currents with none on the stripes
+     - pass; Metal1 at 0.25 of its limit, the stripes at 0.013
+   * - RC correlation
+     - the flow's layer values against sign-off's extraction at the slow and fast corners
+     - a slow extraction in the wrong unit
+     - fail, listed as pending; 39.0% of nets within 10%
+   * - stage margins
+     - each stage's slack less its margin against sign-off on the 500 worst endpoints
+     - placement constraints with half of every late delay
+     - pass; 98.6%, 99.2% and 99.6% within 0.15 ns at margins of 0.60, 0.53 and 0.00 ns
+   * - floorplan (integration)
+     - macros, keep-outs, pins, read registers, output stages, scan, names, on the placed DEF
+     - a layout with one fault of each kind
+     - pass on the placed DEF of the integration run
+
 What was not run
 ----------------
 

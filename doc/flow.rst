@@ -1,0 +1,180 @@
+Flow notes for later IHP SG13G2 blocks
+=======================================
+
+Marietta-HPP brought up the flow that later blocks in IHP SG13G2 take over: a technology set-up generated
+from the installed kit, the cell lists, layer R and C fitted to sign-off's extraction, and stage margins that
+let each step of the flow aim at what sign-off will find. These notes say what each part is, where its figures
+come from, and which settings are this block's own.
+
+Technology set-up
+-----------------
+
+``make platform`` writes a copy of the OpenROAD flow's ``ihp-sg13g2`` platform and the kit's memory views
+into the build folder, so nothing in the installed kit or flow is edited. It only removes or tightens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Stock
+     - Ours
+     - Reason
+   * - cells that synthesis and repair may use
+     - all but four
+     - the approved list below
+     - the sign-off netlist may hold approved cells only
+   * - fill cells
+     - fill and decap cells
+     - fill cells only
+     - decap cells next to some cells break rule M1.b
+   * - routing tracks, Metal1 to Metal5
+     - the platform's pitches
+     - 0.48 um in x and 0.42 um in y from the origin
+     - the stock tracks miss the cells' pin grid, which slowed detailed routing threefold
+   * - share of tracks that global routing leaves free
+     - 0.2 on every layer
+     - 0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5
+     - Metal2 carries the cells' pin access; detailed routing took under half the time
+   * - layer R and C, via resistance, placement wire values
+     - one set for all corners, from other designs
+     - fitted per corner to sign-off's extraction (below)
+     - the stock Metal5 capacitance is half the extracted and the vias a tenth of the kit's
+
+Approved cells and clock cells
+------------------------------
+
+The approved list holds 70 of the library's 84 cells. The 14 left out, and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Reason
+   * - ``ebufn_2/4/8``, ``einvn_2/4/8``
+     - tri-state drivers; the block has no shared bus
+   * - ``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``
+     - latches; the design is flop-based, and the one lock-up latch kept (``dllrq_1``, reset tied high) is not
+       needed while no chain mixes clocks
+   * - ``lgcp_1``
+     - clock gate without a test enable; every gate must pass the clock in shift
+   * - ``sdfbbp_1``
+     - scan flop with set and reset; no register needs both
+   * - ``dfrbp_2``
+     - barred by the stock platform, which we keep
+   * - ``sighold``
+     - bus holder, barred by the stock platform
+
+The clock list, which the tree builder and every clock net are held to, is ``buf_2`` to ``buf_16``,
+``inv_2`` to ``inv_16`` and the clock gate ``slgcp_1``. The synthesized netlist is checked against the
+approved list, and the project's cell-list check holds the final netlist to both lists. The tree builder
+sizes its leaves from every usable buffer, whatever its buffer list says, and put 203 ``buf_1`` leaves on
+``sys_clk`` in run s7. So ``buf_1``, ``inv_1`` and the delay cells are barred while the trees are built, and the
+repair after the tree keeps the tree's cells.
+
+Layer R and C
+-------------
+
+Sign-off extracts with the kit's one nominal rule set and takes the slow and fast corners as 1.12 and 0.88
+times its capacitance. We fitted per-layer values on the signal nets over 100 um of run s5 at each corner.
+The set-up writes ``setRC.tcl`` with ``-corner slow`` and ``-corner fast`` values for the flow's sessions,
+which load both corners, and ``setRC_CORNER.tcl`` for a session of one corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - R (ohm/um)
+     - C slow (fF/um)
+     - C typical
+     - C fast
+   * - Metal2
+     - 0.440
+     - 0.151
+     - 0.135
+     - 0.119
+   * - Metal3
+     - 0.442
+     - 0.194
+     - 0.173
+     - 0.152
+   * - Metal4
+     - 0.441
+     - 0.186
+     - 0.166
+     - 0.146
+   * - Metal5
+     - 0.440
+     - 0.163
+     - 0.145
+     - 0.128
+   * - signal wire at placement
+     - 0.441
+     - 0.175
+     - 0.156
+     - 0.138
+   * - clock wire at placement
+     - 0.441
+     - 0.140
+     - 0.125
+     - 0.110
+
+Vias are 20.1 ohm a cut. On run s9, built with these values, 39.0% of its 12,228 signal nets over 100 um are
+within 10% of sign-off's extraction at the slow and the fast corner. No per-layer constant meets the target of
+95% within 10%: a net's capacitance per micron varies with its neighbours from 0.115 to 0.210 fF/um (5th to
+95th percentile), whatever its length.
+
+Stage margins
+-------------
+
+Setup repair after detailed placement, after the tree and on the global routes aims at a margin, the
+optimism of that stage's estimate against sign-off. A margin is the least that leaves 95% of the 500 worst
+endpoints at most 0.15 ns optimistic, plus 0.05 ns and never below zero, derived on one build and judged on
+the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Derived on run b1
+     - Within 0.15 ns on run s6
+     - Derived on run s6
+     - Within 0.15 ns on run s7
+     - Within 0.15 ns on run s9
+   * - placement
+     - 0.25 ns
+     - 92.8%
+     - 0.60 ns
+     - 97.6%
+     - 98.6%
+   * - after the tree
+     - 0.05 ns
+     - 92.0%
+     - 0.53 ns
+     - 98.0%
+     - 99.2%
+   * - global route
+     - 0.00 ns
+     - 96.2%
+     - 0.00 ns
+     - 97.6%
+     - 99.6%
+
+The first margins missed because the flow changed between b1 and s6: the mapper output stages were fenced
+under their pins, and the nets into them read short at placement and after the tree until global routing
+showed their detours. A margin holds only for the flow it was derived on. With the platform's values the
+same block needed 0.92, 0.55 and 0.55 ns (run s5).
+
+Taking the flow to a new block
+------------------------------
+
+A new block copies ``flow/platform/`` (the set-up, both cell lists and the fitted figures), the Makefile's
+stamps, the hooks, ``flow/eco/`` and ``checks/``. Its first routed build runs with this block's fitted values
+and no stage margin. Sign-off of that build gives the extraction, and the project's RC check refits the values
+on it and writes a new ``fitted_rc.tsv`` into its work folder, which replaces this one. The stage-margin
+check on the same build gives the margins for ``flow/stage_margins.mk``. Both are judged again on the next
+build, and neither should be refitted on the run it is judged on.
+
+These settings are Marietta-HPP's own and are written again for a new block: the floorplan generator
+(outline, macro rows, pin order, lane quarters and bands), the memory list, the clock trunk and its taps,
+the number of scan chains and their domains, the placement density, the fences of the mapper output stages,
+and the supply feed points under the chip's straps.
