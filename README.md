@@ -7,64 +7,85 @@ with SPE-valid and J1 flags, reordered by a programmable slot map. A 32-bit requ
 writes the maps and reads status and justification counts. It is one flat block, `marietta_hpp`, in IHP
 SG13G2 at a 140 MHz system clock, with about 41,000 cells and ten SRAM macros.
 
-![Routed layout, run s4](runs/routed.png)
+![Routed block, run s9](runs/layout.png)
 
-The picture is the routed design of run s4: the west control region with the six 64x64 memories in facing
-pairs, and four lane quarters, each with its upright two-port delay-line memory against the north edge.
+The picture is the routed block of run s9, drawn from its final DEF: standard-cell density in green, the six
+64x64 memories in facing pairs in the west control region, the four lane quarters (dashed lines), each with
+its upright two-port delay-line memory against the north edge, the south band (yellow), the mapper output
+stages fenced under their pins (orange), and the two clock trunks with their buffers (red).
 
 ## Status
 
-The block is routed to GDS at 140 MHz. `make signoff` from an empty build folder at commit 8c82bd0 gives
-SIGNOFF PASS from the sign-off command, with the record of figures written (run s4). The project's own checks
-for scan, reset, clock tree, utilization, current density and stage margins pass on that build. It is not yet
-signed off as a whole, because the own check of the capacitance fit fails (the RC row below).
+`make signoff` from an empty build folder at commit 1de7233 gives SIGNOFF PASS from the sign-off command, with
+the record of figures written (run s9). The block is not signed off as a whole, because the own check of the
+capacitance fit fails (39.0% of nets within 10%, target 95%). The capacitance target has been missed by four
+attempts (runs c1, c2, t3 and t4), and stays open in `signoff/pending` with its best figure and cause. Every
+other own check passes on run s9. Figures below come from run s9 unless a row names another.
 
-The RTL was frozen at commit d690287. A second review of the plan then showed that the slot order was not the
-standard STS-N byte-interleave order and that a failed member left the rest of its concatenation valid. The
-specification, model, bench and RTL were changed for both (commits 6db0c90 to 63af399), and the counter
-sweep's flag pick was split over two cycles after the first sign-off of that RTL failed setup on it (run s3,
-commit d49638d). After the freeze, a change to `rtl/` needs a reason from a report, a review or a failing
-test, written in its commit. The block's outline grew with the synthesized area, so integration must take
-the new outline. A review of the new path resolution added two bench cases after s4, and the sign-off
-command's function checks pass with them on the same RTL (run f3). The stage margins were declared again
-from run s4, and a rebuild with them gave the same final DEF and netlist. Figures below come from run s4
-unless a row names another run.
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| System clock | 140 MHz (7.142 ns), slow corner, 5% OCV | setup slack +0.939 ns (func, slow) | met |
+| Line clock | 77.76 MHz (12.86 ns) | included in the worst slack above | met |
+| Hold | closes at the fast corner | +0.069 ns (fast), +0.238 ns (slow) | met |
+| Scan shift | 25 MHz | setup +5.428 ns, hold +0.069 ns | met |
+| Throughput | 0.99 words per cycle or more | 1.000 (bench `full_rate`) | met |
+| Pointer pass | 100 cycles after the last H2 word at most | 94 (full rate), 86 (line rate), from the bench | met |
+| Cells | planned 41,000, ceiling 64,000 | 40,920 synthesized (38,809 without buffers and ties) | met |
+| Starting utilization | 50% | 50.0% at the floorplan, 56.1% final | met |
+| Outline | 4:1 strip; die at most 3,627,000 um2 | die 3,762.72 x 963.90 um (3,626,886 um2), core 3,742.56 x 941.22 um | met |
+| Insertion delay | 3.0 ns | 2.423 ns (sys_clk, slow, memories included) | met |
+| Skew | 0.6 ns | 0.331 ns (sys_clk, slow, over flops and memories) | met |
+| Static IR drop | 2% per rail, shared with the chip | 0.188% (VSS; VDD 0.14%), with the chip's straps as the only feed | met |
+| DC current density | kit's limits | worst 0.249 of the limit (Metal1); stripes and via stacks held too | met |
+| Routing layers | signals on Metal1 to Metal5 | no wire above Metal5 | met |
+| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, no antenna violation | met; extra and density rules not run |
+| Scan chains | 8 (1 line, 7 system), system chains within 10%, longest within 10% of the mean | line 1,184 flops, system 1,642 to 1,643; longest 3.7% over the mean | met |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 98.7% branches; 29 of 30 and 17 of 20 | met |
+| RC fitted to extraction | within 10% on 95% of nets over 100 um | 39.0% with the flow's fitted values at the slow and fast corners | open |
+| Stage margins | 0.15 ns on 95% of the 500 worst endpoints | margins of 0.60, 0.53 and 0.00 ns at placement, tree and global route leave 98.6%, 99.2% and 99.6% within | met; derived on run s6 and fixed before this run |
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| System clock | 140 MHz (7.142 ns), slow corner, 5% OCV | setup slack +0.245 ns (func, slow) | s4 | met |
-| Line clock | 77.76 MHz (12.86 ns) | included in the worst slack above | s4 | met |
-| Hold | closes at the fast corner | +0.067 ns (fast), +0.229 ns (slow) | s4 | met |
-| Scan shift | 25 MHz | setup +5.285 ns, hold +0.067 ns | s4 | met |
-| Throughput | 0.99 words per cycle or more | 1.000 | s4 (bench `full_rate`) | met |
-| Pointer pass | 100 cycles after the last H2 word at most | 94 (full rate), 86 (line rate) | s4 (bench) | met |
-| Cells | planned 41,000, ceiling 64,000 | 40,920 synthesized (38,809 without buffers and ties) | s4 | met |
-| Starting utilization | 50% | 50.0% at the floorplan, 56.4% final | s4 | met |
-| Outline | 4:1 strip | core 3,742.56 x 941.22 um, die 3,762.72 x 963.90 um | s4 | met |
-| Insertion delay | 3.0 ns | 2.416 ns (sys_clk, slow, memories included) | s4 | met |
-| Skew | 0.6 ns | 0.309 ns (sys_clk, slow, over flops and memories) | s4 | met |
-| Static IR drop | 2% per rail | 0.345% | s4 | met |
-| DC current density | kit's limits | worst 0.69 of the limit (Metal1) | s4 | met |
-| Routing layers | signals on Metal1 to Metal5 | no wire above Metal5 | s4 | met |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, no antenna violation | s4 | met; extra and density rules not run |
-| Scan chains | 8 (1 line, 7 system), balanced within 10% | line 1,184 flops, system 1,642 to 1,643 | s4 | system chains met; the line chain is 28% shorter, since the line domain has only 1,184 flops |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 98.7% branches; 29 of 30 and 17 of 20 | s4 | met |
-| RC fitted to extraction | within 10% on 95% of nets over 100 um | 33.8% with the flow's layer RC, 42.3% with fitted constants | s4 | open |
-| Stage margins | 0.15 ns on 95% of the 500 worst endpoints | margins of 0.97, 0.60 and 0.60 ns at placement, tree and global route leave 96.4%, 97.6% and 96.4% within | s4 | met; the stage reports apply them, repair does not yet |
+Since run s4 the closure work has changed the flow as follows, with a record of each decision in `runs/`:
 
-The design is not yet handed over: the capacitance target of the RC fit is missed. The flow's per-layer R
-and C are the platform's, with Metal5 capacitance 39% low and via resistance a tenth of the kit's. The fitted
-values (`flow/platform/fitted_rc.tcl`) are not in the flow: a trial with them (run c2) raised the share of
-nets within 10% only to 41%, because coupling spreads each layer's capacitance widely. The stage margins in
-`flow/stage_margins.mk` come from run s4 (run c1 gave the first ones), and each stage's report gives its
-worst slack less its margin. `make signoff` fails on the RC check until the target is met;
-`signoff/pending` lists it with its figures.
+- The technology set-up writes per-layer R and C, via resistance and placement wire values fitted at the
+  slow and fast corners to sign-off's extraction of run s5, and placement, the tree and global routing time
+  with them. The platform's values had half the extracted Metal5 capacitance.
+- Setup repair at placement, after the tree and on the global routes aims at each stage's margin. The
+  margins were derived on run b1, missed at placement and after the tree on run s6 once the fences and the
+  scan enable tree had changed the worst endpoints, and were derived again on run s6 for run s9.
+- The mapper output stages are fenced under their lanes' pins, which took the lanes' clock-to-output spread
+  from 1.68 ns (run s5) to 0.275 ns (run s9).
+- `scan_en` is a designed buffer tree, nine levels from the pin to every sink, in place of a chain of up to 34.
+- The repair on extracted wires is an ECO stage with its own database and report.
+- Sign-off feeds the supplies only where the chip's TopMetal2 straps cross the stripes, and the current
+  density check holds the stripes and via stacks as well as the rails.
+- Integration proves the placed netlist equal to the RTL, and new own checks hold the final netlist to the
+  approved and clock cell lists and the layout to distinct cell and net names. The cell-list check found 203
+  `buf_1` leaves that the tree builder had chosen on run s7, so other buffers are now barred while the trees
+  are built.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its sign-off run is s9: `make signoff` with `--record` from a clean
+checkout into an empty build folder at commit 1de7233, which gave SIGNOFF PASS with 29 checks passed, followed
+by `make handoff` from that build, whose view checks all pass. The figures in this README were compared with
+that run's report and hand-off report. The commits after 1de7233 change documents, run records, the pending
+list and one comment in a flow script, and no command.
+
+The block is not signed off as a whole, since one target stays missed after four attempts, and the release
+goes on from the routed database of run s9. The pending row:
+
+| Item | Best figure | Cause |
+|---|---|---|
+| RC fitted to extraction (own check `rc_correlation`) | 39.0% of 12,228 nets within 10% with the flow's values on run s9; 45.6% with the best per-layer fit (trial t4) | coupling to neighbours spreads a net's capacitance per micron from 0.115 to 0.210 fF/um, which no per-layer constant follows; double spacing on long nets did not route and holding back upper-layer capacity gained 3 points |
+
+Not run for the release: sign-off's extra DRC rules and density checks. The chip's TopMetal2 straps are an
+assumption (180 um pitch) until the chip's grid exists.
 
 ## Checking out and building
 
 The design needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the tools that
 `tools/README.rst` lists: synthesis, the router, the simulator and the equivalence checker, with Verilator,
-Yosys, OpenROAD and KLayout. Sign-off is the installed `signoff` command, configured in
+Yosys, OpenROAD, KLayout and ImageMagick. Sign-off is the installed `signoff` command, configured in
 `signoff/marietta_hpp.toml`; only its SIGNOFF PASS counts as signed off.
 
 The test command is
@@ -72,10 +93,10 @@ The test command is
     make ci
 
 which runs the model's own checks, regenerates the test cases and compares them with the committed ones, runs
-sign-off's lock, design, bench, coverage and mutant checks, runs the flow through placement, proves the
-synthesized netlist equal to the RTL, runs sign-off's early check on the placed DEF, and holds the placed
-design to the floorplan and scan targets (and shows that check failing on a deliberately bad layout). It
-prints a line for each step and the totals.
+sign-off's lock, design, bench, coverage and mutant checks, runs the flow through placement, proves the placed
+netlist equal to the RTL and shows that proof failing on a netlist with one gate changed, runs sign-off's early
+check on the placed DEF, and holds the placed design to the floorplan and scan targets (and shows that check
+failing on a deliberately bad layout). It prints a line for each step and the totals.
 
 | Target | What it builds |
 |---|---|
@@ -83,10 +104,13 @@ prints a line for each step and the totals.
 | `make synth` | the synthesized netlist and its cell report |
 | `make floorplan` | outline, memories, pins, power grid and scan flops |
 | `make place` | placed design, its DEF, timing report and picture |
-| `make cts`, `make grt`, `make route`, `make final` | clock trees, global and detailed routing, fill and GDS |
+| `make cts`, `make grt`, `make route` | clock trees, global and detailed routing |
+| `make eco` | the ECO stage: repair on extracted wires, with its own database and report |
+| `make final` | fill, final DEF, netlist, GDS, stage timing reports, the overview picture and the mapper and scan-enable reports |
 | `make signoff` | a build to GDS, the sign-off command in both modes at every corner, and the own checks in `checks/` |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC for chip integration |
-| `make equivalence` | proof that the synthesized netlist equals the RTL |
+| `make handoff` | GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC for each mode and the top's constraints, each checked against its source |
+| `make handoff-faults` | the hand-off checks on planted bad views |
+| `make equivalence` | proofs that the placed and the synthesized netlists equal the RTL |
 
 `build/` holds every result and may be a link to a larger disk.
 
@@ -95,12 +119,12 @@ prints a line for each step and the totals.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/`, `tests/cases/` | top-level testbench and its generated stimulus and expected files |
+| `tb/`, `tests/cases/` | top-level testbench and its generated stimulus and expected files, and the planted bad inputs of the checks |
 | `model/` | reference model and the generator of the test cases |
 | `constraints/` | timing constraints for the flow and the `func` and `shift` modes |
-| `flow/` | technology set-up, floorplan, power grid, scan and flow settings |
+| `flow/` | technology set-up, floorplan, power grid, scan, stage settings, ECO stage and hand-off |
 | `tools/` | the tool-specific scripts and their versions |
-| `signoff/` | sign-off configuration and the specification's locked limits |
-| `checks/` | the project's own sign-off checks: scan shift, four-state reset, clock tree, utilization, current density, RC and stage-margin correlation |
-| `doc/` | plan, interface specification, design review, verification, integration notes |
+| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
+| `checks/` | the project's own sign-off checks: scan shift, four-state reset, clock tree, cell lists, utilization, current density, RC and stage-margin correlation |
+| `doc/` | plan, interface specification, design review, verification, integration notes, flow notes for later blocks |
 | `runs/` | the table of runs and a record of each run that decided something |
