@@ -687,7 +687,7 @@ ignored.
    * - 6
      - FLAGS_CLEAR
      - 1
-     - bit 0: LOA, bit 1: DROP, bit 2: ABORT, bit 3: pass maximum
+     - bit 0: LOA, bit 1: DROP, bit 2: ABORT, bit 3: pass maximum, bit 4: LOP, bit 5: AIS
      -
 
 Response packets
@@ -734,8 +734,8 @@ short is a packet whose ``cfg_req_last`` comes early; the next word starts a new
      - ``[31:29]`` state (0 NORM, 1 AIS, 2 LOP, 4 CONC, 5 AIS-C, 6 LOP-C), ``[28]`` valid, ``[27]`` increment,
        ``[26]`` decrement, ``[9:0]`` pointer, all from the slot's active entry
    * - FLAGS_READ
-     - ``[0]`` LOA, ``[1]`` DROP, ``[2]`` ABORT, ``[8]`` swap pending, ``[9]`` aligned, ``[10]`` active page,
-       ``[23:16]`` largest pass time, ``[31:24]`` last pass time
+     - ``[0]`` LOA, ``[1]`` DROP, ``[2]`` ABORT, ``[4]`` LOP, ``[5]`` AIS, ``[8]`` swap pending, ``[9]`` aligned,
+       ``[10]`` active page, ``[23:16]`` largest pass time, ``[31:24]`` last pass time
 
 Unused bits are 0.
 
@@ -754,12 +754,29 @@ Flags
        system side is out of reset; words are dropped then
    * - ABORT (sticky)
      - a pointer pass is aborted
+   * - LOP (sticky)
+     - a pointer pass interprets a slot and leaves it in LOP or LOP-C
+   * - AIS (sticky)
+     - a pointer pass interprets a slot and leaves it in AIS or AIS-C
    * - pass time
      - ``sys_clk`` cycles from the cycle in which the last H2 word is taken from the FIFO to the end of the
        pass, saturating at 255, for the last completed pass; the largest is kept until cleared
 
-A sticky flag stays set until cleared by FLAGS_CLEAR or ``sys_rst_n``. FLAGS_CLEAR with bit 3 sets the
-largest pass time to 0.
+A sticky flag stays set until cleared by FLAGS_CLEAR or ``sys_rst_n``. Each sticky flag has the same bit in
+FLAGS_READ and FLAGS_CLEAR, so a driver can clear exactly the flags it has just read by sending the low byte
+of the data word back as the index. FLAGS_CLEAR with bit 3 sets the largest pass time to 0, and bit 3 of FLAGS_READ is always 0.
+
+LOP and AIS summarize the path alarms, so that software does not need 192 STATUS_READ requests to learn that a
+path is in alarm. While a slot stays in one of the flag's states, every pass sets the flag again, so a clear
+is undone by the next pass. A flag is set from the interpreter's result, before the pass ends, and is
+therefore read as set by any FLAGS_READ that starts after the pass has ended. Because every entry is in LOP
+after ``sys_rst_n``, the first passes after a system reset set LOP until every slot has left LOP. An aborted
+pass sets a flag if one of the slots that it interpreted before the abort was left in the flag's states;
+which slots those are is not defined (see Pointer pass), so whether an aborted pass sets the flag is free.
+A pass that is not started sets nothing.
+
+LOP and AIS, bits 4 and 5 of both commands, are new in release 1.1. In release 1.0 these bits read 0 and
+FLAGS_CLEAR ignores them, so a driver written for release 1.0 that clears the bits it read works on both.
 
 Requests meeting on one resource
 --------------------------------
@@ -802,8 +819,8 @@ Resets
    * - ``line_rst_n`` alone
      - The line side is reset and the FIFO is flushed from both sides. The system side drops alignment,
        aborts a pass in progress, discards the words not yet sent, sets DROP, and waits for the next
-       ``line_frame`` once the line side is out of reset. Maps, counters, the pointer table, the flags and
-       configuration are kept, and configuration goes on being served.
+       ``line_frame`` once the line side is out of reset. Maps, counters, the pointer table, the sticky
+       flags (LOP and AIS too) and configuration are kept, and configuration goes on being served.
    * - ``test_mode`` = 1
      - Both resets act directly on the registers, without the synchronizers.
 
