@@ -339,3 +339,6 @@ FORCE:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# RELEASE 1.1
+include eco/eco.mk

@@ -1,0 +1,108 @@
+# RELEASE 1.1 ECO
+# The release 1.0 sources stay as they are, so that make rebuilds its
+# database. The patches in eco/ are applied to a copy of the sources, the
+# cases are generated again from the patched model, and the copy is
+# synthesized on its own. The ECO stage then carries the changed registers'
+# cones into the release database.
+ECO_DIR = $(BUILD)/eco
+ECO_SOURCE = $(ECO_DIR)/source
+# Sign-off's design file names the copy relative to the project's root, so
+# that a copy of the project and its build reads its own sources.
+ECO_SOURCE_NAME = $(BUILD_DIR)/eco/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/1_2_yosys.v
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
+ECO_REPORTS = $(REPORTS_DIR)/eco
+
+include tools/eco.mk
+
+ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/* model/*.py) design.json $(ECO_PATCHES) eco/design_file.py
+ECO_SYNTH_INPUTS = $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk $(STAMPS)/platform.sum $(STAMPS)/eco_source.sum
+
+$(STAMPS)/eco_source.sum: FORCE
+	$(call inputs_stamp,$@,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE_NAME))
+
+$(STAMPS)/eco_synth.sum: $(STAMPS)/eco_source.sum FORCE
+	$(call inputs_stamp,$@,$(ECO_SYNTH_INPUTS),)
+
+# SOURCES
+.PHONY: eco-source eco-synth
+eco-source: $(STAMPS)/eco_source.done
+
+$(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb model design.json $(ECO_SOURCE)
+	for patch in $(abspath $(ECO_PATCHES)); do \
+		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	cd $(ECO_SOURCE) && $(PYTHON) -B model/make_cases.py --out tests/cases > /dev/null
+	$(PYTHON) -B eco/design_file.py --source $(ECO_SOURCE_NAME) --out $(ECO_SOURCE)/design.json
+	touch $@
+
+# SYNTHESIS
+# The same script and settings as the release, on the patched copy.
+eco-synth: $(STAMPS)/eco_synth.done
+
+$(STAMPS)/eco_synth.done: export SYNTH_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+$(STAMPS)/eco_synth.done: export SYNTH_NETLIST = $(ECO_NETLIST)
+$(STAMPS)/eco_synth.done: export SYNTH_REPORTS = $(ECO_SYNTH_DIR)/reports
+$(STAMPS)/eco_synth.done: export SYNTH_STAGES = $(ECO_SYNTH_DIR)/stages
+$(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sum $(STAMPS)/eco_source.done $(STAMPS)/platform.done
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(ECO_SYNTHESIZE) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) flow/scripts/count_cells.py --liberty $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) \
+		--netlist $(ECO_NETLIST) --top $(DESIGN_NAME) --json $(ECO_SYNTH_DIR)/cells.json \
+		--approved flow/platform/cells_approved.txt > $(ECO_SYNTH_DIR)/synth_cells.txt
+	cat $(ECO_SYNTH_DIR)/synth_cells.txt
+	touch $@
+
+# LAYOUT
+# The release database after its fill is the start. The flow's own steps then
+# write the final database, netlist, wires and GDS of the ECO, as a variant
+# of the flow beside the release.
+ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
+ECO_LAYOUT_INPUTS = flow/eco/cone_patch.py flow/eco/functional_eco.tcl flow/scan/scan_common.tcl checks/netlist.py \
+	$(STAMPS)/final.sum $(STAMPS)/eco_synth.sum
+ECO_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
+
+$(STAMPS)/eco_layout.sum: $(STAMPS)/eco_synth.sum $(STAMPS)/final.sum FORCE
+	$(call inputs_stamp,$@,$(ECO_LAYOUT_INPUTS),$(NUM_CORES))
+
+.PHONY: eco-layout
+eco-layout: $(STAMPS)/eco_layout.done $(ECO_REPORTS)/final_timing_func.txt $(ECO_REPORTS)/final_timing_shift.txt \
+	$(ECO_REPORTS)/scan_enable.txt $(ECO_REPORTS)/final.png
+
+$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.sum $(STAMPS)/eco_synth.done $(STAMPS)/final.done
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN_NAME)/eco \
+		$(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN_NAME)/eco $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN_NAME)/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/5_0_release.odb
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_0_release.sdc
+	cp $(RESULTS_DIR)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(PYTHON) -B flow/eco/cone_patch.py --old $(RESULTS_DIR)/1_2_yosys.v --new $(ECO_NETLIST) --layout $(RESULTS_DIR)/6_final.v \
+		--models $(ECO_MODELS) --liberty $(SYNTH_CELL_LIBS) --top $(DESIGN_NAME) \
+		--tcl $(ECO_DIR)/edits.tcl --report $(ECO_REPORTS)/cones.txt
+	ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_REPORT=$(ECO_REPORTS)/eco.txt ECO_SCRIPTS=$(abspath flow/eco) \
+		$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco/functional_eco.tcl) RUN_LOG_NAME_STEM=5_4_functional_eco
+	$(ECO_FLOW_MAKE) do-5_route do-5_route.sdc do-finish do-gds
+	touch $@
+
+# REPORTS
+$(ECO_REPORTS)/final_timing_%.txt: $(STAMPS)/eco_layout.done flow/scripts/stage_timing.tcl
+	$(MAKE) --no-print-directory REPORTS_DIR=$(ECO_REPORTS) RESULTS_DIR=$(ECO_RESULTS) eco-stage-timing-$*
+
+eco-stage-timing-%:
+	$(call stage_timing,final,$*)
+
+$(ECO_REPORTS)/scan_enable.txt: $(STAMPS)/eco_layout.done flow/scripts/scan_enable_timing.tcl
+	$(SCRIPT_ENV) RESULTS_DIR=$(ECO_RESULTS) STAGE=final $(PNR_RUN) flow/scripts/scan_enable_timing.tcl \
+		> $(ECO_REPORTS)/scan_enable.log 2>&1 || { tail -n 20 $(ECO_REPORTS)/scan_enable.log; exit 1; }
+	grep -A3 '^scan_en, ' $(ECO_REPORTS)/scan_enable.log > $@
+	cat $@
+
+$(ECO_REPORTS)/final.png: $(STAMPS)/eco_layout.done flow/scripts/save_picture.tcl
+	$(SCRIPT_ENV) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_ROUTED=1 $(PICTURE)
