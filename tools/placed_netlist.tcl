@@ -1,13 +1,13 @@
 read_db $::env(NETLIST_ODB)
 
 # PHYSICAL-ONLY CELLS
-# write_verilog keeps fill, decap, tap and end cells, which have no function,
+# write_verilog keeps fill, decap, tap, end and antenna cells, which have no function,
 # so their masters are named for removal.
 set physical {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
-  if { $type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type] } {
+  if { $type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type] } {
     lappend physical [$master getName]
   }
 }
