@@ -17,11 +17,14 @@ check_start() {
     CHECK=$1
     cd "$ROOT"
     BUILD=$(realpath -m "${2:-build}")
-    RESULTS=$BUILD/flow/results/ihp-sg13g2/$DESIGN/base
-    SIGNOFF_OUT=$BUILD/signoff/$DESIGN
+    # The release 1.1 ECO is the flow's variant eco, signed off as marietta_hpp-eco
+    VARIANT=${VARIANT:-base}
+    RESULTS=$BUILD/flow/results/ihp-sg13g2/$DESIGN/$VARIANT
+    SIGNOFF_OUT=$BUILD/signoff/${SIGNOFF_NAME:-$DESIGN}
     PLATFORM=$BUILD/platform
     KIT=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
     WORK=$BUILD/checks/$CHECK
+    [ "$VARIANT" = base ] || WORK=$BUILD/checks/$VARIANT/$CHECK
     [ -d "$BUILD" ] || fail "no build folder $BUILD"
     rm -rf "$WORK"
     mkdir -p "$WORK" || fail "cannot make $WORK"

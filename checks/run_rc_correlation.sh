@@ -6,7 +6,7 @@ check_start rc_correlation "${1:-}"
 signoff_folder "${2:-}"
 
 DEF=$RESULTS/6_final.def
-GLOBAL_ROUTES=$RESULTS/5_1_grt.odb
+GLOBAL_ROUTES=${GLOBAL_ROUTES:-$RESULTS/5_1_grt.odb}
 FLOW_RC=$PLATFORM/setRC_slow.tcl
 TECH_LEF=$PLATFORM/lef/sg13g2_tech.lef
 need "$DEF" "$GLOBAL_ROUTES" "$PLATFORM"/setRC_{typical,slow,fast}.tcl "$TECH_LEF"

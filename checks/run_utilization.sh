@@ -4,7 +4,7 @@ source "$(dirname "$0")/common.sh"
 check_start utilization "${1:-}"
 
 DEF=$RESULTS/6_final.def
-SYNTHESIZED=$RESULTS/1_2_yosys.v
+SYNTHESIZED=${SYNTHESIZED:-$RESULTS/1_2_yosys.v}
 need "$DEF" "$SYNTHESIZED"
 layout_lefs
 

@@ -18,12 +18,15 @@ ECO_REPORTS = $(REPORTS_DIR)/eco
 include tools/eco.mk
 
 ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/* model/*.py) design.json $(ECO_PATCHES) eco/design_file.py
-ECO_SYNTH_INPUTS = $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk $(STAMPS)/platform.sum $(STAMPS)/eco_source.sum
+# Synthesis depends on the patched RTL alone, so a change of the model or
+# the testbench does not redo it. The copy is made before its files are hashed.
+ECO_SYNTH_INPUTS = $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk $(STAMPS)/platform.sum \
+	$(wildcard $(ECO_SOURCE)/rtl/*.sv)
 
 $(STAMPS)/eco_source.sum: FORCE
 	$(call inputs_stamp,$@,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE_NAME))
 
-$(STAMPS)/eco_synth.sum: $(STAMPS)/eco_source.sum FORCE
+$(STAMPS)/eco_synth.sum: $(STAMPS)/eco_source.done FORCE
 	$(call inputs_stamp,$@,$(ECO_SYNTH_INPUTS),)
 
 # SOURCES

@@ -1,0 +1,12 @@
+deliberate test bug: LOP is cleared by FLAGS_CLEAR bit 3 instead of bit 4
+--- a/build/eco/source/rtl/hpp_cfg_control.sv
++++ b/build/eco/source/rtl/hpp_cfg_control.sv
+@@ -247,7 +247,7 @@
+       loa <= realign | (loa & ~(flags_clear & index[0]));
+       drop <= ~sys_flush_rst_n | (drop & ~(flags_clear & index[1]));
+       abort <= pass_abort | (abort & ~(flags_clear & index[2]));
+-      lop <= pass_lop | (lop & ~(flags_clear & index[4]));
++      lop <= pass_lop | (lop & ~(flags_clear & index[3]));
+       ais <= pass_ais | (ais & ~(flags_clear & index[5]));
+     end
+   end
