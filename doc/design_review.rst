@@ -257,3 +257,132 @@ findings:
        after the last write-back.
      - bench run ``full_rate``: member 191 of the STS-192c in AIS-C for one region. With the resolution
        started a cycle early in a copy of the RTL, the run failed on that region.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the LOP and AIS summary flags as a functional ECO on the release 1.0 database. The change
+plan had one review before any work (ER rows). The ECO's implementation plan had one more, by a reviewer
+who had no part in it and had only the changed interface specification and that plan (EIR rows). Runs named
+below are described in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ER-1
+     - LOP at FLAGS_READ bit 3 but FLAGS_CLEAR bit 4, where bit 3 clears the pass maximum. A driver that
+       clears what it read sends 0x08 for LOP alone, clears only the pass maximum, and LOP never clears.
+       Specification, model and RTL would agree, so no test would see it.
+     - medium
+     - Each new flag has the same bit in both commands, LOP bit 4 and AIS bit 5, and read bit 3 stays 0.
+     - bench runs ``alarms`` and ``config``: clears with the low byte just read (0x11, 0x21, 0x10), and
+       0x0F with LOP set, which must leave LOP set; planted fault ``lop_cleared_by_bit3``
+   * - ER-2
+     - The new flops hung on the nearest system reset branch, the flush reset, are cleared by
+       ``line_rst_n`` alone. Hung on a gated clock leaf (counter or response clocks), a one-cycle set is
+       lost while the gate is closed.
+     - medium
+     - Clock and reset nets are taken from the resynthesized netlist: an ungated ``sys_clk`` leaf that
+       clocks flip-flops alone, and the buffer tree of the main system reset.
+     - bench run ``reset_line`` (LOP and AIS set through a line reset and read in its first cycle after);
+       planted fault ``flags_on_flush_reset``; sign-off equivalence of the ECO netlist (clocks, resets)
+   * - ER-3
+     - The scan enable tree's leaves nearly all drive exactly 8 pins and are held from repair. Two new
+       scan enable pins on the nearest leaf make a fanout of 9.
+     - medium
+     - Loads are counted as each pin is connected. No last-level net had room for both pins, so the ECO
+       adds a last-level buffer on a net one level up. The stage stops on any net it touched over 8 loads.
+     - sign-off electrical check on the ECO; scan enable report (9 levels to all 12,941 sinks); scan shift
+       check on the ECO layout
+   * - ER-4
+     - Frozen-figure goals equal to the patch alone fail on the first clean run: connection cells, antenna
+       diodes and the router's rerouted neighbours are not in the patch.
+     - low
+     - Goals set before the run from the edit list, with the named scan enable buffer, 10 diodes and 1.3
+       rerouted neighbours for each edited net.
+     - sign-off goals on the ECO run
+   * - ER-5
+     - Sign-off's mutant draw cannot be aimed at the few new expressions, so mutants could pass with none
+       in the new logic.
+     - low
+     - Planted faults in the ECO configuration, each required to fail the bench.
+     - sign-off faults on the ECO configuration: ``clear_over_set``, ``lop_cleared_by_bit3``,
+       ``flags_on_flush_reset``, ``ais_c_missing``
+   * - EIR-1
+     - Nothing in sign-off checks the scan stitching of the new flops. Equivalence holds ``scan_en`` at 0,
+       LVS compares against the same netlist, and shift timing sees no arc for a missing connection.
+     - high
+     - None needed in the plan: the project's scan shift check traces and shifts every chain of the ECO's
+       routed netlist. The plan now says so.
+     - scan shift check on the ECO layout
+   * - EIR-2
+     - The plan put the fallback scan enable buffer on a "second-level net", which reads as the second
+       level from the port, three buffers deep instead of nine.
+     - medium
+     - Wording only. The tree's levels are counted from the sinks, and the buffer goes on a net one level
+       above the last, so its sinks are nine buffers from the port. The plan now says so.
+     - scan enable report on the ECO layout: buffer levels 9 to 9
+   * - EIR-3
+     - If loads were counted once before connecting, the two reset pins could both take a net with 7 loads.
+     - medium
+     - Loads are counted as each pin is connected, and the stage stops on any touched net over 8 loads.
+     - ECO stage report; sign-off electrical check
+   * - EIR-4
+     - "A valid result" could read as the context memory write, which the init sweep also does, so LOP
+       would read 1 before the first frame.
+     - medium
+     - Wording: the set is the walk's result valid, which marks the results of a pass step and never the
+       init sweep. The specification now says that LOP and AIS read 0 until the first pass.
+     - bench run ``reset_sys``: FLAGS_READ in the first ready cycle after the reset reads both clear
+   * - EIR-5
+     - A clock leaf that drives clock gates or memories is balanced to those pins, so a flop on it would
+       be clocked early, with hold risk on the new scan hops. The stage ran no timing.
+     - medium
+     - Only leaves whose every load is a flip-flop clock pin are taken. The stage stops on negative
+       setup or hold in the router's timing after routing.
+     - sign-off slack in func and shift at both corners on the ECO
+   * - EIR-6
+     - Fillers removed by nearness alone can leave only fragments, so a new cell finds no legal site near
+       its logic.
+     - medium
+     - Each cell takes the nearest run of abutting fillers at least as wide as itself and is put there,
+       legal as it stands. The stage stops if a cell lies over 50 um from its start.
+     - ECO stage report
+   * - EIR-7
+     - Old wires could stay on rewired pins, and stubs of removed gates could raise antenna ratios.
+     - medium
+     - None needed in the plan beyond wording: every net that gained, lost or changed a pin is routed
+       again, and antennas, DRC and wiring are checked on the whole design.
+     - ECO stage checks; sign-off routing, antenna and LVS on the ECO
+   * - EIR-8
+     - Goals taken from the stage's own output would make the frozen check circular, and fill would fail
+       it if counted.
+     - medium
+     - Goals come from the edit list and a stated allowance, set before the sign-off run. Sign-off's
+       frozen figures do not count fill cells.
+     - sign-off goals on the ECO run
+   * - EIR-9
+     - A net matched in the synthesized netlist may be driven by a buffer that repair removed, so its
+       driver is missing from the layout.
+     - low
+     - Matches are taken only where the layout still has the driver, gates before buffers, and the stage
+       stops on any source that it cannot find.
+     - ECO stage; equivalence of the ECO's routed netlist against the patched RTL
+   * - EIR-10
+     - "Whether an aborted pass sets the flag is free" allowed a set with every slot in NORM.
+     - low
+     - The specification now says that an aborted pass sets a flag only if a slot that it interpreted was
+       left in the flag's states.
+     - bench runs ``alignment`` and ``reset_line``: aborted passes accept either value where such a slot
+       exists, and a flag set before is never lost
+   * - EIR-11
+     - "Read as set by any FLAGS_READ that starts after the pass has ended" names no port event.
+     - low
+     - The specification now bounds it from the last H2 word taken from the FIFO, as the pass time is.
+     - bench runs ``alarms`` and ``pointer_events``: a read after each pass

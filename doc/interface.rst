@@ -768,11 +768,13 @@ of the data word back as the index. FLAGS_CLEAR with bit 3 sets the largest pass
 
 LOP and AIS summarize the path alarms, so that software does not need 192 STATUS_READ requests to learn that a
 path is in alarm. While a slot stays in one of the flag's states, every pass sets the flag again, so a clear
-is undone by the next pass. A flag is set from the interpreter's result, before the pass ends, and is
-therefore read as set by any FLAGS_READ that starts after the pass has ended. Because every entry is in LOP
-after ``sys_rst_n``, the first passes after a system reset set LOP until every slot has left LOP. An aborted
-pass sets a flag if one of the slots that it interpreted before the abort was left in the flag's states;
-which slots those are is not defined (see Pointer pass), so whether an aborted pass sets the flag is free.
+is undone by the next pass. A flag is set from the interpreter's result, before the pass ends, so a
+FLAGS_READ whose header is taken 100 ``sys_clk`` cycles or more after the pass's last H2 word is taken from
+the FIFO reads it set (see Pointer pass). Because every entry is in LOP after ``sys_rst_n``, the first passes
+after a system reset set LOP until every slot has left LOP. The init sweep after a reset interprets no slot
+and sets nothing, so FLAGS_READ returns LOP and AIS as 0 until the first pass. An aborted pass sets a flag
+only if a slot that it interpreted before the abort was left in the flag's states. Which slots those are is
+not defined (see Pointer pass), so where such a slot exists, whether the aborted pass sets the flag is free.
 A pass that is not started sets nothing.
 
 LOP and AIS, bits 4 and 5 of both commands, are new in release 1.1. In release 1.0 these bits read 0 and
