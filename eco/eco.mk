@@ -1,9 +1,10 @@
 # RELEASE 1.1 ECO
 # The release 1.0 sources stay as they are, so that make rebuilds its
-# database. The patches in eco/ are applied to a copy of the sources, the
-# cases are generated again from the patched model, and the copy is
-# synthesized on its own. The ECO stage then carries the changed registers'
-# cones into the release database.
+# database. The patches in eco/ are applied to a copy of the sources and of
+# the specification, which the model's tests read. The cases are generated
+# again from the patched model, and the copy is synthesized on its own. The
+# ECO stage then carries the changed registers' cones into the release
+# database.
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/source
 # Sign-off's design file names the copy relative to the project's root, so
@@ -17,7 +18,7 @@ ECO_REPORTS = $(REPORTS_DIR)/eco
 
 include tools/eco.mk
 
-ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/* model/*.py) design.json $(ECO_PATCHES) eco/design_file.py
+ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/* model/*.py) doc/interface.rst design.json $(ECO_PATCHES) eco/design_file.py
 # Synthesis depends on the patched RTL alone, so a change of the model or
 # the testbench does not redo it. The copy is made before its files are hashed.
 ECO_SYNTH_INPUTS = $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk $(STAMPS)/platform.sum \
@@ -35,8 +36,9 @@ eco-source: $(STAMPS)/eco_source.done
 
 $(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sum
 	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
+	mkdir -p $(ECO_SOURCE)/tests $(ECO_SOURCE)/doc
 	cp -r rtl tb model design.json $(ECO_SOURCE)
+	cp doc/interface.rst $(ECO_SOURCE)/doc
 	for patch in $(abspath $(ECO_PATCHES)); do \
 		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
