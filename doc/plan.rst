@@ -324,6 +324,16 @@ were derived on run s6 and fixed before runs s7 to s9. The first ones, derived o
 stages were fenced, held only on the global routes of run s6. Only clock cells may drive clock nets, so the tree's
 buffers are kept from that repair, and other buffers are barred while the trees are built.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the sticky flags LOP and AIS to FLAGS_READ and FLAGS_CLEAR, so that software learns from
+one read whether any path is in alarm. The pointer pass reports each stepped slot that it leaves in LOP or
+LOP-C, or in AIS or AIS-C, and the configuration control keeps the flags in the main system reset domain
+beside LOA, DROP and ABORT. The two flops and 26 gates go into the release 1.0 layout as a functional ECO,
+which the document Release 1.1 ECO describes. Sizes, floorplan, clocks and budgets above are unchanged, one
+system scan chain grows by two flops, and the scan enable tree gains one last-level buffer.
+
 Figures the testbench reports
 -----------------------------
 
