@@ -79,7 +79,7 @@ $(STAMPS)/eco_layout.sum: $(STAMPS)/eco_synth.sum $(STAMPS)/final.sum FORCE
 
 .PHONY: eco-layout
 eco-layout: $(STAMPS)/eco_layout.done $(ECO_REPORTS)/final_timing_func.txt $(ECO_REPORTS)/final_timing_shift.txt \
-	$(ECO_REPORTS)/scan_enable.txt $(ECO_REPORTS)/final.png
+	$(ECO_REPORTS)/scan_enable.txt $(ECO_REPORTS)/final.png $(ECO_REPORTS)/overview.png
 
 $(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.sum $(STAMPS)/eco_synth.done $(STAMPS)/final.done
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN_NAME)/eco \
@@ -111,3 +111,9 @@ $(ECO_REPORTS)/scan_enable.txt: $(STAMPS)/eco_layout.done flow/scripts/scan_enab
 
 $(ECO_REPORTS)/final.png: $(STAMPS)/eco_layout.done flow/scripts/save_picture.tcl
 	$(SCRIPT_ENV) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_ROUTED=1 $(PICTURE)
+
+# The release's overview with the ECO's cells marked
+$(ECO_REPORTS)/overview.png: $(STAMPS)/eco_layout.done flow/scripts/overview_picture.py
+	$(PYTHON) flow/scripts/overview_picture.py --def $(ECO_RESULTS)/6_final.def \
+		--lef $(PLATFORM_OUT)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lef/$(macro).lef) \
+		--floorplan $(FLOORPLAN_OUT)/floorplan.json --mark '^(eco_|u_cfg_control[.](lop|ais)[$])' $@

@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan generator")
     parser.add_argument("--title", default="")
+    parser.add_argument("--mark", help="components whose names match this pattern are drawn as hollow squares")
     parser.add_argument("png")
     args = parser.parse_args()
 
@@ -160,13 +161,26 @@ def main():
             a, b = px(x, y)
             shapes.append(f'<circle cx="{a:.1f}" cy="{b:.1f}" r="3.5" fill="#ff3030"/>')
 
+    # MARKED CELLS
+    marked = 0
+    if args.mark:
+        pattern = re.compile(args.mark)
+        for name, master, x, y, orient in components:
+            if pattern.search(name.replace("\\", "")):
+                a, b = px(x, y)
+                shapes.append(f'<rect x="{a - 5:.1f}" y="{b - 5:.1f}" width="10" height="10" fill="#ff40ff"/>')
+                shapes.append(f'<rect x="{a - 2:.1f}" y="{b - 2:.1f}" width="4" height="4" fill="#101418"/>')
+                marked += 1
+        if not marked:
+            fail(f"no component matches {args.mark}")
+
     svg = Path(args.png).with_suffix(".svg")
     svg.write_text(f'<svg xmlns="http://www.w3.org/2000/svg" width="{WIDTH_PX}" height="{height_px}">\n'
                    + "\n".join(shapes) + "\n</svg>\n")
     result = subprocess.run(["magick", str(svg), "-colors", "64", f"PNG8:{args.png}"], capture_output=True, text=True)
     if result.returncode != 0 or not Path(args.png).is_file():
         fail(f"magick could not write {args.png}: {result.stderr.strip()}")
-    print(f"overview_picture: {args.png}, {len(macros)} macros, {len(trunks)} trunk segments, {len(fences)} fences")
+    print(f"overview_picture: {args.png}, {len(macros)} macros, {len(trunks)} trunk segments, {len(fences)} fences, {marked} marked")
 
 
 if __name__ == "__main__":
