@@ -2,14 +2,15 @@ Integration notes
 =================
 
 These notes are for the chip team that places Marietta-HPP between the line-overhead block to the north and
-the mapper to the south. Figures come from run s9, the sign-off run of release 1.0 at commit 1de7233, unless
-they name another.
+the mapper to the south. Figures come from run s10, the sign-off run of release 1.1 at commit 6ca505f, and are
+those of its ECO layout, unless they name another. Release 1.1 adds the LOP and AIS flags of the interface
+specification and changes no port, pin, outline, budget or supply connection of release 1.0.
 
 Views
 -----
 
 ``make handoff`` writes the views below from the routed database. Figures in this section come from the
-hand-off of run s9.
+hand-off of run s10, written from the ECO's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,7 @@ Parasitics
 The router extracts every net with the flow's rules and the kit's cut resistance. The rules hold a single
 model, so the slow and fast files are the nominal extraction with its capacitance scaled by 1.12 and 0.88
 and its resistance unchanged. Sign-off makes its RC corners on this kit the same way. The extraction holds
-56,663 nets, 1,019.5 pF and 12,727 kohm in total. Sign-off's own extraction of the same layout gives 1,013.1 pF.
+56,684 nets, 1,021.8 pF and 12,741 kohm in total. Sign-off's own extraction of the same layout gives 1,015.4 pF.
 
 Timing views
 ~~~~~~~~~~~~
@@ -57,7 +58,8 @@ and its constraints file sets a derate of 1 on the instance.
 
 The views hold no clock uncertainty in their setup and hold arcs, and the top applies its own. The minimum
 period of each clock pin is the block's own with its setup uncertainty included. In ``func`` at the slow
-corner this is 6.212 ns for ``sys_clk`` and 3.424 ns for ``line_clk``. The arcs are tables over input
+corner this was 6.212 ns for ``sys_clk`` and 3.424 ns for ``line_clk`` on the views of run s9, and the ECO
+leaves the worst setup slack of either clock unchanged (run s10). The arcs are tables over input
 transition and output load, and the clock ports are taken as ideal, so the top's own drivers and loads
 apply. Time the views with propagated clocks. With ideal clocks the timer subtracts the block's insertion
 delay from every arc.
@@ -218,9 +220,12 @@ fourfold. Each crossing feeds at most its stripe's 2.0 mA, which a single TopVia
    * - the straps' crossings only
      - 0.188% (2.26 mV, VSS), with VDD at 0.14% (1.71 mV)
      - s9
+   * - the straps' crossings only, release 1.1 ECO
+     - 0.188% (2.26 mV, VSS), with VDD at 0.14% (1.71 mV)
+     - s10
 
 The block uses 0.19% of the 2% limit, so the chip's grid, straps and pads included, may take the remaining
-1.81% (21.7 mV). The workload draws 61.5 mW. The drop of run e1 came from a dense cluster of cells at the
+1.81% (21.7 mV). The workload draws 61.5 mW (61.49 mW on the ECO of run s10). The drop of run e1 came from a dense cluster of cells at the
 south-east of the core in the layouts of runs s4 and s5, which later placements no longer have.
 
 The DC current density of every supply wire and via is held to the kit's limits under the same model:
@@ -230,7 +235,7 @@ The DC current density of every supply wire and via is held to the kit's limits 
 
    * - Layer
      - Limit
-     - Worst (run s9)
+     - Worst (run s10)
      - Share of the limit
    * - Metal1 rails
      - 1 mA per um
@@ -261,10 +266,10 @@ Clocks and ports
      - Insertion delay slow / fast (ns)
      - Skew slow / fast (ns)
    * - ``sys_clk``
-     - 2.423 / 1.085
+     - 2.420 / 1.083
      - 0.331 / 0.177
    * - ``line_clk``
-     - 2.135 / 0.974
+     - 2.136 / 0.975
      - 0.079 / 0.053
 
 Insertion delay is the latest clock-pin arrival, memories included; skew is the spread over every flop and
@@ -282,10 +287,10 @@ Resets and test
 - In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry the 25 MHz shift clock. The reset
   pins then act on the registers directly and are timed as shift-clock inputs with 10 ns of budget.
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chain 0 on ``line_clk`` with 1,184 flops, chains 1
-  to 7 on ``sys_clk`` with 1,642 or 1,643 flops each. The seven system chains are within 10% of each other
-  and the longest is 3.7% over the mean of all eight.
+  to 7 on ``sys_clk`` with 1,642 to 1,645 flops each (chain 3 took the two flops of release 1.1). The seven system chains are within 10% of each other
+  and the longest is 3.8% over the mean of all eight.
 - With ``test_mode`` at 1, ``scan_en`` at 1 shifts the chains and ``scan_en`` at 0 captures. A full load takes
-  1,643 cycles of the 25 MHz shift clock on both clock pins. ``scan_en`` reaches its 12,939
+  1,645 cycles of the 25 MHz shift clock on both clock pins. ``scan_en`` reaches its 12,941
   flops and clock gates through a buffer tree nine levels deep with a fanout of 8 at most, 2.14 to 3.26 ns
-  after the pin at the slow corner (run s9), so a change of ``scan_en`` settles well within one shift
+  after the pin at the slow corner (run s10), so a change of ``scan_en`` settles well within one shift
   cycle.

@@ -193,6 +193,61 @@ the hand-off's ``make handoff-faults``).
      - a layout with one fault of each kind
      - pass on the placed DEF of the integration run
 
+Release 1.1
+-----------
+
+Release 1.1 is verified on a patched copy of the sources in the build folder: ``eco/rtl.patch`` gives the RTL,
+``eco/model.patch`` the model, whose generator writes the copy's cases, and ``eco/testbench.patch`` the bench,
+which reads those cases through ``+cases=``. The model and bench changes were written from the changed
+specification by an engineer who did not write the RTL patch. Sign-off runs them as ``marietta_hpp-eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds for LOP and AIS
+     - Review finding
+   * - ``alarms`` (new)
+     - A head into AIS and a member into AIS-C, a head into LOP and a member into LOP-C, in mid-traffic; a
+       read and a clear with the low byte just read after each pass (0x11, 0x21); the flag set again by the
+       next pass while its slot stays in alarm; FLAGS_CLEAR in the cycle of a set, which must leave the
+       flag set; 0x0F with LOP set, which clears only the pass maximum; LOP from the first two passes after
+       power-on
+     - ER-1, ER-5, EIR-11
+   * - ``pointer_events``
+     - A read and clear after each of the 14 passes, following the interpreter states of all slots
+     - ER-1
+   * - ``reset_line``
+     - Slots held in LOP and AIS; ``line_rst_n`` alone in mid-traffic keeps both, read during the reset and
+       in its first cycle after; a pass cut just after its last H2 word may end or abort, and a flag set
+       before it is never lost; a frame cut in its H1 words sets nothing
+     - ER-2, EIR-10
+   * - ``reset_sys``
+     - Both flags set before ``sys_rst_n`` in mid-traffic; a FLAGS_READ offered during the reset is taken in
+       the first ready cycle and reads both clear; passes 0 and 1 after the reset set LOP and pass 2 does not
+     - EIR-4
+   * - ``alignment``
+     - Passes aborted by a realignment and by ``line_rst_n``, with either outcome accepted where a slot was
+       in alarm and a flag set before kept
+     - EIR-10
+   * - ``config``
+     - Clears of single and mixed bits with no pass running (0x2, 0x1, 0x8, 0x20, 0x10); bit 3 of
+       FLAGS_READ always 0
+     - ER-1
+
+The other runs are those of release 1.0 with their expected flag reads written again by the patched model.
+Each new rule has a planted fault in the ECO's sign-off configuration, a patch of the copy that the bench must
+fail: a clear that wins over a set, LOP cleared by bit 3, the flags on the flush reset, and AIS-C left out of
+the AIS decode. On run s10 each was caught, by ``alarms``, ``pointer_events``, ``reset_line`` and ``workload``
+in that order. Coverage on the patched RTL was 99.7% of lines and 99.1% of branches, and 29 of 30 and 17 of 20
+mutants were caught; none of the drawn mutants fell in the new lines, which is why the faults are planted.
+
+``make eco-equivalence`` proves the ECO's routed netlist equal to the patched RTL. It passed on the trial
+build of run x1, whose ECO layout equals that of run s10, and the same netlist against the release 1.0 RTL
+fails. Sign-off's own equivalence compares the ECO's final netlist with
+the resynthesized patched netlist, register by register. Neither sees the scan chains, which the scan shift
+check covers on the ECO layout.
+
 What was not run
 ----------------
 

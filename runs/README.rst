@@ -252,6 +252,26 @@ that depend on them are estimates.
      - 0
      - 1,287,529
      - s6 to s9: sign-off after the closure work
+   * - x1
+     - e6405e8, on a copy of the s9 build
+     - ECO sign-off (trial, without record)
+     - +0.939 (sign-off, func slow)
+     - 0
+     - +0.069 (sign-off, fast)
+     - 0
+     - 0
+     - 1,287,818
+     - s10: release 1.1 (gatesim failed on case files rewritten during the run)
+   * - s10
+     - 6ca505f (release 1.1)
+     - sign-off of release 1.0 and of the ECO
+     - +0.939 / +0.939 (release / ECO, func slow)
+     - 0
+     - +0.069 / +0.069 (fast)
+     - 0
+     - 0
+     - 1,287,529 / 1,287,818
+     - s10: release 1.1
 
 Sign-off's function checks, run on the RTL and the bench alone:
 
