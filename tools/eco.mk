@@ -3,6 +3,9 @@
 # from tools.mk, whose content is an input of the release's own synthesis.
 ECO_SYNTHESIZE = $(SYNTH_EXE) --run-record $(ECO_SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl
 
+# The router's incremental placement and routing, which the ECO stage sources
+export ECO_ROUTE_TCL = $(abspath $(TOOLS_DIR)/eco_route.tcl)
+
 # EQUIVALENCE
 # The ECO's routed netlist, without its physical-only cells, is proved
 # against the patched RTL as the release's placed netlist is against its own,
