@@ -70,6 +70,7 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sum $(STAMPS)/eco_source.done $(ST
 # of the flow beside the release.
 ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
 ECO_LAYOUT_INPUTS = flow/eco/cone_patch.py flow/eco/functional_eco.tcl flow/scan/scan_common.tcl checks/netlist.py \
+	tools/eco_route.tcl \
 	$(STAMPS)/final.sum $(STAMPS)/eco_synth.sum
 ECO_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)

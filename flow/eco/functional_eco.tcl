@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_release.odb 5_0_release.sdc
 set_propagated_clock [all_clocks]
 source $::env(ECO_SCRIPTS)/../scan/scan_common.tcl
+source $::env(ECO_ROUTE_TCL)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -521,7 +522,7 @@ foreach inst [$block getInsts] {
 # The new cells are legalized and the changed nets routed, globally and in
 # detail, with the release wires kept. Antenna faults on the new wires get
 # diodes and are routed again.
-set result [follow_edits -detailed]
+set result [eco_place_and_route]
 note "placement and routing: $result"
 for { set round 1 } { $round <= 3 } { incr round } {
   set antennas [check_antennas]
@@ -530,7 +531,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
   note "antenna round $round: $antennas nets"
   repair_antennas
-  set result [follow_edits -detailed]
+  set result [eco_place_and_route]
   note "placement and routing: $result"
 }
 if { [dict get $result setup] < 0 || [dict get $result hold] < 0 } {
@@ -569,7 +570,7 @@ global_connect
 check_placement
 
 # CHECKS
-set faults [check_wiring]
+set faults [eco_wiring_faults]
 set drc_report $::env(REPORTS_DIR)/5_4_functional_eco_drc.rpt
 drt::check_drc -output_file $drc_report
 set channel [open $drc_report]
