@@ -117,4 +117,4 @@ $(ECO_REPORTS)/final.png: $(STAMPS)/eco_layout.done flow/scripts/save_picture.tc
 $(ECO_REPORTS)/overview.png: $(STAMPS)/eco_layout.done flow/scripts/overview_picture.py
 	$(PYTHON) flow/scripts/overview_picture.py --def $(ECO_RESULTS)/6_final.def \
 		--lef $(PLATFORM_OUT)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lef/$(macro).lef) \
-		--floorplan $(FLOORPLAN_OUT)/floorplan.json --mark '^(eco_|u_cfg_control[.](lop|ais)[$])' $@
+		--floorplan $(FLOORPLAN_OUT)/floorplan.json --mark '^(eco_|u_cfg_control[.](lop|ais)[$$])' $@
