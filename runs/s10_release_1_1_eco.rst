@@ -207,4 +207,10 @@ What failed on the way
   on a run whose case files had been rewritten in the build folder during the run (a copy made again by hand),
   and ``record`` had no row yet.
 
+After the run the stage's two commands of the router's own (incremental place and route, wiring check) moved
+into ``tools/eco_route.tcl``. The ECO stage rebuilt on run s10's build at commit c909e26 gave the same
+``6_final.def``, ``6_final.v``, ``6_final.spef`` and ``6_final.odb`` by checksum, and a GDS that differs only
+in its time stamps (same cells and geometry by KLayout's layout comparison). The rebuild also found the
+overview picture's rule reading the ``$`` of its name pattern as a make variable, fixed in d12e20e.
+
 Not run: sign-off's extra DRC rules and density, as for release 1.0.

@@ -75,7 +75,9 @@ checkout into an empty build folder at commit 6ca505f, which gave SIGNOFF PASS f
 (`marietta_hpp`, 29 checks) and for the ECO (`marietta_hpp-eco`, 31 checks), followed by `make handoff`
 from that build, which wrote the views of the ECO's layout and whose view checks all pass. The commits after
 6ca505f change documents, run records, the pending list, the record of figures and the overview picture's
-marking of the ECO's cells, and no step of the build.
+marking of the ECO's cells, and move the router's own commands of the ECO stage into `tools/`. The ECO stage
+rebuilt on run s10's build after that move gave the same final DEF, netlist, SPEF and database, byte for
+byte, and a GDS of the same geometry.
 
 The change follows the way of a late change: the release 1.0 sources, constraints and flow scripts are as
 they were, and `make` still rebuilds and signs off release 1.0 from them. The RTL, model and testbench changes
