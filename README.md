@@ -70,10 +70,10 @@ Since run s4 the closure work has changed the flow as follows, with a record of 
 
 ## Release 1.1
 
-Release 1.1 is commit COMMIT_R11. Its sign-off run is s10: `make signoff` with `--record` from a clean
-checkout into an empty build folder at commit 6ca505f, which gave SIGNOFF PASS for release 1.0 rebuilt
-(`marietta_hpp`, 29 checks) and for the ECO (`marietta_hpp-eco`, 31 checks), followed by `make handoff`
-from that build, which wrote the views of the ECO's layout and whose view checks all pass. The commits after
+Release 1.1 is commit 65e3400 (the commit after it only writes that hash here). Its sign-off run is s10:
+`make signoff` with `--record` from a clean checkout into an empty build folder at commit 6ca505f, which gave
+SIGNOFF PASS for release 1.0 rebuilt (`marietta_hpp`, 29 checks) and for the ECO (`marietta_hpp-eco`, 31
+checks), followed by `make handoff` from that build, which wrote the views of the ECO's layout and whose view checks all pass. The commits after
 6ca505f change documents, run records, the pending list, the record of figures and the overview picture's
 marking of the ECO's cells, and move the router's own commands of the ECO stage into `tools/`. The ECO stage
 rebuilt on run s10's build after that move gave the same final DEF, netlist, SPEF and database, byte for
