@@ -245,8 +245,7 @@ $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 # timing view and the block's own port timing, every one in a session of its
 # own. OpenROAD and Python then read the views back against the layout and
 # the timing they come from, and the stamp is set only if every check passes.
-# The released block is the release 1.1 ECO, so its layout is the one handed off.
-HANDOFF_RESULTS = $(ECO_RESULTS)
+HANDOFF_RESULTS = $(RESULTS_DIR)
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_REPORT = $(REPORTS_DIR)/handoff_views.txt
@@ -254,7 +253,7 @@ HANDOFF_MODES = func shift
 # Capacitance of each RC corner on the nominal extraction
 HANDOFF_RC_CORNERS = slow:1.12 typ:1.00 fast:0.88
 HANDOFF_INPUTS = $(shell find flow/handoff -type f -not -name '*.pyc' -not -path 'flow/handoff/faults/*') \
-	tools/handoff_extract.tcl $(SDC_FILES) $(STAMPS)/eco_layout.sum
+	tools/handoff_extract.tcl $(SDC_FILES) $(STAMPS)/final.sum
 HANDOFF_ENV = $(SCRIPT_ENV) RESULTS_DIR=$(HANDOFF_RESULTS) DESIGN_NAME=$(DESIGN_NAME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_REPORT=$(HANDOFF_REPORT) HANDOFF_EXTRACT_TCL=$(abspath tools/handoff_extract.tcl) \
 	HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" \
@@ -262,12 +261,12 @@ HANDOFF_ENV = $(SCRIPT_ENV) RESULTS_DIR=$(HANDOFF_RESULTS) DESIGN_NAME=$(DESIGN_
 HANDOFF_CHECK = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: handoff handoff-faults
-handoff: eco-layout $(STAMPS)/handoff.done
+handoff: final $(STAMPS)/handoff.done
 
-$(STAMPS)/handoff.sum: $(STAMPS)/eco_layout.sum FORCE
+$(STAMPS)/handoff.sum: $(STAMPS)/final.sum FORCE
 	$(call inputs_stamp,$@,$(HANDOFF_INPUTS),$(HANDOFF_MODES) $(HANDOFF_RC_CORNERS))
 
-$(STAMPS)/handoff.done: $(STAMPS)/handoff.sum $(STAMPS)/eco_layout.done
+$(STAMPS)/handoff.done: $(STAMPS)/handoff.sum $(STAMPS)/final.done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_REPORT)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
@@ -319,27 +318,12 @@ SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
 SIGNOFF_ARGS ?=                    # --record writes the figures to runs/signoff.csv
 CHECKS = $(sort $(wildcard checks/run_*.sh))
 
-# The release 1.1 ECO is signed off after the release it starts from, with
-# its own configuration, and the project's checks run on its layout too. The
-# stage margins have no stages to judge there, since the ECO places and
-# routes its cells in one step, and its wire estimates are compared with the
-# release's global routes, which carry every net but the ECO's own.
-ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)-eco
-ECO_CHECKS = $(filter-out checks/run_stage_margins.sh,$(CHECKS))
-ECO_CHECK_ENV = VARIANT=eco SIGNOFF_NAME=$(DESIGN_NAME)-eco SYNTHESIZED=$(ECO_NETLIST) \
-	GLOBAL_ROUTES=$(RESULTS_DIR)/5_1_grt.odb
-
-signoff: final eco-layout
+signoff: final
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	if [ -z "$(CHECKS)" ]; then echo "signoff: no project checks (checks/run_*.sh) found"; status=1; fi; \
 	for check in $(CHECKS); do \
 		bash $$check $(BUILD) || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	signoff run signoff/$(DESIGN_NAME)_eco.toml -D build=$(BUILD) -D source=$(ECO_SOURCE_NAME) -j 8 \
-		--out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(ECO_CHECKS); do \
-		$(ECO_CHECK_ENV) bash $$check $(BUILD) || { echo "signoff: $$check failed on the ECO"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -357,5 +341,5 @@ FORCE:
 ci:
 	bash tests/ci.sh
 
-# RELEASE 1.1
-include eco/eco.mk
+# LATE CHANGES
+include flow/eco/eco.mk

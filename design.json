@@ -71,7 +71,8 @@
       "+test=reset_sys",
       "+test=alignment",
       "+test=config",
-      "+test=swap_stopped"
+      "+test=swap_stopped",
+      "+test=alarms"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,10 @@
 Release 1.1 ECO
 ===============
 
+This is the plan of the release 1.1 change as it was made, on the release 1.0 database. Release 2.0 rolled
+the change into the sources, so the patches and the ECO's sign-off configuration named below are found at
+commit 65e3400, the release 1.1 commit, and no longer in the repository.
+
 Release 1.1 adds the sticky path alarm summary flags LOP and AIS to FLAGS_READ and FLAGS_CLEAR (bits 4
 and 5, see Interface, Flags). The change is made as a functional ECO on the routed and filled release 1.0
 database, so that the rest of the block keeps the layout, timing and checks that were signed off. The

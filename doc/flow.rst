@@ -164,6 +164,26 @@ under their pins, and the nets into them read short at placement and after the t
 showed their detours. A margin holds only for the flow it was derived on. With the platform's values the
 same block needed 0.92, 0.55 and 0.55 ns (run s5).
 
+Late changes
+------------
+
+A change after sign-off that must keep the routed layout goes in as a functional ECO, as release 1.1 did
+(run s10, the last run of this path). The released sources stay as they are. The change is written as
+patches of ``rtl/``, ``model/``, ``tb/`` and ``design.json`` in an ``eco/`` folder, and ``make eco-source``
+applies them to a copy in the build folder and regenerates the copy's cases. ``make eco-synth`` synthesizes
+the copy with the release's script, and ``make eco-layout`` runs ``flow/eco/cone_patch.py``, which finds
+the changed register inputs by simulating both netlists on shared random patterns, and
+``flow/eco/functional_eco.tcl``, which copies those cones into the filled release database, places each new
+cell in the nearest free run of fill, hangs new flops on an ungated clock leaf, the main reset branch and a
+scan chain, and routes only the changed nets. ``make eco-equivalence`` proves the routed result against the
+patched RTL.
+
+The change is signed off with a configuration of its own beside the release's, whose ``[frozen]`` table
+starts from the release's final DEF and whose goals bound the cells added, removed, moved and resized and
+the nets rerouted. Release 1.1's configuration, patches and planted faults are at commit 65e3400. Once the
+change is rolled into the sources, as release 2.0 did, the patches and the configuration leave the
+repository and the next full build replaces the ECO.
+
 Taking the flow to a new block
 ------------------------------
 

@@ -19,6 +19,7 @@ NORM, AIS, LOP, CONC, AISC, LOPC = 0, 1, 2, 4, 5, 6
 HEAD_STATES = (NORM, AIS, LOP)
 MEMBER_STATES = (CONC, AISC, LOPC)
 STATE_NAMES = {NORM: "NORM", AIS: "AIS", LOP: "LOP", CONC: "CONC", AISC: "AIS-C", LOPC: "LOP-C"}
+ALARM_STATES = {"LOP": (LOP, LOPC), "AIS": (AIS, AISC)}
 
 I_BITS = 0x2AA
 D_BITS = 0x155
@@ -296,6 +297,12 @@ def resolve(contexts, flags):
     return tuple(entries)
 
 
+def pass_alarms(states):
+    """Path alarm flags that a pass sets when it leaves slots in these states."""
+    states = set(states)
+    return [name for name, alarm in ALARM_STATES.items() if states & set(alarm)]
+
+
 def lane_flags(entries, idx):
     """SPE-valid and J1 masks of the word at frame word idx (bit 15 is lane 0)."""
     row, column, w = position(idx)
@@ -382,12 +389,18 @@ class StickyFlag:
             return None
         return self.value
 
-    def clear(self, r0, r1):
+    def clear(self, r0, r1, on_set=False):
         for a, b in self.levels:
             if a - SETTLE <= r1 and r0 <= b:
                 raise ModelError(f"flag bit {self.bit} cleared at {r0} while it is being set")
         self.settle(r0)
         moving = self.moving(r1)
+
+        # A clear that the case places in the cycle of a pass's last set leaves the flag set.
+        if on_set:
+            if not any(kind == "pulse" for kind, a, b in moving):
+                raise ModelError(f"flag bit {self.bit} cleared on a set at {r0}, but no pass sets it then")
+            return
         for event in moving:
             self.events.remove(event)
         self.value = None if moving else 0
@@ -430,7 +443,8 @@ class Block:
 
     # LINE SIDE
     def run_line(self):
-        self.flags = {"LOA": StickyFlag(0), "DROP": StickyFlag(1), "ABORT": StickyFlag(2)}
+        self.flags = {"LOA": StickyFlag(0), "DROP": StickyFlag(1), "ABORT": StickyFlag(2),
+                      "LOP": StickyFlag(4), "AIS": StickyFlag(5)}
         self.aligned_line = Timeline(0)
         self.active_line = Timeline(0)
         self.count_line = [Timeline((0, 0)) for _ in range(SLOTS)]
@@ -487,6 +501,8 @@ class Block:
                         raise ModelError(f"{kind} at cycle {at} just after a pass that changes slot {n}")
                 current_pass["done"][2] = False
                 self.flags["ABORT"].add("maybe", at, at + SETTLE)
+                for event in current_pass["alarms"]:
+                    event[0] = "maybe"
                 current_pass = None
                 return
             if kind == "sys reset":
@@ -494,10 +510,16 @@ class Block:
                 return
             certain = kind in ("realign", "loss") or at - current_pass["start"] >= 8
             self.flags["ABORT"].add("pulse" if certain else "maybe", at, at + SETTLE)
+            states = set()
             for n in range(SLOTS):
                 advanced = interpret(contexts[n], current_pass["pointers"][n])[0]
                 if not equivalent(contexts[n], advanced):
                     raise ModelError(f"aborted pass at cycle {at} leaves slot {n} undefined")
+                states.add(advanced.state)
+
+            # any slot interpreted before the abort may set its flag
+            for name in pass_alarms(states):
+                self.flags[name].add("maybe", current_pass["start"], at + SETTLE)
             current_pass = None
 
         def drop_alignment(at, kind):
@@ -612,6 +634,12 @@ class Block:
                                 pass_flags.append((inc, dec))
                             entries = resolve(contexts, pass_flags)
                             pass_result = (fid, entries)
+
+                            # path alarms, set before the pass ends
+                            current_pass["alarms"] = []
+                            for name in pass_alarms(ctx.state for ctx in contexts):
+                                self.flags[name].add("pulse", current_pass["start"], cycle + PASS_QUIET)
+                                current_pass["alarms"].append(self.flags[name].events[-1])
                             for n in range(SLOTS):
                                 e = entries[n]
                                 if e.state in HEAD_STATES and (e.inc or e.dec):
@@ -674,6 +702,7 @@ class Block:
         self.swaps = []
         max_cleared = (-1, -1)
         resets_done = 0
+        flags_seen = None
         self.responses = []
 
         def version(words):
@@ -685,6 +714,12 @@ class Block:
 
         for request in self.requests:
             at, words = request["at"], request["words"]
+
+            # clear as read, with the low byte of the last FLAGS_READ data word
+            if request.get("echo"):
+                if flags_seen is None or flags_seen[1] & 0xFF != 0xFF:
+                    raise ModelError(f"clear at {at} echoes a read whose low byte is not known")
+                words = [(FLAGS_CLEAR << 28) | (flags_seen[0] & 0xFF)]
             header = words[0]
             op = header >> 28
             index = header & 0xFF
@@ -763,10 +798,12 @@ class Block:
                     value |= first << 9
                 response.update(data=True, mask=mask, a=value, b=value,
                                 passes=self.pass_checks(r0, r1, max_cleared))
+                flags_seen = (value, mask)
             elif status == OK and op == FLAGS_CLEAR:
+                on_set = request.get("on_set", 0)
                 for flag in self.flags.values():
                     if index & (1 << flag.bit):
-                        flag.clear(r0, r1)
+                        flag.clear(r0, r1, on_set=bool(on_set & (1 << flag.bit)))
                 if index & 8:
                     max_cleared = (r0, r1)
             self.responses.append(response)

@@ -193,8 +193,8 @@ class Run:
         percent, and in `hold` percent of cycles a low period of 1 to hold_max cycles."""
         self.items.append((at, len(self.items), ("BP", backpressure, gaps, hold, hold_max)))
 
-    def request(self, at, words, window=None, note=""):
-        request = {"at": at, "words": list(words), "window": window, "note": note}
+    def request(self, at, words, window=None, note="", **options):
+        request = {"at": at, "words": list(words), "window": window, "note": note, **options}
         self.items.append((at, len(self.items), request))
 
     def finish(self):
@@ -232,8 +232,12 @@ class Run:
     def flags_read(self, at):
         self.request(at, [m.FLAGS_READ << 28], note="flags")
 
-    def flags_clear(self, at, bits=0xF):
-        self.request(at, [(m.FLAGS_CLEAR << 28) | bits], note="flags clear")
+    def flags_clear(self, at, bits=0xF, on_set=0):
+        self.request(at, [(m.FLAGS_CLEAR << 28) | bits], note="flags clear", on_set=on_set)
+
+    def flags_echo(self, at):
+        """FLAGS_CLEAR with the low byte of the last FLAGS_READ as its index."""
+        self.request(at, [m.FLAGS_CLEAR << 28], note="flags clear as read", echo=True)
 
     def reads_at_end(self, slots, status=True, counts=True):
         end = self.cycle
@@ -503,6 +507,11 @@ def pointer_events():
     for fid in fids[1:4]:
         for k, n in enumerate(members):
             run.status_read(run.at(fid, 1500 + 12 * k), n)
+
+    # path alarms of each pass, cleared as read
+    for fid in fids:
+        run.flags_read(run.at(fid, 3450))
+        run.flags_echo(run.at(fid, 3470))
     run.reads_at_end(range(SLOTS))
     return run
 
@@ -521,6 +530,10 @@ def reset_line():
     sweep_moves = {24: "INC", 30: "DEC", 47: "INC", 58: "DEC", 150: "INC", 191: "DEC"}
     for n, action in sweep_moves.items():
         run.slots[n].on(9, action)
+
+    # a head that never leaves LOP and one in AIS from the third pass, steady through every cut
+    run.slots[70].on(range(11), "INV")
+    run.slots[160].on(range(11), "AIS")
     run.power_on()
     fids = [run.frame(end=QUIET) for _ in range(3)]
 
@@ -563,10 +576,13 @@ def reset_line():
     run.status_read(run.at(fids[3], 4600), 12)
     run.count_read(run.at(fids[3], 4610), 12)
     run.flags_read(run.at(fids[3], 4660))
+    run.flags_read(run.at(fids[3], 4700))
     run.status_read(run.at(fids[4], 1000), 12)
     run.status_read(run.at(fids[4], 1010), 13)
     run.flags_read(run.at(fids[4], 5000))
-    run.flags_clear(run.at(fids[4], 5100), 2)
+
+    # AIS is cleared before the cut pass, which may or may not set it again; LOP stays set
+    run.flags_clear(run.at(fids[4], 5100), 0x22)
 
     # after the cut passes: nothing loaded or counted, flags of the last region cleared
     for fid, at in ((fids[5], cut + 50), (fids[6], 100), (fids[6], 3000)):
@@ -576,6 +592,9 @@ def reset_line():
         run.flags_read(run.at(fid, at))
     run.flags_clear(run.at(fids[6], 3100), 0x7)
     run.flags_read(run.at(fids[6], 3200))
+
+    # no pass starts in the frame cut during its H1 words, so nothing sets the path alarms
+    run.flags_clear(run.at(fids[6], 3600), 0x30)
     for n in (30, 31, 96, 100, 24):
         run.status_read(run.at(fids[6], 3560), n)
     for fid, at in ((fids[7], h1_cut + 50), (fids[8], 100), (fids[8], 3000)):
@@ -585,6 +604,7 @@ def reset_line():
         run.flags_read(run.at(fid, at))
     for n in (0, 1, 150, 30):
         run.status_read(run.at(fids[8], 3560), n)
+    run.flags_read(run.at(fids[8], 3580))
 
     # counts around the cut after the pass
     run.flags_clear(run.at(fids[8], 3600), 0x7)
@@ -596,15 +616,18 @@ def reset_line():
     for k, n in enumerate(sorted(sweep_moves) + [25]):
         run.count_read(run.at(fids[10], 100 + 20 * k), n)
     run.flags_read(run.at(fids[10], 300))
-    run.reads_at_end([0, 1, 12, 13, 24, 25, 30, 31, 47, 58, 84, 90, 96, 100, 150, 191])
+    run.reads_at_end([0, 1, 12, 13, 24, 25, 30, 31, 47, 58, 70, 84, 90, 96, 100, 150, 160, 191])
     return run
 
 
 def reset_sys():
     run = Run("reset_sys", backpressure=10, seed=16)
     run.slots = layout([(0, 12, 400), (12, 12, 90), (96, 48, 333)])
+
+    # a head in AIS from the third pass, so both path alarms are set when the reset comes
+    run.slots[60].on([0, 1, 2], "AIS")
     run.power_on(idle=600)
-    fids = [run.frame(end=QUIET)]
+    fids = [run.frame(end=QUIET), run.frame(end=QUIET)]
 
     # system reset in mid-traffic; line_frame on the third line edge after it
     fids.append(run.frame(end=4040, spans=[(4000, 4040, SYS_RESET)]))
@@ -614,20 +637,26 @@ def reset_sys():
 
     run.flags_clear(150)
     run.swap(run.map_page(200, MAP_A, step=20))
-    run.flags_read(run.at(fids[1], 3800))
-    run.wait_responses(run.at(fids[1], 3800))
+    run.flags_read(run.at(fids[2], 3800))
+    run.wait_responses(run.at(fids[2], 3800))
 
     # offered during the reset, taken in the first cycle cfg_req_ready is 1
-    during = run.at(fids[1], 4020)
-    run.map_write(during, 5, MAP_B[5], note="first request after sys_rst_n")
+    during = run.at(fids[2], 4020)
+    run.request(during, [m.FLAGS_READ << 28], note="first request after sys_rst_n")
+    run.map_write(during, 5, MAP_B[5])
     run.map_write(during, 6, MAP_B[6])
     run.count_read(during, 12)
     run.status_read(during, 12)
-    run.flags_clear(run.at(fids[2], 100), 0x3)
-    run.flags_read(run.at(fids[2], 300))
-    run.swap(run.at(fids[2], 2000))
-    run.flags_read(run.at(fids[3], 2000))
-    run.reads_at_end([0, 5, 12, 13, 96, 100])
+    run.flags_clear(run.at(fids[3], 100), 0x3)
+    run.flags_read(run.at(fids[3], 300))
+    run.swap(run.at(fids[3], 2000))
+    run.flags_read(run.at(fids[4], 2000))
+
+    # every slot starts in LOP, so the first two passes after the reset set LOP
+    for fid in fids[3:]:
+        run.flags_read(run.at(fid, 3450))
+        run.flags_echo(run.at(fid, 3470))
+    run.reads_at_end([0, 5, 12, 13, 60, 96, 100])
     return run
 
 
@@ -641,6 +670,10 @@ def alignment():
     run.slots[15].on(6, "DEC")
     run.slots[120].on(6, "DEC")
     run.slots[24].on(6, "DEC")
+
+    # a head that never leaves LOP and one in AIS from the third pass, through both aborts
+    run.slots[140].on(range(9), "INV")
+    run.slots[170].on(range(9), "AIS")
     run.idle(12, LINE_RESET | SYS_RESET)
     run.idle(12, SYS_RESET)
     run.idle(100)
@@ -660,20 +693,27 @@ def alignment():
     fids += [run.frame(end=QUIET), run.frame(end=QUIET)]
 
     run.flags_clear(150)
+
+    # One alarm is cleared before each aborted pass, which may or may not set it again. The
+    # other was set by the pass before and must survive the abort.
+    run.flags_clear(run.at(fids[2], 3500), 0x10)
     run.flags_read(run.at(fids[4], 1000))
     run.flags_clear(run.at(fids[4], 1100), 0x5)
     run.flags_read(run.at(fids[4], 1200))
+    run.flags_read(run.at(fids[4], 3450))
     run.status_read(run.at(fids[4], 3600), 6)
     run.flags_read(run.at(fids[4], 3900))
     run.flags_clear(run.at(fids[4], 4000), 0x1)
     run.flags_read(run.at(fids[5], 500))
+    run.flags_clear(run.at(fids[5], 550), 0x20)
     run.status_read(run.at(fids[5], 600), 6)
     run.status_read(run.at(fids[5], 610), 48)
     run.status_read(run.at(fids[5], 620), 49)
     run.flags_read(run.at(fids[6], 1000))
     run.flags_clear(run.at(fids[6], 1100), 0xF)
     run.flags_read(run.at(fids[6], 1200))
-    run.reads_at_end([0, 1, 6, 15, 24, 25, 48, 49, 90, 96, 120])
+    run.flags_read(run.at(fids[6], 3450))
+    run.reads_at_end([0, 1, 6, 15, 24, 25, 48, 49, 90, 96, 120, 140, 170])
     return run
 
 
@@ -686,6 +726,7 @@ def config():
         run.slots[n].on(3, "INC")
     for n in dec_slots:
         run.slots[n].on(3, "DEC")
+    run.slots[170].on(range(5), "AIS")
     run.power_on(idle=800)
     fids = [run.frame(end=QUIET), run.frame(end=QUIET), run.frame()]
 
@@ -745,6 +786,12 @@ def config():
     run.flags_read(end)
     run.flags_clear(end, 0x8)
     run.flags_read(end)
+
+    # bit 3 leaves the path alarms set; then AIS alone, then the rest as read
+    run.flags_clear(end, 0x20)
+    run.flags_read(end)
+    run.flags_echo(end)
+    run.flags_read(end)
     run.reads_at_end(range(SLOTS))
     return run
 
@@ -784,7 +831,38 @@ def swap_stopped():
     return run
 
 
-RUNS = [workload, full_rate, concat, pointer_events, reset_line, reset_sys, alignment, config, swap_stopped]
+def alarms():
+    run = Run("alarms", backpressure=15, seed=20)
+    run.slots = layout([(0, 3, 30), (12, 12, 400), (96, 3, 700)])
+
+    # one alarm at a time after the acquisition, each from a single slot
+    head_ais, member_ais, head_lop, member_lop = 90, 17, 150, 98
+    run.slots[head_ais].on([3, 4, 5], "AIS").on(6, ("NDF", 321))
+    run.slots[member_ais].on([6, 7, 8, 9], "AIS")
+    run.slots[head_lop].on(range(3, 11), "INV")
+    run.slots[member_lop].on(range(6, 14), "INV")
+    run.power_on()
+    fids = [run.frame(end=QUIET) for _ in range(14)]
+    run.flags_clear(150, 0x3F)
+
+    # Clears placed so that they take effect in the cycle in which the only slot in alarm
+    # sets its flag (slot 17 in pass 9, slot 150 in pass 11). These times come from the RTL's
+    # pass timing at equal clock periods and must be placed again if that timing changes.
+    on_set = {9: (3325, 0x20), 11: (3283, 0x10)}
+    for k, fid in enumerate(fids):
+        if k in on_set:
+            at, bits = on_set[k]
+            run.flags_clear(run.at(fid, at), bits, on_set=bits)
+        run.flags_read(run.at(fid, 3450))
+        if k == 11:
+            run.flags_clear(run.at(fid, 3470), 0xF)
+            run.flags_read(run.at(fid, 3490))
+        run.flags_echo(run.at(fid, 3520))
+    run.reads_at_end([0, 2, 12, member_ais, head_ais, 96, member_lop, head_lop])
+    return run
+
+
+RUNS = [workload, full_rate, concat, pointer_events, reset_line, reset_sys, alignment, config, swap_stopped, alarms]
 
 
 # WRITERS

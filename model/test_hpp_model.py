@@ -411,5 +411,144 @@ class Stream(unittest.TestCase):
         self.assertEqual(second.words[0].fid, 2)
 
 
+class PathAlarms(unittest.TestCase):
+    FRAME = 3700
+    START = 36
+    INVALID = [0] * 192
+    STEADY = [norm(100)] * 192
+
+    def block(self, frames, tail=(), requests=()):
+        """Frames of FRAME words from START, each realigning the one before, then tail commands."""
+        program = [("D", 8, 0, 0, m.LINE_RESET | m.SYS_RESET | m.NO_MARKS),
+                   ("D", 8, 0, 0, m.SYS_RESET | m.NO_MARKS), ("D", 20, 0, 0, m.NO_MARKS)]
+        pointers = {0: [0] * 192}
+        for fid, frame in enumerate(frames, 1):
+            words, count = frame if isinstance(frame[0], list) else (frame, self.FRAME)
+            pointers[fid] = words
+            program.append(("D", count, fid, 0, 0))
+        program += list(tail)
+        return m.Block(program, pointers, [dict(r) for r in requests]).run()
+
+    def at(self, frame, idx):
+        return self.START + self.FRAME * frame + idx
+
+    @staticmethod
+    def read(at):
+        return {"at": at, "words": [m.FLAGS_READ << 28]}
+
+    @staticmethod
+    def clear(at, bits, **options):
+        return {"at": at, "words": [(m.FLAGS_CLEAR << 28) | bits], **options}
+
+    @staticmethod
+    def alarms(response):
+        """LOP and AIS of a FLAGS_READ response, None where either value is accepted."""
+        return tuple(None if not response["mask"] & bit else int(bool(response["a"] & bit))
+                     for bit in (0x10, 0x20))
+
+    def test_states_that_set_each_flag(self):
+        self.assertEqual(m.pass_alarms([m.NORM, m.CONC]), [])
+        self.assertEqual(m.pass_alarms([m.NORM, m.LOP]), ["LOP"])
+        self.assertEqual(m.pass_alarms([m.CONC, m.LOPC]), ["LOP"])
+        self.assertEqual(m.pass_alarms([m.AIS, m.NORM]), ["AIS"])
+        self.assertEqual(m.pass_alarms([m.AISC]), ["AIS"])
+        self.assertEqual(m.pass_alarms([m.LOPC, m.AIS]), ["LOP", "AIS"])
+
+    def test_first_passes_after_reset_set_lop(self):
+        requests = []
+        for k in range(4):
+            requests += [self.read(self.at(k, 3450)), self.clear(self.at(k, 3470), 0x31)]
+        block = self.block([self.STEADY] * 4, requests=requests)
+        reads = [self.alarms(r) for r in block.responses[0::2]]
+        self.assertEqual(reads, [(1, 0), (1, 0), (0, 0), (0, 0)])
+
+    def test_slot_in_alarm_sets_every_pass(self):
+        frames = [list(self.STEADY) for _ in range(5)]
+        for frame in frames:
+            frame[40] = 0xFFFF
+        requests = [self.clear(self.at(2, 3470), 0x3F), self.read(self.at(3, 3000)), self.read(self.at(3, 3450)),
+                    self.clear(self.at(3, 3470), 0x20), self.read(self.at(3, 3490)), self.read(self.at(4, 3450))]
+        block = self.block(frames, requests=requests)
+        reads = [self.alarms(r) for r in block.responses if r["data"]]
+        self.assertEqual(reads, [(0, 0), (0, 1), (0, 0), (0, 1)])
+
+    def test_clear_meeting_a_set(self):
+        flag = m.StickyFlag(4)
+        flag.add("pulse", 100, 250)
+        flag.clear(150, 214)
+        self.assertIsNone(flag.read(300, 364))
+
+        # placed in the cycle of the set, the clear leaves the flag set
+        flag = m.StickyFlag(4)
+        flag.add("pulse", 100, 250)
+        flag.clear(150, 214, on_set=True)
+        self.assertEqual(flag.read(300, 364), 1)
+        flag.clear(400, 464)
+        self.assertEqual(flag.read(500, 564), 0)
+        with self.assertRaises(m.ModelError):
+            flag.clear(600, 664, on_set=True)
+
+    def test_bit3_and_single_bits(self):
+        frames = [list(self.INVALID) for _ in range(3)]
+        for frame in frames:
+            frame[60] = 0xFFFF
+        end = self.at(2, 3450)
+        requests = [self.read(end), self.clear(end, 0x0F), self.read(end), self.clear(end, 0x20), self.read(end),
+                    self.clear(end, 0x10), self.read(end)]
+        block = self.block(frames, requests=requests)
+        reads = [self.alarms(r) for r in block.responses if r["data"]]
+        self.assertEqual(reads, [(1, 1), (1, 1), (1, 0), (0, 0)])
+        self.assertEqual(block.responses[0]["a"] & 0x08, 0)
+
+    def test_clear_as_read(self):
+        end = self.at(2, 3450)
+        frames = [self.INVALID] * 3
+        requests = [self.clear(100, 0x3F), self.read(end), {"at": end, "words": [m.FLAGS_CLEAR << 28], "echo": True},
+                    self.read(end)]
+        block = self.block(frames, requests=requests)
+        self.assertEqual(block.responses[1]["a"] & 0xFF, 0x11)
+        self.assertEqual(block.responses[2]["words"], [(m.FLAGS_CLEAR << 28) | 0x11])
+        self.assertEqual(block.responses[3]["a"] & 0xFF, 0)
+        with self.assertRaises(m.ModelError):
+            self.block(frames, requests=[{"at": 100, "words": [m.FLAGS_CLEAR << 28], "echo": True}])
+
+    def test_line_reset_keeps_and_sys_reset_clears(self):
+        frames = [self.INVALID] * 2
+        after = self.at(2, 0)
+        tail = [("D", 100, 0, 0, m.LINE_RESET | m.NO_MARKS), ("D", 200, 0, 0, m.NO_MARKS),
+                ("D", 40, 0, 0, m.SYS_RESET | m.NO_MARKS), ("D", 400, 0, 0, m.NO_MARKS)]
+        requests = [self.read(after + 50), self.read(after + 100), self.read(after + 310)]
+        block = self.block(frames, tail=tail, requests=requests)
+        self.assertEqual([self.alarms(r) for r in block.responses], [(1, 0), (1, 0), (0, 0)])
+
+    def test_aborted_pass(self):
+        # every slot is in LOP after sys_rst_n and stays there on invalid words
+        cut = [list(self.INVALID), m.H2_FIRST + 5]
+        after = self.START + m.H2_FIRST + 5
+        requests = [self.read(after + 100), self.clear(after + 200, 0x10), self.read(after + 300)]
+        block = self.block([cut, self.INVALID], requests=requests)
+        self.assertEqual([self.alarms(r) for r in block.responses if r["data"]], [(None, 0), (0, 0)])
+
+        # set before the aborted pass, the flag stays set; cleared before it, either value is right
+        after += self.FRAME
+        requests = [self.read(after + 100)]
+        block = self.block([self.INVALID, cut, self.INVALID], requests=requests)
+        self.assertEqual(self.alarms(block.responses[0]), (1, 0))
+        requests = [self.clear(self.at(0, 3470), 0x10), self.read(after + 100)]
+        block = self.block([self.INVALID, cut, self.INVALID], requests=requests)
+        self.assertEqual(self.alarms(block.responses[1]), (None, 0))
+
+    def test_pass_that_may_have_ended(self):
+        tail = [("D", 40, 1, m.H2_LAST + 25, m.LINE_RESET), ("D", 400, 0, 0, m.NO_MARKS)]
+        block = self.block([[list(self.INVALID), m.H2_LAST + 25]], tail=tail)
+        self.assertEqual([e[0] for e in block.flags["LOP"].events], ["maybe"])
+        self.assertEqual(block.flags["AIS"].events, [])
+
+    def test_pass_not_started_sets_nothing(self):
+        tail = [("D", 40, 1, m.H1_FIRST + 6, m.LINE_RESET), ("D", 400, 0, 0, m.NO_MARKS)]
+        block = self.block([[list(self.INVALID), m.H1_FIRST + 6]], tail=tail)
+        self.assertEqual(block.flags["LOP"].events, [])
+
+
 if __name__ == "__main__":
     unittest.main()

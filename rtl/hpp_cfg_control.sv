@@ -33,6 +33,8 @@ module hpp_cfg_control (
   input  logic [9:0]  count_inc,
   input  logic [9:0]  count_dec,
   input  logic        pass_abort,
+  input  logic        pass_lop,
+  input  logic        pass_ais,
   input  logic [7:0]  pass_last,
   input  logic [7:0]  pass_max,
   output logic        pass_max_clear
@@ -77,6 +79,8 @@ module hpp_cfg_control (
   logic        loa;
   logic        drop;
   logic        abort;
+  logic        lop;
+  logic        ais;
   logic [31:0] flags_word;
   logic [31:0] data_word;
   logic [31:0] map_high;
@@ -237,14 +241,18 @@ module hpp_cfg_control (
       loa <= 1'b0;
       drop <= 1'b0;
       abort <= 1'b0;
+      lop <= 1'b0;
+      ais <= 1'b0;
     end else begin
       loa <= realign | (loa & ~(flags_clear & index[0]));
       drop <= ~sys_flush_rst_n | (drop & ~(flags_clear & index[1]));
       abort <= pass_abort | (abort & ~(flags_clear & index[2]));
+      lop <= pass_lop | (lop & ~(flags_clear & index[4]));
+      ais <= pass_ais | (ais & ~(flags_clear & index[5]));
     end
   end
 
-  assign flags_word = {pass_last, pass_max, 5'd0, active_page, aligned, swap_pending, 5'd0, abort, drop, loa};
+  assign flags_word = {pass_last, pass_max, 5'd0, active_page, aligned, swap_pending, 2'd0, ais, lop, 1'b0, abort, drop, loa};
 
   // RESPONSE
 

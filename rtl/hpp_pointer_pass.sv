@@ -22,6 +22,8 @@ module hpp_pointer_pass #(
   output logic [9:0]    count_dec,
   output logic          init_done,
   output logic          pass_abort,
+  output logic          pass_lop,
+  output logic          pass_ais,
   output logic [7:0]    pass_last,
   output logic [7:0]    pass_max,
   input  logic          pass_max_clear
@@ -193,6 +195,20 @@ module hpp_pointer_pass #(
     .result_entries (result_entries),
     .walk_done      (walk_done)
   );
+
+  // ALARM SUMMARY
+  // Entry bits 14:13 are the low bits of the stepped slot's new state, which
+  // tell LOP and LOP-C (2'b10) and AIS and AIS-C (2'b01) from the rest.
+  logic [ENGINES-1:0] step_lop;
+  logic [ENGINES-1:0] step_ais;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_alarm
+    assign step_lop[e] = result_entries[16 * e + 13 +: 2] == 2'b10;
+    assign step_ais[e] = result_entries[16 * e + 13 +: 2] == 2'b01;
+  end
+
+  assign pass_lop = result_valid & (|step_lop);
+  assign pass_ais = result_valid & (|step_ais);
 
   // POINTER TABLE
   logic [383:0] head_flags;

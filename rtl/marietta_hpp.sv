@@ -100,6 +100,8 @@ module marietta_hpp #(
   logic [9:0]    count_inc;
   logic [9:0]    count_dec;
   logic          pass_abort;
+  logic          pass_lop;
+  logic          pass_ais;
   logic [7:0]    pass_last;
   logic [7:0]    pass_max;
   logic          pass_max_clear;
@@ -212,6 +214,8 @@ module marietta_hpp #(
     .count_dec      (count_dec),
     .init_done      (pass_init_done),
     .pass_abort     (pass_abort),
+    .pass_lop       (pass_lop),
+    .pass_ais       (pass_ais),
     .pass_last      (pass_last),
     .pass_max       (pass_max),
     .pass_max_clear (pass_max_clear)
@@ -321,6 +325,8 @@ module marietta_hpp #(
     .count_inc       (count_inc),
     .count_dec       (count_dec),
     .pass_abort      (pass_abort),
+    .pass_lop        (pass_lop),
+    .pass_ais        (pass_ais),
     .pass_last       (pass_last),
     .pass_max        (pass_max),
     .pass_max_clear  (pass_max_clear)

@@ -41,14 +41,6 @@ step cases cases_check
 step function signoff run signoff/marietta_hpp.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" \
     --out "$BUILD_DIR/signoff/ci_function"
 
-# RELEASE 1.1: PATCHED MODEL AND FUNCTION
-# The patches in eco/ are applied to a copy in the build folder, whose model
-# writes the cases that the patched testbench reads.
-step eco_source make eco-source BUILD_DIR="$BUILD_DIR"
-step eco_model python3 -m unittest discover -s "$BUILD_DIR/eco/source/model" -p "test_*.py"
-step eco_function signoff run signoff/marietta_hpp_eco.toml -D source="$BUILD_DIR/eco/source" \
-    --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$BUILD_DIR/signoff/ci_function_eco"
-
 # FLOW THROUGH PLACEMENT AND EQUIVALENCE
 step flow make place BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
 step equivalence make equivalence BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"

@@ -1,16 +1,17 @@
-# RELEASE 1.1 ECO
-# The release 1.0 sources stay as they are, so that make rebuilds its
-# database. The patches in eco/ are applied to a copy of the sources and of
-# the specification, which the model's tests read. The cases are generated
-# again from the patched model, and the copy is synthesized on its own. The
-# ECO stage then carries the changed registers' cones into the release
-# database.
+# FUNCTIONAL ECO
+# A late change leaves the released sources as they are, so that make still
+# rebuilds the released database. Its patches, in ECO_PATCH_DIR, are applied
+# to a copy of the sources and of the specification, which the model's tests
+# read. The cases are generated again from the patched model, and the copy is
+# synthesized on its own. The ECO stage then carries the changed registers'
+# cones into the released database. Release 1.1 was the last change made so.
+ECO_PATCH_DIR ?= eco
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/source
 # Sign-off's design file names the copy relative to the project's root, so
 # that a copy of the project and its build reads its own sources.
 ECO_SOURCE_NAME = $(BUILD_DIR)/eco/source
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/1_2_yosys.v
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
@@ -18,7 +19,7 @@ ECO_REPORTS = $(REPORTS_DIR)/eco
 
 include tools/eco.mk
 
-ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/* model/*.py) doc/interface.rst design.json $(ECO_PATCHES) eco/design_file.py
+ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/* model/*.py) doc/interface.rst design.json $(ECO_PATCHES) flow/eco/design_file.py
 # Synthesis depends on the patched RTL alone, so a change of the model or
 # the testbench does not redo it. The copy is made before its files are hashed.
 ECO_SYNTH_INPUTS = $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk $(STAMPS)/platform.sum \
@@ -43,7 +44,7 @@ $(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sum
 		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
 	cd $(ECO_SOURCE) && $(PYTHON) -B model/make_cases.py --out tests/cases > /dev/null
-	$(PYTHON) -B eco/design_file.py --source $(ECO_SOURCE_NAME) --out $(ECO_SOURCE)/design.json
+	$(PYTHON) -B flow/eco/design_file.py --source $(ECO_SOURCE_NAME) --out $(ECO_SOURCE)/design.json
 	touch $@
 
 # SYNTHESIS
