@@ -44,6 +44,14 @@ MARGIN_Y = 3 * ROW_HEIGHT
 
 # Until the first synthesis gives the figure
 DEFAULT_CELL_AREA = 750000.0
+
+# HELD OUTLINE
+# The chip takes the block in release 1.0's slot, so the outline stays the
+# one that release 1.0's planned cell area gave (die 3,762.72 x 963.90 um).
+# The synthesized area sets only the starting utilization. Sized from it,
+# release 2.0's extra flags would add a site to each quarter and move the
+# stripes off the chip's supply points.
+OUTLINE_CELL_AREA = 1073573.0
 SCAN_FLOP_DELTA = 14.52    # sg13g2_sdfrbpq_1 over sg13g2_dfrbpq_1, the flop synthesis uses, um2
 
 
@@ -67,13 +75,13 @@ def read_macro_size(lef_dir, name):
     return float(match.group(1)), float(match.group(2))
 
 
-def plan(cell_area, lef_dir):
+def plan(cell_area, outline_area, lef_dir):
     flat_w, flat_h = read_macro_size(lef_dir, FLAT_MACRO)
     upright_h, upright_w = read_macro_size(lef_dir, UPRIGHT_MACRO)
     macro_area = 6 * flat_w * flat_h + QUARTERS * upright_w * upright_h
 
     # CORE OUTLINE
-    target = (cell_area + macro_area) / UTILIZATION
+    target = (outline_area + macro_area) / UTILIZATION
     stack_min = 6 * flat_h + 2 * PAIR_GAP + 3 * (2 * HALO + CHANNEL_MIN)
     column_min = upright_h + BAND_CLEARANCE + SOUTH_BAND
     height = snap(max(math.sqrt(target / ASPECT), stack_min, column_min), ROW_HEIGHT, "up")
@@ -145,6 +153,7 @@ def plan(cell_area, lef_dir):
         "south_band": band, "macros": macros, "blockages": blockages, "halo": HALO,
         "grid": {"pitch": pitch, "offset": offset, "spacing": STRIPE_SPACING},
         "utilization_target": UTILIZATION, "cell_area_um2": round(cell_area, 1),
+        "outline_cell_area_um2": round(outline_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "planned_utilization": round((cell_area + macro_area) / (width * height), 4),
     }
@@ -237,18 +246,21 @@ def main():
                         help="standard-cell area to plan for, um2 (default %(default)g)")
     parser.add_argument("--flops", type=int, default=0,
                         help="flops that the scan swap will replace, to add their growth to the cell area")
+    parser.add_argument("--outline-area", type=float, default=OUTLINE_CELL_AREA,
+                        help="cell area that sizes the outline, um2 (default %(default)g)")
     parser.add_argument("--lef-dir", type=Path, default=KIT_LEF)
     args = parser.parse_args()
     if args.cell_area <= 0:
         fail("the cell area must be positive")
 
-    floorplan = plan(args.cell_area + args.flops * SCAN_FLOP_DELTA, args.lef_dir)
+    floorplan = plan(args.cell_area + args.flops * SCAN_FLOP_DELTA, args.outline_area, args.lef_dir)
     regions = pin_regions(floorplan)
     write_outputs(floorplan, regions, args.out.resolve())
     x0, y0, x1, y1 = floorplan["core"]
     print(f"floorplan: core {x1 - x0:.2f} x {y1 - y0:.2f} um, west region {floorplan['west'][2] - x0:.2f} um, "
           f"quarters {floorplan['quarters'][0]['box'][2] - floorplan['quarters'][0]['box'][0]:.2f} um, "
-          f"planned utilization {100 * floorplan['planned_utilization']:.1f}%")
+          f"starting utilization {100 * floorplan['planned_utilization']:.2f}% "
+          f"(target {100 * UTILIZATION:.0f}%)")
 
 
 if __name__ == "__main__":
