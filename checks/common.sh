@@ -17,7 +17,7 @@ check_start() {
     CHECK=$1
     cd "$ROOT"
     BUILD=$(realpath -m "${2:-build}")
-    # The release 1.1 ECO is the flow's variant eco, signed off as marietta_hpp-eco
+    # A functional ECO is the flow's variant eco, signed off under a name of its own
     VARIANT=${VARIANT:-base}
     RESULTS=$BUILD/flow/results/ihp-sg13g2/$DESIGN/$VARIANT
     SIGNOFF_OUT=$BUILD/signoff/${SIGNOFF_NAME:-$DESIGN}
