@@ -244,7 +244,8 @@ $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 # each RC corner, each mode's constraints, and for each mode and corner a
 # timing view and the block's own port timing, every one in a session of its
 # own. OpenROAD and Python then read the views back against the layout and
-# the timing they come from, and the stamp is set only if every check passes.
+# the timing they come from, and the abstract against release 1.1's outline
+# and pins. The stamp is set only if every check passes.
 # The released block is the release 1.1 ECO, so its layout is the one handed off.
 HANDOFF_RESULTS = $(ECO_RESULTS)
 HANDOFF_DIR = $(BUILD)/handoff
@@ -291,6 +292,8 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.sum $(STAMPS)/eco_layout.done
 		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_parasitics.log; }; \
 	$(HANDOFF_ENV) $(HANDOFF_CHECK) flow/handoff/check_abstract.tcl > $(HANDOFF_WORK)/check_abstract.log 2>&1 \
 		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_abstract.log; }; \
+	$(HANDOFF_ENV) $(PYTHON) -B flow/handoff/check_abstract_outline.py > $(HANDOFF_WORK)/check_abstract_outline.log 2>&1 \
+		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_abstract_outline.log; }; \
 	for mode in $(HANDOFF_MODES); do \
 		for check in check_constraints check_timing_views; do \
 			log=$(HANDOFF_WORK)/$${check}_$$mode.log; \
