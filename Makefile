@@ -244,8 +244,9 @@ $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 # each RC corner, each mode's constraints, and for each mode and corner a
 # timing view and the block's own port timing, every one in a session of its
 # own. OpenROAD and Python then read the views back against the layout and
-# the timing they come from, and the abstract against release 1.1's outline
-# and pins. The stamp is set only if every check passes.
+# the timing they come from, the abstract against release 1.1's outline and
+# pins, and every output's driver against the bound on its distance from the
+# pin. The stamp is set only if every check passes.
 # The released block is the release 1.1 ECO, so its layout is the one handed off.
 HANDOFF_RESULTS = $(ECO_RESULTS)
 HANDOFF_DIR = $(BUILD)/handoff
@@ -258,7 +259,7 @@ HANDOFF_INPUTS = $(shell find flow/handoff -type f -not -name '*.pyc' -not -path
 	tools/handoff_extract.tcl $(SDC_FILES) $(STAMPS)/eco_layout.sum
 HANDOFF_ENV = $(SCRIPT_ENV) RESULTS_DIR=$(HANDOFF_RESULTS) DESIGN_NAME=$(DESIGN_NAME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_REPORT=$(HANDOFF_REPORT) HANDOFF_EXTRACT_TCL=$(abspath tools/handoff_extract.tcl) \
-	HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" \
+	HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
 	TYP_LIB_FILES="$(PLATFORM_OUT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lib/$(macro)_typ_1p20V_25C.lib)"
 HANDOFF_CHECK = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -294,6 +295,8 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.sum $(STAMPS)/eco_layout.done
 		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_abstract.log; }; \
 	$(HANDOFF_ENV) $(PYTHON) -B flow/handoff/check_abstract_outline.py > $(HANDOFF_WORK)/check_abstract_outline.log 2>&1 \
 		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_abstract_outline.log; }; \
+	$(HANDOFF_ENV) $(HANDOFF_CHECK) flow/handoff/check_output_drivers.tcl > $(HANDOFF_WORK)/check_output_drivers.log 2>&1 \
+		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_output_drivers.log; }; \
 	for mode in $(HANDOFF_MODES); do \
 		for check in check_constraints check_timing_views; do \
 			log=$(HANDOFF_WORK)/$${check}_$$mode.log; \
