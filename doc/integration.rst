@@ -104,6 +104,16 @@ The hand-off reads every view back with OpenROAD or Python, and the target fails
      - the die, on each of Metal1 to Metal5 and no other layer
      - whole die
      - none
+   * - abstract, outline and pins
+     - release 1.1's abstract (run s10): size, origin, every pin's direction, use, layer and shapes, and the
+       order of the signal pins along each edge
+     - exact
+     - none
+   * - outputs, 206 ports
+     - the driving cell's output pin in the final DEF, and the load on the port's net in each SPEF and
+       timing view
+     - driver within 100 um of the pin (Manhattan), every load read
+     - 1,683.1 um, four ports over (see below)
    * - SPEF, each corner
      - the nominal extraction and the nets with wires in the final DEF
      - each net within 0.1% of its corner's factor
@@ -167,11 +177,53 @@ clock-to-output arcs, each against both clocks where a path exists. The worst di
 The clock-to-output arcs are tables whose lowest load lies above the zero load of the check, which
 accounts for their few ps.
 
+Release 2.0 must keep the outline, pins and pin order of release 1.1, so the chip takes it in the same slot
+and the supply points of sign-off still lie on the stripes. The reference is a plain summary of run s10's
+abstract, one line for each pin shape and each place along an edge, kept in the repository with the command
+that wrote it. The check writes the same summary of the new abstract and fails on any line that differs,
+listing those lines. The abstract of run s10 passes.
+
+Every output must be driven by a cell within 100 um of its pin, so the timing views show a driver at the
+port and not a long wire. The check lists each output's driving cell, its distance from the pin and the
+load on the port's net at each RC corner. The timing views give each output pin the same load as the SPEF
+of their corner. Release 1.1 fails this check, because three scan chains end far from the west edge and
+the output buffer of ``cfg_rsp_valid`` is placed 331 um from its pin. Its hand-off (run s10) has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Driving cell
+     - Distance (um)
+     - Load slow / typical / fast (pF)
+   * - ``scan_out[1]``
+     - sg13g2_buf_2
+     - 1,683.1
+     - 0.215 / 0.192 / 0.169
+   * - ``scan_out[0]``
+     - sg13g2_buf_2
+     - 1,420.6
+     - 0.156 / 0.139 / 0.122
+   * - ``scan_out[3]``
+     - sg13g2_buf_2
+     - 1,392.5
+     - 0.163 / 0.145 / 0.128
+   * - ``cfg_rsp_valid``
+     - sg13g2_buf_1
+     - 331.0
+     - 0.037 / 0.033 / 0.029
+
+The other 202 outputs are within 83.4 um of their drivers. ``make handoff`` therefore fails on a release 1.1
+build until the layout ends these nets beside their pins.
+
 ``make handoff-faults`` plants one fault for each check in a copy of the views and runs that check on it:
 a pin moved by 0.1 um, a missing stripe, a missing obstruction, a slow SPEF at nominal capacitance, a
 missing net, the slow view in place of the typical one, one arc 50 ps late, an unknown register in the
 block's SDC and an unknown pin in the top's constraints. Every check fails on its fault. The cases need a
-finished hand-off, so the integration run leaves them out.
+finished hand-off, so the integration run leaves them out. A further case moves ``scan_out[0]`` 10.08 um
+north, past ``scan_out[1]``, and the outline check fails on it with the two pins' shapes and places listed.
+It was run on a copy of run s10's views, because the output driver check keeps that hand-off from
+finishing. The output driver check has no planted case, as release 1.1's views already fail it.
 
 Outline and pins
 ----------------
