@@ -9,5 +9,5 @@ echo "netlist: $NETLIST"
 sim_files "$CHECKS/reset_x_tb.sv"
 
 simulate "$WORK" "$WORK/files.f" reset_x_tb "$WORK/simulation.log"
-step $PYTHON "$CHECKS/reset_x.py" --log "$WORK/simulation.log" --testbench "$CHECKS/reset_x_tb.sv"
+step $PYTHON "$CHECKS/reset_x.py" --log "$WORK/simulation.log"
 fail "the judging step gave no verdict"
