@@ -1,5 +1,5 @@
 # Deliberately bad inputs: each check must reject its own, for the planted reason and no other.
-# The clock tree case breaks a copy of the routed design's parasitics, so it needs a routed build.
+# The clock tree, cell list and reset_x_line cases copy files of a routed design, so they need a routed build.
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/checks_bad
 GOOD_BUILD ?= $(ROOT)/build
@@ -22,9 +22,9 @@ define expect
 	echo "checks_bad: $(or $(3),$(1)) rejected its bad input as expected"
 endef
 
-.PHONY: check scan_shift scan_balance_system scan_balance_mean reset_x clock_tree utilization current_density \
+.PHONY: check scan_shift scan_balance_system scan_balance_mean reset_x reset_x_line clock_tree utilization current_density \
 	current_density_one_cut current_density_along rc_correlation stage_margins cell_lists_approved cell_lists_clock
-check: scan_shift scan_balance_system scan_balance_mean reset_x clock_tree utilization current_density \
+check: scan_shift scan_balance_system scan_balance_mean reset_x reset_x_line clock_tree utilization current_density \
 	current_density_one_cut current_density_along rc_correlation stage_margins cell_lists_approved cell_lists_clock
 
 # Chain 5 loses its data at its second flop.
@@ -60,6 +60,15 @@ reset_x:
 	mkdir -p $(BUILD)/$@/$(RESULTS)
 	cp bad_netlist.v $(BUILD)/$@/$(RESULTS)/6_final.v
 	@$(call expect,$@,X or Z after reset on map_valid$$)
+
+# A flop of the FIFO's write pointer, in the line flush domain, has its reset pin tied high.
+reset_x_line:
+	rm -rf $(BUILD)/$@
+	mkdir -p $(BUILD)/$@/$(RESULTS)
+	sed '/^ *sg13g2_sdfrbpq_1 \\u_fifo\.write_bin\[0\]\$$_DFFE_PP0P_ /,/;$$/s/\.RESET_B([^)]*)/.RESET_B(1\x27b1)/' \
+		$(GOOD)/$(RESULTS)/6_final.v > $(BUILD)/$@/$(RESULTS)/6_final.v
+	test "$$(grep -c 'RESET_B(1.b1)' $(BUILD)/$@/$(RESULTS)/6_final.v)" = 1
+	@$(call expect,reset_x,X or Z after reset on map_valid,$@)
 
 # The sys_clk port net carries a thousand times its load.
 clock_tree:
