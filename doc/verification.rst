@@ -160,9 +160,12 @@ the hand-off's ``make handoff-faults``).
      - a chain that loses its data at its second flop; unbalanced system chains; a longest chain over the mean
      - pass; every chain shifts; line 1,184 flops, system 1,642 to 1,643, longest 3.7% over the mean
    * - reset X
-     - no control output unknown after reset, in a four-state simulation of the final netlist
-     - ``map_valid`` from a flop that is never reset
-     - pass; every output known in reset, ``cfg_req_ready`` 66 cycles after the release
+     - no output unknown after the power-on reset and after each reset pin asserted alone and both together
+       in mid-traffic, in a four-state simulation of the final netlist; the block working again after each
+     - ``map_valid`` from a flop that is never reset; a FIFO write pointer flop in the line flush domain with
+       its reset pin tied high
+     - pass on run s10, both layouts; every output known at each release, ``cfg_req_ready`` 66 cycles after
+       each system release, 18 to 67 s (release 1.0) and 20 to 35 s (ECO) on four threads of a shared machine
    * - clock tree
      - insertion delay and skew at both corners from sign-off's parasitics
      - a thousand times the load on the ``sys_clk`` port net
@@ -192,6 +195,29 @@ the hand-off's ``make handoff-faults``).
      - macros, keep-outs, pins, read registers, output stages, scan, names, on the placed DEF
      - a layout with one fault of each kind
      - pass on the placed DEF of the integration run
+
+The reset X check drives frames on the line bus and a stream of flags, status and count reads and map
+writes, answered with ``cfg_rsp_ready`` low one cycle in five. After the power-on reset and three whole
+frames, which bring every slot to NORM so that SPE-valid and J1 flow, ``sys_rst_n`` alone, ``line_rst_n``
+alone and then both are asserted for 30 ``sys_clk`` cycles at frame word 3270, while a pointer pass runs and
+mapper words and responses are being sent. A new frame starts 150 cycles after each release. The check
+fails when
+
+- an output is X or Z in any cycle but the power-on reset and the first 8 ``sys_clk`` cycles after each
+  release, a bound that covers the two edges of each synchronizer (the line one within 3.6 system cycles)
+  and the output registers;
+- ``cfg_req_ready`` rises more than 100 cycles after a system release, the first mapper word after a
+  release has no ``map_frame``, or no flags read after a release is answered;
+- during the line reset no request is taken and answered, or the first flags read after it lacks DROP;
+- a response is missing or malformed, a phase is missing, a line cannot be read, or the simulation stops
+  before its end line.
+
+``scan_out`` is held to the bound from the first mid-traffic reset on. In functional mode it shows the last
+flop of each chain, which for most chains of run s10 is a data register without reset (memory read data, a
+FIFO entry) and stays unknown until traffic writes it, up to cycle 6,044 after power-on. A whole run is
+73,586 cycles. The ``reset_x_line`` case of ``tests/cases/checks_bad`` ties the reset pin of one write
+pointer flop high in a copy of a routed build's final netlist. On run s10's netlist it made every output
+unknown from cycle 35 after power-on to the end of the run, through all three later resets.
 
 Release 1.1
 -----------
