@@ -53,7 +53,7 @@ PLATFORM_INPUTS = $(wildcard flow/platform/*)
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/scripts/count_cells.py \
 	$(STAMPS)/platform.sum
 FLOORPLAN_INPUTS = flow/config.mk flow/macros.mk $(SDC_FILES) \
-	$(shell find flow/floorplan flow/scan flow/hooks -type f -not -name '*.pyc' 2>/dev/null) \
+	$(shell find flow/floorplan flow/scan flow/reset flow/hooks -type f -not -name '*.pyc' 2>/dev/null) \
 	$(wildcard flow/pdn.tcl) $(STAMPS)/synth.sum
 PLACE_INPUTS = flow/scripts/write_placed_def.tcl tools/router_settings.tcl flow/stage_margins.mk $(STAMPS)/floorplan.sum
 CTS_INPUTS = $(shell find flow/cts -type f) flow/stage_margins.mk $(SDC_FILES) $(STAMPS)/place.sum
