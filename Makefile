@@ -28,7 +28,8 @@ export FLOORPLAN_OUT
 SCRIPT_ENV = RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) PLATFORM_DIR=$(PLATFORM_OUT) \
 	MACROS="$(MACROS)" SDC_FILE=$(abspath $(SDC_SOURCE)) \
 	SLOW_LIB_FILES="$(PLATFORM_OUT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lib/$(macro)_slow_1p08V_125C.lib)" \
-	FAST_LIB_FILES="$(PLATFORM_OUT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lib/$(macro)_fast_1p32V_m55C.lib)"
+	FAST_LIB_FILES="$(PLATFORM_OUT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lib/$(macro)_fast_1p32V_m55C.lib)" \
+	TYP_LIB_FILES="$(PLATFORM_OUT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lib/$(macro)_typ_1p20V_25C.lib)"
 
 include flow/macros.mk
 include flow/stage_margins.mk
@@ -202,7 +203,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 # layout from the kit.
 final: $(STAMPS)/final.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt $(REPORTS_DIR)/final_timing.txt \
 	$(REPORTS_DIR)/final_timing_func.txt $(REPORTS_DIR)/final_timing_shift.txt $(REPORTS_DIR)/final.png \
-	$(REPORTS_DIR)/scan_enable.txt $(REPORTS_DIR)/map_outputs.txt $(REPORTS_DIR)/overview.png
+	$(REPORTS_DIR)/scan_enable.txt $(REPORTS_DIR)/reset_trees.txt $(REPORTS_DIR)/map_outputs.txt $(REPORTS_DIR)/overview.png
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
 	rm -f $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
@@ -234,6 +235,39 @@ $(REPORTS_DIR)/scan_enable.txt: $(STAMPS)/final.done flow/scripts/scan_enable_ti
 		|| { tail -n 20 $(REPORTS_DIR)/scan_enable.log; exit 1; }
 	grep -A3 '^scan_en, ' $(REPORTS_DIR)/scan_enable.log > $@
 	cat $@
+
+# RESET TREES
+# Each tree below its synchronizer's bypass, timed in func at three corners
+# and in shift at the slow one, a session each. The summary fails on a broken
+# bound and is then kept under another name, so that make runs it again.
+RESET_TREE_RUNS = func:slow func:typ func:fast shift:slow
+RESET_TREE_SCRIPTS = flow/scripts/reset_tree_timing.tcl flow/scripts/reset_tree_report.py flow/scan/scan_common.tcl
+
+# reset_tree_report RESULTS STAGE REPORT
+define reset_tree_report
+	rm -f $(3) $(basename $(3)).failed.txt $(basename $(3)).data
+	mkdir -p $(dir $(3))
+	for run in $(RESET_TREE_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; log=$(basename $(3))_$${mode}_$$corner.log; \
+		$(SCRIPT_ENV) RESULTS_DIR=$(1) STAGE=$(2) MODE=$$mode CORNER=$$corner \
+			DATA=$(basename $(3)).data $(PNR_RUN) flow/scripts/reset_tree_timing.tcl > $$log 2>&1 \
+			|| { tail -n 20 $$log; exit 1; }; \
+	done
+	$(PYTHON) flow/scripts/reset_tree_report.py --title "reset trees, $(2) layout in $(1)" $(basename $(3)).data \
+		> $(basename $(3)).failed.txt || { cat $(basename $(3)).failed.txt; exit 1; }
+	mv $(basename $(3)).failed.txt $(3)
+	cat $(3)
+endef
+
+$(REPORTS_DIR)/reset_trees.txt: $(STAMPS)/final.done $(RESET_TREE_SCRIPTS)
+	$(call reset_tree_report,$(RESULTS_DIR),final,$@)
+
+# The same report on any saved layout, which is only read:
+# make reset_trees_layout LAYOUT_RESULTS=FOLDER LAYOUT_STAGE=cts|grt|final
+.PHONY: reset_trees_layout
+reset_trees_layout:
+	$(if $(and $(LAYOUT_RESULTS),$(LAYOUT_STAGE)),,$(error reset_trees_layout needs LAYOUT_RESULTS and LAYOUT_STAGE))
+	$(call reset_tree_report,$(abspath $(LAYOUT_RESULTS)),$(LAYOUT_STAGE),$(REPORTS_DIR)/reset_trees_$(notdir $(abspath $(LAYOUT_RESULTS)))_$(LAYOUT_STAGE).txt)
 
 $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 	$(SCRIPT_ENV) PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_ROUTED=1 $(PICTURE)
