@@ -164,6 +164,121 @@ under their pins, and the nets into them read short at placement and after the t
 showed their detours. A margin holds only for the flow it was derived on. With the platform's values the
 same block needed 0.92, 0.55 and 0.55 ns (run s5).
 
+Reset distribution
+------------------
+
+Each of the block's three reset nets leaves a two-flop synchronizer through a 2:1 multiplexer that passes
+the reset pin straight through when ``test_mode`` is 1, so that the tester controls every reset in shift.
+The net below each multiplexer is a buffer tree that the flow builds from the placed sinks, the way it
+builds the ``scan_en`` tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Synchronizer
+     - Clock
+     - Sinks
+   * - ``sys_main``
+     - ``u_reset.u_sys_main``
+     - ``sys_clk``
+     - 6,268 flop resets and two gate inputs
+   * - ``sys_flush``
+     - ``u_reset.u_sys_flush``
+     - ``sys_clk``
+     - 248 flop resets and one flop data input, 163 of the sinks in the mapper output-stage fences
+   * - ``line_flush``
+     - ``u_reset.u_line_flush``
+     - ``line_clk``
+     - 17 flop resets
+
+The hook after global placement builds the trees once the scan chains are stitched and the scan enable
+tree stands:
+
+- The multiplexer is found by its connections, not its name: the select comes from ``test_mode`` and a data
+  input from the synchronizer's second flop (``stage[1]``). It stays where placement put it, beside its
+  synchronizer. Every buffer and inverter below it is removed, whether synthesis or timing-driven placement
+  put it there, and the pins behind them become the sinks. A sink behind an odd number of inverters stops the
+  flow.
+- Level by level from the sinks up, the loads are split by bisection along the longer side of their box
+  into groups of at most 8, with a buffer at each group's centroid. Where the centroid falls on a macro, its
+  40 um halo, a placement blockage or another group's fence, the buffer goes to the nearest load that is
+  clear of them.
+- Sinks inside a mapper output-stage fence are grouped apart from the rest, and their leaf joins the fence's
+  group. The fences are exclusive, so legalization would otherwise push the leaf out of the fence.
+- The multiplexer drives a single buffer placed beside it, and repeaters split the wire from there to the
+  root into segments of at most 700 um.
+- Cells are ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16``, each the smallest whose drive resistance times
+  its load at the slow corner is at most 0.2 ns, sized from the sinks up on the placement estimate.
+- The trees' cells and nets, the multiplexer's output net included, are marked dont_touch, so that
+  resizing, timing repair, the clock tree step and global-route repair leave them as built. Detailed
+  placement legalizes them like any other cell.
+
+The bounds are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Limit
+   * - pins driven by any stage, the multiplexer included
+     - 8
+   * - slew at an asynchronous reset pin, slow corner
+     - 0.5 ns
+   * - recovery and removal slack in ``func``, slow, typical and fast corners
+     - 0 ns or more
+   * - recovery and removal slack in ``shift`` at the shift clock, slow corner
+     - 0 ns or more
+
+In ``func`` the release is timed from the synchronizer's second flop through the multiplexer and the tree
+to every asynchronous pin. In ``shift`` the multiplexers pass the reset pins, whose input delays place them
+against the shift clock. Both modes use the clock uncertainty of the constraints and 5% OCV.
+
+The report ``reports/reset_trees.txt`` is part of ``make final``. It times each tree in ``func`` at the
+three corners and in ``shift`` at the slow corner, one router session each on the final database and its
+extracted wires. It gives each tree's levels, sinks, largest fanout and worst slew, and for each mode and
+corner the earliest and latest arrival and the worst recovery and removal slack at the reset pins. Make
+fails if a bound is broken, a tree is missing, a buffer or inverter on a tree was not made by the builder,
+a sink takes its reset inverted, or a figure cannot be read. ``make reset_trees_layout LAYOUT_RESULTS=FOLDER
+LAYOUT_STAGE=grt`` gives the same report on any saved layout and writes only into the build folder.
+
+On release 1.1's layout (run s10, ECO) the report fails, as it should. The router's repair had built the
+flush as chains of buffers and inverters up to 7 levels deep, with 0.978 ns of slew at a reset pin, and the
+main reset as chains up to 17 levels deep, with 0.609 ns. On the trial build of the trees (build ``h_resets``,
+release 1.0's sources at four threads) the final report passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Levels
+     - Buffers
+     - Largest fanout
+     - Slew, slow
+     - Recovery, worst corner
+     - Removal, worst corner
+   * - ``sys_main``
+     - 7 (2 on the feed)
+     - 900
+     - 8
+     - 0.242 ns
+     - 3.713 ns (slow)
+     - 0.774 ns (fast)
+   * - ``sys_flush``
+     - 5 (2 on the feed)
+     - 53
+     - 8
+     - 0.192 ns
+     - 4.404 ns (slow)
+     - 0.672 ns (fast)
+   * - ``line_flush``
+     - 3 (1 on the feed)
+     - 5
+     - 6
+     - 0.151 ns
+     - 11.275 ns (slow)
+     - 0.383 ns (fast)
+
 Taking the flow to a new block
 ------------------------------
 
