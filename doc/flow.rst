@@ -183,6 +183,7 @@ starts from the release's final DEF and whose goals bound the cells added, remov
 the nets rerouted. Release 1.1's configuration, patches and planted faults are at commit 65e3400. Once the
 change is rolled into the sources, as release 2.0 did, the patches and the configuration leave the
 repository and the next full build replaces the ECO.
+
 Reset distribution
 ------------------
 
