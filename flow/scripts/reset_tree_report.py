@@ -16,6 +16,7 @@ LINE = re.compile(
     r" slew (?P<slew>\S+) arrival (?P<early>\S+) (?P<late>\S+) recovery (?P<recovery>\S+) removal (?P<removal>\S+)$"
 )
 MISSING = re.compile(r"^tree (?P<tree>\w+) mode (?P<mode>\w+) corner (?P<corner>\w+) missing$")
+STRAYS = re.compile(r"^strays mode (?P<mode>\w+) corner (?P<corner>\w+) count (?P<count>\d+)(?P<names>.*)$")
 
 
 def number(text):
@@ -38,7 +39,11 @@ def main():
     except OSError as error:
         lines = []
         faults.append(f"no figures: {error}")
+    strays = {}
     for line in lines:
+        if match := STRAYS.match(line):
+            strays[(match["mode"], match["corner"])] = (int(match["count"]), match["names"].strip())
+            continue
         if match := MISSING.match(line):
             runs[(match["tree"], match["mode"], match["corner"])] = None
             continue
@@ -79,6 +84,13 @@ def main():
                 if figures[check] is not None and figures[check] < 0:
                     faults.append(f"{where}: {check} slack {figures[check]:.3f} ns")
 
+    for mode, corner in RUNS:
+        if (mode, corner) not in strays:
+            faults.append(f"{mode} {corner}: asynchronous pins outside the trees not counted")
+        elif strays[(mode, corner)][0]:
+            count, names = strays[(mode, corner)]
+            faults.append(f"{mode} {corner}: {count} asynchronous pins on no tree, such as {names}")
+
     # TABLES
     def show(value, form="{:.3f}"):
         return "-" if value is None else form.format(value)
@@ -109,7 +121,7 @@ def main():
     print("(ns at the asynchronous pins: earliest and latest arrival, worst recovery and removal slack, worst slew)")
     print()
     print(f"bounds: fanout {MAX_FANOUT}, slew {MAX_SLEW_NS} ns at the slow corner, recovery and removal slack 0 ns,"
-          " no foreign or inverting cell")
+          " no foreign or inverting cell, no asynchronous pin outside the trees but the synchronizers' and tied ones")
     for fault in faults:
         print(f"FAIL: {fault}")
     print(f"reset trees: {'FAIL' if faults else 'PASS'}")

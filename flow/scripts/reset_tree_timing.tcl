@@ -59,6 +59,7 @@ proc figure {value} {
 }
 
 set data [open $::env(DATA) a]
+set treed [dict create]
 foreach name {sys_main sys_flush line_flush} {
     if {![dict exists $bypass $name] || [llength [dict get $bypass $name]] != 1} {
         puts $data "tree $name mode $mode corner $corner missing"
@@ -106,6 +107,7 @@ foreach name {sys_main sys_flush line_flush} {
             if {$polarity} { incr inverted }
             if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
                 lappend asynchronous [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                dict set treed [$inst getName]/[[$iterm getMTerm] getName] $name
             }
         }
         set fanout [expr {max($fanout, $loads)}]
@@ -135,4 +137,20 @@ foreach name {sys_main sys_flush line_flush} {
     report_checks -to $asynchronous -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
     report_checks -to $asynchronous -path_delay min -format full_clock_expanded -digits 3
 }
+# PINS THAT NO TREE REACHES
+# Every asynchronous pin hangs on a tree, but the synchronizers' own and
+# those that a tie cell holds off.
+set strays {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    if {[string match u_reset.* [scan_plain_name $inst]]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {RESET_B SET_B} || [dict exists $treed [$inst getName]/$pin]} continue
+        set driver [scan_driver [$iterm getNet]]
+        if {[lindex $driver 0] eq "inst" && [string match sg13g2_tie* [[[lindex $driver 1] getMaster] getName]]} continue
+        lappend strays [$inst getName]/$pin
+    }
+}
+puts $data "strays mode $mode corner $corner count [llength $strays] [lrange $strays 0 4]"
 close $data
