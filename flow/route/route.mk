@@ -12,3 +12,4 @@ export POST_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/after_global_route.tcl
 # DETAILED ROUTE
 # The repair on extracted wires is a stage of its own after this one.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(ROUTE_DIR)/after_detail_route.tcl
