@@ -5,4 +5,5 @@ set hooks [file dirname [info script]]
 source $::env(OUTPUT_BANDS_TCL)
 source [file join $hooks .. floorplan place_read_registers.tcl]
 source [file join $hooks .. scan scan_stitch.tcl]
+source [file join $hooks .. floorplan place_port_buffers.tcl]
 source [file join $hooks .. scan scan_enable_tree.tcl]
