@@ -124,7 +124,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
 	touch $@
 
 # PLACEMENT
-place: $(STAMPS)/place.done $(REPORTS_DIR)/place_timing.txt $(REPORTS_DIR)/place.png
+place: $(STAMPS)/place.done $(REPORTS_DIR)/place_timing.txt $(REPORTS_DIR)/place.png $(REPORTS_DIR)/place_output_drivers.txt
 
 $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	$(FLOW_MAKE) clean_place do-place
@@ -137,6 +137,15 @@ $(REPORTS_DIR)/place_timing.txt: $(STAMPS)/place.done flow/scripts/place_timing.
 
 $(REPORTS_DIR)/place.png: $(STAMPS)/place.done flow/scripts/save_picture.tcl
 	$(SCRIPT_ENV) PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$@ $(PICTURE)
+
+# The cell that drives each output port and its distance from the pin
+OUTPUT_DRIVERS_DB_place = 3_place.odb
+OUTPUT_DRIVERS_DB_grt = 5_1_grt.odb
+OUTPUT_DRIVERS_DB_final = 6_final.odb
+$(REPORTS_DIR)/%_output_drivers.txt: $(STAMPS)/%.done flow/scripts/output_drivers.tcl
+	DB=$(RESULTS_DIR)/$(OUTPUT_DRIVERS_DB_$*) REPORT=$@ $(PNR_RUN) flow/scripts/output_drivers.tcl > $(REPORTS_DIR)/$*_output_drivers.log 2>&1 \
+		|| { tail -n 20 $(REPORTS_DIR)/$*_output_drivers.log; exit 1; }
+	tail -n 2 $@
 
 # STAGE REPORTS
 # Setup and hold by clock, the clock trees and the worst paths, at the slow
@@ -167,7 +176,7 @@ $(REPORTS_DIR)/cts_timing.txt: $(STAMPS)/cts.done flow/scripts/stage_timing.tcl
 # ROUTING
 # Global routing is a stage of its own, so that congestion and timing can be
 # judged there before the long detailed routing.
-grt: $(STAMPS)/grt.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt
+grt: $(STAMPS)/grt.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt $(REPORTS_DIR)/grt_output_drivers.txt
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(FLOW_MAKE) clean_route do-5_1_grt
@@ -202,7 +211,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 # layout from the kit.
 final: $(STAMPS)/final.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt $(REPORTS_DIR)/final_timing.txt \
 	$(REPORTS_DIR)/final_timing_func.txt $(REPORTS_DIR)/final_timing_shift.txt $(REPORTS_DIR)/final.png \
-	$(REPORTS_DIR)/scan_enable.txt $(REPORTS_DIR)/map_outputs.txt $(REPORTS_DIR)/overview.png
+	$(REPORTS_DIR)/scan_enable.txt $(REPORTS_DIR)/map_outputs.txt $(REPORTS_DIR)/final_output_drivers.txt $(REPORTS_DIR)/overview.png
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
 	rm -f $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
