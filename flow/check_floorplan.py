@@ -33,6 +33,9 @@ OUTPUT_STAGE_TOLERANCE = 3.78
 # up to 61 um from their pins, and one left beside a register far off is caught.
 PORT_BUFFER_REACH = 100.0
 PORT_CHAIN_CELLS = 8            # buffers, inverters or delay cells between a port register and its pin
+# Reach of the cell that drives an output port, its output pin to the port pin (Manhattan, um).
+# The flow places each port's buffer on the row beside its pin, about 14 um away.
+OUTPUT_DRIVER_REACH = 100.0
 SELECT_BITS = 4                 # select registers of a lane at least, one for each bit
 SCAN_PINS = {"SCD", "SCE"}
 SEQUENTIAL = ("flop", "scan_flop", "latch", "clock_gate")
@@ -229,12 +232,16 @@ def read_def(path):
         direction = re.search(r"\+\s*DIRECTION\s+(\w+)", entry)
         layers = re.findall(r"\+\s*LAYER\s+(\S+)", entry)
         places = re.findall(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        shape = re.search(r"\+\s*LAYER\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        offset = ((int(shape.group(1)) + int(shape.group(3))) / 2 / scale,
+                  (int(shape.group(2)) + int(shape.group(4))) / 2 / scale) if shape else (0.0, 0.0)
         design["pins"][name] = {
             "net": unescape(net.group(1)) if net else name,
             "use": use.group(1) if use else "SIGNAL",
             "direction": direction.group(1) if direction else "INPUT",
             "layers": set(layers),
-            "places": [(int(x) / scale, int(y) / scale) for x, y in places]}
+            "places": [(int(x) / scale, int(y) / scale) for x, y in places],
+            "centres": [(int(x) / scale + offset[0], int(y) / scale + offset[1]) for x, y in places]}
 
     for entry in entries(section("NETS")):
         entry = entry.lstrip("- ")
@@ -855,6 +862,38 @@ def check_output_stages(design, masters, kinds, netlist, plan, report):
                 f"{PORT_BUFFER_REACH:.0f} um of their pins")
 
 
+def check_output_drivers(design, masters, netlist, report):
+    distances = []
+    for port, pin in sorted(design["pins"].items()):
+        if pin["direction"] != "OUTPUT" or pin["use"] in ("POWER", "GROUND"):
+            continue
+        source = netlist.net_driver.get(pin["net"])
+        if source is None or source[0] != "inst":
+            report.fail("output drivers", f"{port} has no driving cell")
+            continue
+        inst = source[1]
+        component = design["components"][inst]
+        master = masters[component["master"]]
+        outputs = [name for i, name in design["nets"][pin["net"]]
+                   if i == inst and master["pins"].get(name, {}).get("direction") == "OUTPUT"]
+        rects = master["pins"][outputs[0]]["rects"] if outputs else []
+        if component["x"] is None or not pin["centres"] or not rects:
+            report.fail("output drivers", f"{port} or its driver {inst} is not placed")
+            continue
+        _, place = placed_box(component, master)
+        driver_x, driver_y = place((min(r[1] for r in rects) + max(r[3] for r in rects)) / 2,
+                                   (min(r[2] for r in rects) + max(r[4] for r in rects)) / 2)
+        pin_x, pin_y = pin["centres"][0]
+        distance = abs(driver_x - pin_x) + abs(driver_y - pin_y)
+        distances.append(distance)
+        if distance > OUTPUT_DRIVER_REACH:
+            report.fail("output drivers", f"{port} is driven by {inst} ({component['master']}) {distance:.1f} um "
+                                          f"from its pin, the limit is {OUTPUT_DRIVER_REACH:.0f} um")
+    if distances:
+        report.note(f"{len(distances)} output ports driven from {min(distances):.1f} to {max(distances):.1f} um "
+                    f"from their pins")
+
+
 def check_scan(design, masters, kinds, netlist, scan_plan, report):
     scan_masters = set(scan_plan["equivalents"].values())
     flops = {}
@@ -1015,6 +1054,7 @@ def main():
     netlist = Netlist(design, masters)
     check_read_registers(design, masters, kinds, netlist, report)
     check_output_stages(design, masters, kinds, netlist, plan, report)
+    check_output_drivers(design, masters, netlist, report)
     check_scan(design, masters, kinds, netlist, read_scan_plan(), report)
     sys.exit(report.finish())
 

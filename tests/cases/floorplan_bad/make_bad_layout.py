@@ -185,8 +185,19 @@ def main():
             connect("scan_en", f"( {register} SCE )")
             connect(f"{register}_q", f"( {register} Q )", f"( {register} SCD )")
 
+    # SCAN OUTPUT 1 FROM THE FAR END OF ITS CHAIN
+    # Fault: the last flop of the chain drives scan_out[1] from quarter 2, as on release 1.1.
+    far = plan["quarters"][2]["column"]
+    components.append(f"- u_pointer_pass.count_reg sg13g2_sdfrbp_1 + PLACED "
+                      f"( {dbu(far[0] + 20.0)} {dbu(far[1] + 3.78)} ) N ;")
+    connect("sys_clk", "( u_pointer_pass.count_reg CLK )")
+    connect("scan_en", "( u_pointer_pass.count_reg SCE )")
+    connect("scan_out[1]", "( u_pointer_pass.count_reg Q )", "( u_pointer_pass.count_reg SCD )")
+
     # PINS ON THEIR PLANNED STRETCHES
     die = plan["die"]
+    core = plan["core"]
+    keep_outs = [b["box"] for b in plan["blockages"]] + [m["box"] for m in plan["macros"]]
     moved = {"cfg_req_valid": "top", "line_data[127]": "quarter 2"}    # faults: wrong edge, wrong quarter
     for region in plan["pin_regions"]:
         start, end = region["span"]
@@ -207,6 +218,19 @@ def main():
                                                      "cfg_rsp_last", "scan_out")) else "INPUT"
             pins.append(f"- {port} + NET {port} + DIRECTION {direction} + USE SIGNAL\n"
                         f"  + PORT + LAYER {layer} ( -100 -100 ) ( 100 100 ) + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+            # Outputs that no cell above drives get a buffer beside the pin, clear of the keep-outs
+            if direction == "OUTPUT" and port not in nets:
+                buffer = f"u_output.port_buffer_{len(components)}"
+                cx = min(max(x, core[0]), core[2] - 2.0)
+                cy = min(max(y, core[1]), core[3] - 3.78)
+                tries = 0
+                while any(k[0] < cx + 2.0 and cx < k[2] and k[1] < cy + 3.78 and cy < k[3] for k in keep_outs):
+                    tries += 1
+                    if tries > 100:
+                        raise SystemExit(f"no free place for a buffer beside {port}")
+                    cy = min(max(y + (tries + 1) // 2 * 3.78 * (1 if tries % 2 else -1), core[1]), core[3] - 3.78)
+                components.append(f"- {buffer} sg13g2_buf_1 + PLACED ( {dbu(cx)} {dbu(cy)} ) N ;")
+                connect(port, f"( {buffer} X )")
             nets.setdefault(port, []).insert(0, f"( PIN {port} )")
     for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         height = dbu(die[3] - die[1]) // 2
