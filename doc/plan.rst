@@ -309,6 +309,15 @@ chain to match the others, and the rule allows for that. ``scan_en`` reaches the
 through a buffer tree of fanout 8 at most, which is built by location once the chains are stitched and is kept
 out of later repairs.
 
+Every output port is driven by a buffer of its own within 100 um of its pin, so the block's timing views show a
+driver at the pin and not a long wire. After global placement the flow fixes each port's buffer on the free
+site nearest to its pin and keeps the net from the buffer to the pin out of every repair, so no cell is put
+in between. The buffer can still be resized, and the wire before it is buffered like any other net. The scan
+pins sit together near the north end of the west edge, and most chains end far from them, so each chain ends
+at such a buffer beside its ``scan_out`` pin, added once the chains are stitched. The floorplan check holds
+the placed design to the 100 um bound, and the flow's report of the output drivers fails over it after global
+routing and on the final layout.
+
 Parasitic estimates and stage margins
 -------------------------------------
 
