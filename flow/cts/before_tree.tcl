@@ -1,8 +1,9 @@
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and the logic. The
-# scan chains are stitched to their output ports after the flow has buffered
-# the ports, so a chain that ends next to its pin meets it bare. Each such
-# port gets a buffer of its own here, which later repairs keep.
+# scan chains are stitched to their input ports after the flow has buffered
+# the ports, so each scan_in meets its first flop bare. Each such port gets a
+# buffer of its own here, which later repairs keep. Output ports have theirs
+# from placement on.
 proc port_is_buffered {bterm} {
   set iterms [[$bterm getNet] getITerms]
   if {[llength $iterms] != 1} {
