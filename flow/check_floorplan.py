@@ -34,7 +34,8 @@ OUTPUT_STAGE_TOLERANCE = 3.78
 PORT_BUFFER_REACH = 100.0
 PORT_CHAIN_CELLS = 8            # buffers, inverters or delay cells between a port register and its pin
 # Reach of the cell that drives an output port, its output pin to the port pin (Manhattan, um).
-# The flow places each port's buffer on the row beside its pin, about 14 um away.
+# The flow fixes each port's buffer on the free site nearest to its pin, up to 48 um away where
+# the pin faces a macro's halo.
 OUTPUT_DRIVER_REACH = 100.0
 SELECT_BITS = 4                 # select registers of a lane at least, one for each bit
 SCAN_PINS = {"SCD", "SCE"}
