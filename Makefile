@@ -248,9 +248,10 @@ $(REPORTS_DIR)/scan_enable.txt: $(STAMPS)/final.done flow/scripts/scan_enable_ti
 
 # RESET TREES
 # Each tree below its synchronizer's bypass, timed in func at three corners
-# and in shift at the slow one, a session each. The summary fails on a broken
-# bound and is then kept under another name, so that make runs it again.
-RESET_TREE_RUNS = func:slow func:typ func:fast shift:slow
+# and in shift at the slow and fast ones, a session each. The summary fails
+# on a broken bound and is then kept under another name, so that make runs
+# it again.
+RESET_TREE_RUNS = func:slow func:typ func:fast shift:slow shift:fast
 RESET_TREE_SCRIPTS = flow/scripts/reset_tree_timing.tcl flow/scripts/reset_tree_report.py flow/scan/scan_common.tcl
 
 # reset_tree_report RESULTS STAGE REPORT

@@ -3,7 +3,7 @@ import re
 import sys
 
 TREES = ["sys_main", "sys_flush", "line_flush"]
-RUNS = [("func", "slow"), ("func", "typ"), ("func", "fast"), ("shift", "slow")]
+RUNS = [("func", "slow"), ("func", "typ"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 
 # BOUNDS
 MAX_FANOUT = 8
