@@ -386,3 +386,111 @@ below are described in the run records.
      - low
      - The specification now bounds it from the last H2 word taken from the FIFO, as the pass time is.
      - bench runs ``alarms`` and ``pointer_events``: a read after each pass
+
+Release 2.0
+-----------
+
+Release 2.0 is a full build from the sources with release 1.1 rolled in, designed reset trees and output
+drivers beside their pins. The plan of the release had one review before any work (RR rows). Our plan for
+the reset trees had one more, by a reviewer who had no part in it and had only the requirements, the task
+and that plan (RT rows). Runs named below are described in the run record of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RR-1
+     - The floorplan is sized from each build's synthesized area. The rolled-in flags add about 280 um2,
+       each lane quarter grows by a site, the die passes the outline goal and the TopMetal1 stripes move off
+       the supply points that sign-off feeds.
+     - high
+     - The outline is sized from release 1.0's planned cell area, so die, core, macro slots, pins and
+       stripes are exactly release 1.0's. The synthesized area sets only the starting utilization (50.04%).
+     - sign-off goal on die area; the hand-off's comparison of the abstract with release 1.1's (outline, pin
+       names, layers, places and order), seen to fail on a pin moved by 10 um; the current density check
+       with the listed supply points
+   * - RR-2
+     - Margins that are the least to meet the target on one run leave no headroom on the next, because a
+       margin changes repair and the worst endpoints. Refitting RC moves every estimate too.
+     - medium
+     - The RC values are fitted on the first full build of release 2.0 (run a1). The margins are derived on
+       a run that already uses them, with 0.05 ns of headroom, and the run that signs off hands them over.
+     - the stage margin check on the signed-off run
+   * - RR-3
+     - The planted faults of the flags patch the ECO's copy in the build folder, which no longer exists, so
+       they fail to apply and sign-off counts the crash as no catch.
+     - low
+     - The four patches are rebased onto the sources (``tests/faults``) and are faults of the main sign-off
+       configuration.
+     - sign-off faults check on the main configuration (4 of 4 caught on run r0)
+   * - RT-1
+     - Removal in shift at the fast corner: with a minimum input delay of 0 against an ideal shift clock, the
+       held tree (about 0.6 ns) arrives before the sinks' clock (about 1.5 ns), and no repair may add delay.
+     - high
+     - None needed: every port's input delay is taken from its clock's mean arrival at the registers
+       (Constraints), the reset ports' too, so the sinks' latency does not count against the tree. The
+       report now also times shift at the fast corner.
+     - reset tree report, shift at slow and fast; sign-off slack in shift at every corner
+   * - RT-2
+     - Synchronous sinks (two gate inputs on the main reset, one flop D input on the flush) in the held,
+       balanced tree get 1.5 to 2.5 ns of tree delay, which a configuration output path may not afford,
+       and no repair can mend.
+     - high
+     - Kept on the tree, with their paths timed: see the run record of release 2.0 for their slack. Neither
+       gate drives a port path.
+     - sign-off setup and hold in func; the timing of the three paths in the run record
+   * - RT-3
+     - Removal in func at the fast corner is argued, not computed. The line flush tree has 17 sinks and two
+       levels, so its path is short against the line clock's skew.
+     - medium
+     - The report computes removal at every corner on the extracted final layout. No delay cell was needed.
+     - reset tree report, func at slow, typical and fast
+   * - RT-4
+     - Sizing once on the placement estimate, without wire resistance, and then holding the tree could leave
+       slews over 0.5 ns after routing, with no repair allowed.
+     - medium
+     - Feed repeaters split every wire from the multiplexer to the root at 700 um, and the slews are judged
+       on the extracted final layout, where the worst was well under the bound.
+     - reset tree report (slew at every asynchronous pin, slow); sign-off electrical
+   * - RT-5
+     - The multiplexers found only by their select could be missed, or found twice, if synthesis merged or
+       buffered them; the plan does not stop on fewer trees.
+     - medium
+     - The builder takes the multiplexer whose select is ``test_mode`` and whose data input is a
+       synchronizer's second flop, and stops unless it finds exactly one for each of the three
+       synchronizers. The line domain has one reset net, the line flush, which covers the whole domain.
+     - the placement hook's error; reset tree report (a missing tree fails)
+   * - RT-6
+     - A report that reads the builder's own trees cannot fail on a reset pin that no tree reaches, so its
+       fanout bound holds by construction.
+     - medium
+     - The report traces from each multiplexer through every buffer and inverter, fails on cells that the
+       builder did not keep and on inverted sinks, and counts every RESET_B and SET_B pin of the layout that
+       hangs on no tree, other than the synchronizers' own and those held by a tie cell.
+     - reset tree report, seen to fail on release 1.1's layout and on a copy of a layout with trees in
+       which one flop's reset was moved to the reset port
+   * - RT-7
+     - Bisection across the mapper output-stage fences could put a leaf inside a fence it does not belong
+       to, where legalization evicts it.
+     - low
+     - Sinks inside a fence are grouped among themselves, their leaves join the fence's group, and other
+       fences count as blockages for a centroid.
+     - detailed placement legality; the builder's summary (33 leaves in fences, each inside its own)
+   * - RT-8
+     - An active-high use of a reset through one inverter stops the builder, and the sink count came from
+       release 1.0's netlist.
+     - low
+     - The builder stops on an inverted sink, and the report fails on one. Release 2.0's netlist has none.
+     - the placement hook on release 2.0; reset tree report
+   * - RT-9
+     - Equivalence holds ``test_mode`` at 0, so a tree started at the synchronizer's output instead of the
+       multiplexer's would pass it and break scan.
+     - low
+     - None needed in the plan: the scan shift check simulates every chain on the final netlist in test
+       mode, and the synthesized netlist's proof has the test controls free.
+     - scan shift check; equivalence of the synthesized netlist
