@@ -441,9 +441,10 @@ and that plan (RT rows). Runs named below are described in the run record of rel
        balanced tree get 1.5 to 2.5 ns of tree delay, which a configuration output path may not afford,
        and no repair can mend.
      - high
-     - Kept on the tree, with their paths timed: see the run record of release 2.0 for their slack. Neither
-       gate drives a port path.
-     - sign-off setup and hold in func; the timing of the three paths in the run record
+     - Kept on the tree, since their paths have room. The two gates feed clock gate enables of the pointer
+       table (gating setup +1.663 ns, hold +3.101 ns) and the D input is the pass control's flush
+       synchronizer (setup +4.412 ns, hold +1.860 ns), at the slow corner on run a1's extraction.
+     - sign-off setup, hold and gating checks in func
    * - RT-3
      - Removal in func at the fast corner is argued, not computed. The line flush tree has 17 sinks and two
        levels, so its path is short against the line clock's skew.
