@@ -3,13 +3,11 @@
 # most 0.15 ns optimistic against sign-off on 95% of the 500 worst endpoints.
 # Setup repair at placement, after the tree and on the global routes aims at
 # these margins, and the stage reports give each stage's worst slack less its
-# margin. The first margins, derived on run b1 (0.25, 0.05 and 0.00 ns), held
-# on the global routes of run s6 but not at placement and after the tree: the
-# output-stage fences and the scan enable tree came after b1, and the nets
-# into the fenced crossbar registers read short until global routing. On run
-# s6 the least margins were 0.55 ns at placement, 0.48 ns after the tree and
-# none on the global routes (-0.04). Each is set 0.05 ns higher, none below
-# zero.
-export PLACE_STAGE_MARGIN = 0.60
-export CTS_STAGE_MARGIN = 0.53
+# margin. Each is the least margin of run a2, the first build with the layer
+# values fitted on release 2.0, plus 0.05 ns and never below zero. On a2 the
+# least margins were -0.02 ns at placement, -0.13 ns after the tree and
+# -0.12 ns on the global routes, with the margins derived on run s6 (0.60,
+# 0.53 and 0.00 ns) in the flow.
+export PLACE_STAGE_MARGIN = 0.03
+export CTS_STAGE_MARGIN = 0.00
 export GRT_STAGE_MARGIN = 0.00
