@@ -145,6 +145,17 @@ foreach port [all_inputs -no_clocks] {
 }
 set outputs [all_outputs]
 
+# The worst path over all path groups, as the flat design's times take it
+proc worst_path {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 set view [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -153,11 +164,11 @@ foreach clock [all_clocks] {
   set_output_delay 0 -clock $clock $outputs
   foreach corner $corners {
     foreach port $inputs {
-      set path [lindex [find_timing_paths -from $port -to $clock -path_delay max -scenes $corner] 0]
+      set path [worst_path -from $port -to $clock -path_delay max -scenes $corner]
       if {$path ne ""} {
         dict set view $corner [get_full_name $port] $name setup [expr {$period - [get_property $path slack]}]
       }
-      set path [lindex [find_timing_paths -from $port -to $clock -path_delay min -scenes $corner] 0]
+      set path [worst_path -from $port -to $clock -path_delay min -scenes $corner]
       if {$path ne ""} {
         dict set view $corner [get_full_name $port] $name hold [expr {-[get_property $path slack]}]
       }

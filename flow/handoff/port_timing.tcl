@@ -34,6 +34,19 @@ foreach port [all_inputs -no_clocks] {
 }
 set outputs [all_outputs]
 
+# Recovery and gating checks fall in path groups of their own, and the view
+# folds every check of an input into one setup and one hold arc, so the
+# worst path over all groups is taken.
+proc worst_path {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 # PORTS BY CLOCK
 # Each input and output against each clock on its own, with zero port delay.
 # Setup and hold are what the data needs at the pin around the clock's edge
@@ -47,11 +60,11 @@ foreach clock [all_clocks] {
 
   foreach port $inputs {
     set port_name [get_full_name $port]
-    set path [lindex [find_timing_paths -from $port -to $clock -path_delay max] 0]
+    set path [worst_path -from $port -to $clock -path_delay max]
     if {$path ne ""} {
       dict set timing $port_name $name setup [expr {$period - [get_property $path slack]}]
     }
-    set path [lindex [find_timing_paths -from $port -to $clock -path_delay min] 0]
+    set path [worst_path -from $port -to $clock -path_delay min]
     if {$path ne ""} {
       dict set timing $port_name $name hold [expr {-[get_property $path slack]}]
     }
@@ -75,7 +88,7 @@ foreach clock [all_clocks] {
 # the input's edge at the pin.
 set budgets [dict create]
 foreach name $bounded {
-  set path [lindex [find_timing_paths -from [get_ports $name] -path_delay max] 0]
+  set path [worst_path -from [get_ports $name] -path_delay max]
   if {$path eq ""} {
     error "handoff: no bounded path from $name at the $corner corner"
   }
