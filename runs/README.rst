@@ -272,6 +272,56 @@ that depend on them are estimates.
      - 0
      - 1,287,529 / 1,287,818
      - s10: release 1.1
+   * - r0
+     - c4112c0 (release 1.1 rolled in, outline held)
+     - sign-off
+     - +0.538 (func slow)
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0
+     - about 1,292,000
+     - s11: release 2.0 (failed on the way: antenna)
+   * - a1
+     - 8e721ed (reset trees, output drivers)
+     - sign-off
+     - +0.757
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0
+     - about 1,292,000
+     - s11: release 2.0 (layer values fitted on it)
+   * - a2
+     - 32d52d9 (refitted layer values)
+     - flow, sign-off slack, stage margins
+     - +0.687
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0
+     - n/a
+     - s11: release 2.0 (margins judged)
+   * - a3
+     - c79bc13 (margins 0.03, 0.00, 0.00 ns)
+     - flow, sign-off slack, stage margins
+     - +0.737
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - n/a
+     - s11: release 2.0 (margins missed)
+   * - s11
+     - 88dd5c4 (release 2.0), hand-off at bd7d515
+     - sign-off and hand-off
+     - +0.687 (func slow)
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0
+     - 1,296,411
+     - s11: release 2.0
 
 Sign-off's function checks, run on the RTL and the bench alone:
 
