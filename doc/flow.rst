@@ -75,9 +75,12 @@ Layer R and C
 -------------
 
 Sign-off extracts with the kit's one nominal rule set and takes the slow and fast corners as 1.12 and 0.88
-times its capacitance. We fitted per-layer values on the signal nets over 100 um of run s5 at each corner.
-The set-up writes ``setRC.tcl`` with ``-corner slow`` and ``-corner fast`` values for the flow's sessions,
-which load both corners, and ``setRC_CORNER.tcl`` for a session of one corner.
+times its capacitance. We fit per-layer values on the signal nets over 100 um of a routed build at each
+corner, with the project's RC check, which writes them to ``fitted_rc.tsv``. The set-up writes ``setRC.tcl``
+with ``-corner slow`` and ``-corner fast`` values for the flow's sessions, which load both corners, and
+``setRC_CORNER.tcl`` for a session of one corner. The values below were fitted on run a1, the first full
+build of release 2.0. Those of release 1.0, fitted on run s5, were 3 to 6% lower in capacitance on every
+layer.
 
 .. list-table::
    :header-rows: 1
@@ -88,81 +91,86 @@ which load both corners, and ``setRC_CORNER.tcl`` for a session of one corner.
      - C typical
      - C fast
    * - Metal2
-     - 0.440
-     - 0.151
-     - 0.135
-     - 0.119
-   * - Metal3
-     - 0.442
-     - 0.194
-     - 0.173
-     - 0.152
-   * - Metal4
      - 0.441
-     - 0.186
-     - 0.166
-     - 0.146
+     - 0.155
+     - 0.139
+     - 0.122
+   * - Metal3
+     - 0.443
+     - 0.199
+     - 0.177
+     - 0.156
+   * - Metal4
+     - 0.440
+     - 0.197
+     - 0.176
+     - 0.155
    * - Metal5
      - 0.440
-     - 0.163
-     - 0.145
-     - 0.128
+     - 0.172
+     - 0.154
+     - 0.136
    * - signal wire at placement
      - 0.441
-     - 0.175
-     - 0.156
-     - 0.138
+     - 0.183
+     - 0.164
+     - 0.144
    * - clock wire at placement
-     - 0.441
-     - 0.140
-     - 0.125
-     - 0.110
+     - 0.442
+     - 0.146
+     - 0.130
+     - 0.115
 
-Vias are 20.1 ohm a cut. On run s9, built with these values, 39.0% of its 12,228 signal nets over 100 um are
-within 10% of sign-off's extraction at the slow and the fast corner. No per-layer constant meets the target of
-95% within 10%: a net's capacitance per micron varies with its neighbours from 0.115 to 0.210 fF/um (5th to
-95th percentile), whatever its length.
+Vias are 20.1 ohm a cut. On run a1, 36.9% of its 12,566 signal nets over 100 um were within 10% of sign-off's
+extraction with release 1.0's values and 42.0% with these. No per-layer constant meets the target of 95%
+within 10%: a net's capacitance per micron varies with its neighbours from 0.115 to 0.210 fF/um (5th to 95th
+percentile), whatever its length.
 
 Stage margins
 -------------
 
 Setup repair after detailed placement, after the tree and on the global routes aims at a margin, the
 optimism of that stage's estimate against sign-off. A margin is the least that leaves 95% of the 500 worst
-endpoints at most 0.15 ns optimistic, plus 0.05 ns and never below zero, derived on one build and judged on
-the next:
+endpoints at most 0.15 ns optimistic, plus 0.05 ns and never below zero. A margin holds only for the flow and
+the layer values that it was derived on, and a lower margin changes the repair and the worst endpoints, so it
+is judged again on the run that takes it:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Derived on run b1
-     - Within 0.15 ns on run s6
      - Derived on run s6
-     - Within 0.15 ns on run s7
-     - Within 0.15 ns on run s9
+     - Needed on run a1 (old values)
+     - Needed on run a2 (refitted)
+     - a2's plus 0.05 ns
+     - Needed on run a3
+     - Within 0.15 ns, run s11
    * - placement
-     - 0.25 ns
-     - 92.8%
      - 0.60 ns
-     - 97.6%
-     - 98.6%
-   * - after the tree
-     - 0.05 ns
-     - 92.0%
-     - 0.53 ns
+     - 1.02 ns
+     - -0.02 ns
+     - 0.03 ns
+     - 0.26 ns
      - 98.0%
-     - 99.2%
+   * - after the tree
+     - 0.53 ns
+     - 0.57 ns
+     - -0.13 ns
+     - 0.00 ns
+     - 0.03 ns
+     - 98.8%
    * - global route
      - 0.00 ns
-     - 96.2%
+     - 0.02 ns
+     - -0.12 ns
      - 0.00 ns
-     - 97.6%
-     - 99.6%
+     - -0.12 ns
+     - 99.2%
 
-The first margins missed because the flow changed between b1 and s6: the mapper output stages were fenced
-under their pins, and the nets into them read short at placement and after the tree until global routing
-showed their detours. A margin holds only for the flow it was derived on. With the platform's values the
-same block needed 0.92, 0.55 and 0.55 ns (run s5).
+Release 1.0's margins missed on run a1, whose estimates still used the values fitted on run s5. With the
+values refitted on a1, run a2 met the target at every stage with those same margins and 0.12 ns or more to
+spare. Run a3 took a2's least margins plus 0.05 ns and missed at placement and after the tree, so release
+2.0 keeps 0.60, 0.53 and 0.00 ns. Run s11, which signs off, has the same least margins as a2.
 
 Late changes
 ------------
@@ -202,7 +210,7 @@ builds the ``scan_en`` tree.
    * - ``sys_main``
      - ``u_reset.u_sys_main``
      - ``sys_clk``
-     - 6,268 flop resets and two gate inputs
+     - 6,270 flop resets and two gate inputs
    * - ``sys_flush``
      - ``u_reset.u_sys_flush``
      - ``sys_clk``
@@ -247,25 +255,25 @@ The bounds are:
      - 0.5 ns
    * - recovery and removal slack in ``func``, slow, typical and fast corners
      - 0 ns or more
-   * - recovery and removal slack in ``shift`` at the shift clock, slow corner
+   * - recovery and removal slack in ``shift`` at the shift clock, slow and fast corners
      - 0 ns or more
 
 In ``func`` the release is timed from the synchronizer's second flop through the multiplexer and the tree
 to every asynchronous pin. In ``shift`` the multiplexers pass the reset pins, whose input delays place them
 against the shift clock. Both modes use the clock uncertainty of the constraints and 5% OCV.
 
-The report ``reports/reset_trees.txt`` is part of ``make final``. It times each tree in ``func`` at the
-three corners and in ``shift`` at the slow corner, one router session each on the final database and its
+The report ``reports/reset_trees.txt`` is part of ``make final``. It times each tree in ``func`` at the three
+corners and in ``shift`` at the slow and fast corners, one router session each on the final database and its
 extracted wires. It gives each tree's levels, sinks, largest fanout and worst slew, and for each mode and
-corner the earliest and latest arrival and the worst recovery and removal slack at the reset pins. Make
-fails if a bound is broken, a tree is missing, a buffer or inverter on a tree was not made by the builder,
-a sink takes its reset inverted, or a figure cannot be read. ``make reset_trees_layout LAYOUT_RESULTS=FOLDER
-LAYOUT_STAGE=grt`` gives the same report on any saved layout and writes only into the build folder.
+corner the earliest and latest arrival and the worst recovery and removal slack at the reset pins. Make fails
+if a bound is broken, a tree is missing, a buffer or inverter on a tree was not made by the builder, a sink
+takes its reset inverted, a reset pin hangs on no tree (other than the synchronizers' own and those that a tie
+cell holds), or a figure cannot be read. ``make reset_trees_layout LAYOUT_RESULTS=FOLDER LAYOUT_STAGE=grt``
+gives the same report on any saved layout and writes only into the build folder.
 
 On release 1.1's layout (run s10, ECO) the report fails, as it should. The router's repair had built the
 flush as chains of buffers and inverters up to 7 levels deep, with 0.978 ns of slew at a reset pin, and the
-main reset as chains up to 17 levels deep, with 0.609 ns. On the trial build of the trees (build ``h_resets``,
-release 1.0's sources at four threads) the final report passes:
+main reset as chains up to 17 levels deep, with 0.609 ns. On release 2.0 (run s11) it passes:
 
 .. list-table::
    :header-rows: 1
@@ -278,26 +286,26 @@ release 1.0's sources at four threads) the final report passes:
      - Recovery, worst corner
      - Removal, worst corner
    * - ``sys_main``
-     - 7 (2 on the feed)
-     - 900
+     - 6
+     - 899
      - 8
-     - 0.242 ns
-     - 3.713 ns (slow)
-     - 0.774 ns (fast)
+     - 0.229 ns
+     - 3.953 ns (func slow)
+     - 0.720 ns (func fast)
    * - ``sys_flush``
-     - 5 (2 on the feed)
+     - 5
      - 53
      - 8
-     - 0.192 ns
-     - 4.404 ns (slow)
-     - 0.672 ns (fast)
+     - 0.281 ns
+     - 4.324 ns (func slow)
+     - 0.679 ns (func fast)
    * - ``line_flush``
-     - 3 (1 on the feed)
+     - 3
      - 5
      - 6
-     - 0.151 ns
-     - 11.275 ns (slow)
-     - 0.383 ns (fast)
+     - 0.143 ns
+     - 11.258 ns (func slow)
+     - 0.380 ns (func fast)
 
 Taking the flow to a new block
 ------------------------------

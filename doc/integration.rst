@@ -2,15 +2,16 @@ Integration notes
 =================
 
 These notes are for the chip team that places Marietta-HPP between the line-overhead block to the north and
-the mapper to the south. Figures come from run s10, the sign-off run of release 1.1 at commit 6ca505f, and are
-those of its ECO layout, unless they name another. Release 1.1 adds the LOP and AIS flags of the interface
-specification and changes no port, pin, outline, budget or supply connection of release 1.0.
+the mapper to the south. Figures come from run s11, the sign-off run of release 2.0 at commit 88dd5c4 and its
+hand-off at commit bd7d515, unless they name another. Release 2.0 is built from the sources with release
+1.1's LOP and AIS flags rolled in, and changes no port, pin, outline, budget or supply connection of releases
+1.0 and 1.1.
 
 Views
 -----
 
 ``make handoff`` writes the views below from the routed database. Figures in this section come from the
-hand-off of run s10, written from the ECO's routed database.
+hand-off of run s11.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,7 @@ Parasitics
 The router extracts every net with the flow's rules and the kit's cut resistance. The rules hold a single
 model, so the slow and fast files are the nominal extraction with its capacitance scaled by 1.12 and 0.88
 and its resistance unchanged. Sign-off makes its RC corners on this kit the same way. The extraction holds
-56,684 nets, 1,021.8 pF and 12,741 kohm in total. Sign-off's own extraction of the same layout gives 1,015.4 pF.
+56,705 nets, 1,033.0 pF and 12,734 kohm in total. Sign-off's own extraction of the same layout gives 1,016.1 pF.
 
 Timing views
 ~~~~~~~~~~~~
@@ -58,8 +59,7 @@ and its constraints file sets a derate of 1 on the instance.
 
 The views hold no clock uncertainty in their setup and hold arcs, and the top applies its own. The minimum
 period of each clock pin is the block's own with its setup uncertainty included. In ``func`` at the slow
-corner this was 6.212 ns for ``sys_clk`` and 3.424 ns for ``line_clk`` on the views of run s9, and the ECO
-leaves the worst setup slack of either clock unchanged (run s10). The arcs are tables over input
+corner this is 6.452 ns for ``sys_clk`` and 3.462 ns for ``line_clk`` (run s11). The arcs are tables over input
 transition and output load, and the clock ports are taken as ideal, so the top's own drivers and loads
 apply. Time the views with propagated clocks. With ideal clocks the timer subtracts the block's insertion
 delay from every arc.
@@ -177,17 +177,20 @@ clock-to-output arcs, each against both clocks where a path exists. The worst di
 The clock-to-output arcs are tables whose lowest load lies above the zero load of the check, which
 accounts for their few ps.
 
-Release 2.0 must keep the outline, pins and pin order of release 1.1, so the chip takes it in the same slot
+Release 2.0 keeps the outline, pins and pin order of release 1.1, so the chip takes it in the same slot
 and the supply points of sign-off still lie on the stripes. The reference is a plain summary of run s10's
 abstract, one line for each pin shape and each place along an edge, kept in the repository with the command
 that wrote it. The check writes the same summary of the new abstract and fails on any line that differs,
-listing those lines. The abstract of run s10 passes.
+listing those lines. The abstracts of runs s10 and s11 pass (469 pin shapes, 385 signal pins, no line
+differs).
 
 Every output must be driven by a cell within 100 um of its pin, so the timing views show a driver at the
 port and not a long wire. The check lists each output's driving cell, its distance from the pin and the
 load on the port's net at each RC corner. The timing views give each output pin the same load as the SPEF
-of their corner. Release 1.1 fails this check, because three scan chains end far from the west edge and
-the output buffer of ``cfg_rsp_valid`` is placed 331 um from its pin. Its hand-off (run s10) has:
+of their corner. On release 2.0 (run s11) every output is driven from within 48.3 um, the farthest being
+``cfg_rsp_data[30]``, and ``scan_out[1]`` loads its buffer with 1.3 fF at the slow corner. Release 1.1 fails
+the check, because three scan chains end far from the west edge and the output buffer of ``cfg_rsp_valid``
+is placed 331 um from its pin. Its hand-off (run s10) has:
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +216,7 @@ the output buffer of ``cfg_rsp_valid`` is placed 331 um from its pin. Its hand-o
      - 331.0
      - 0.037 / 0.033 / 0.029
 
-The other 202 outputs are within 83.4 um of their drivers. ``make handoff`` therefore fails on a release 1.1
-build until the layout ends these nets beside their pins.
+The other 202 outputs were within 83.4 um of their drivers.
 
 ``make handoff-faults`` plants one fault for each check in a copy of the views and runs that check on it:
 a pin moved by 0.1 um, a missing stripe, a missing obstruction, a slow SPEF at nominal capacitance, a
@@ -222,8 +224,8 @@ missing net, the slow view in place of the typical one, one arc 50 ps late, an u
 block's SDC and an unknown pin in the top's constraints. Every check fails on its fault. The cases need a
 finished hand-off, so the integration run leaves them out. A further case moves ``scan_out[0]`` 10.08 um
 north, past ``scan_out[1]``, and the outline check fails on it with the two pins' shapes and places listed.
-It was run on a copy of run s10's views, because the output driver check keeps that hand-off from
-finishing. The output driver check has no planted case, as release 1.1's views already fail it.
+On run s11 all ten planted faults were caught. The output driver check has no planted case of its own; it
+was seen to fail on release 1.1's views.
 
 Outline and pins
 ----------------
@@ -275,10 +277,13 @@ fourfold. Each crossing feeds at most its stripe's 2.0 mA, which a single TopVia
    * - the straps' crossings only, release 1.1 ECO
      - 0.188% (2.26 mV, VSS), with VDD at 0.14% (1.71 mV)
      - s10
+   * - the straps' crossings only, release 2.0
+     - 0.162% (1.94 mV, VSS), with VDD at 0.117% (1.40 mV)
+     - s11
 
-The block uses 0.19% of the 2% limit, so the chip's grid, straps and pads included, may take the remaining
-1.81% (21.7 mV). The workload draws 61.5 mW (61.49 mW on the ECO of run s10). The drop of run e1 came from a dense cluster of cells at the
-south-east of the core in the layouts of runs s4 and s5, which later placements no longer have.
+The block uses 0.16% of the 2% limit, so the chip's grid, straps and pads included, may take the remaining
+1.84% (22.1 mV). The workload draws 61.8 mW (run s11). The drop of run e1 came from a dense cluster of cells
+at the south-east of the core in the layouts of runs s4 and s5, which later placements no longer have.
 
 The DC current density of every supply wire and via is held to the kit's limits under the same model:
 
@@ -287,7 +292,7 @@ The DC current density of every supply wire and via is held to the kit's limits 
 
    * - Layer
      - Limit
-     - Worst (run s10)
+     - Worst (run s11)
      - Share of the limit
    * - Metal1 rails
      - 1 mA per um
@@ -303,7 +308,7 @@ The DC current density of every supply wire and via is held to the kit's limits 
      - 0.04
    * - TopMetal1 stripes
      - 15 mA per um
-     - 0.192 mA per um
+     - 0.195 mA per um
      - 0.013
 
 Metal4 and Metal5 carry under 0.01 of their limits.
@@ -318,17 +323,17 @@ Clocks and ports
      - Insertion delay slow / fast (ns)
      - Skew slow / fast (ns)
    * - ``sys_clk``
-     - 2.420 / 1.083
-     - 0.331 / 0.177
+     - 2.499 / 1.111
+     - 0.361 / 0.186
    * - ``line_clk``
-     - 2.136 / 0.975
-     - 0.079 / 0.053
+     - 2.050 / 0.942
+     - 0.106 / 0.054
 
 Insertion delay is the latest clock-pin arrival, memories included; skew is the spread over every flop and
 memory clock pin. Port budgets count from the mean clock arrival at the port registers, so the mapper and the
-line-overhead block see the registers at the pins within 0.115 ns of that mean. The budgets are 5.8 ns into
-the line bus, 2.9 ns out to the mapper (15 fF), and 3.9 ns each way on configuration (30 fF). Inputs are
-taken as driven by sg13g2_buf_4.
+line-overhead block see the registers at the pins within 0.192 ns of that mean (run s11). The budgets are 5.8
+ns into the line bus, 2.9 ns out to the mapper (15 fF), and 3.9 ns each way on configuration (30 fF). Inputs
+are taken as driven by sg13g2_buf_4.
 
 Resets and test
 ---------------
@@ -337,12 +342,17 @@ Resets and test
   synchronizer in its domain, and either one flushes the FIFO from both sides. The interface specification
   gives what each does alone.
 - In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry the 25 MHz shift clock. The reset
-  pins then act on the registers directly and are timed as shift-clock inputs with 10 ns of budget.
+  pins then act on the registers directly, through the reset trees, and are timed as shift-clock inputs with
+  10 ns of budget.
+- Each reset net below its synchronizer is a buffer tree (6, 5 and 3 levels, fanout 8 at most) with at most
+  0.281 ns of slew at a reset pin at the slow corner, and recovery and removal close in both modes at every
+  corner (run s11).
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chain 0 on ``line_clk`` with 1,184 flops, chains 1
-  to 7 on ``sys_clk`` with 1,642 to 1,645 flops each (chain 3 took the two flops of release 1.1). The seven system chains are within 10% of each other
-  and the longest is 3.8% over the mean of all eight.
+  to 7 on ``sys_clk`` with 1,642 to 1,643 flops each. The seven system chains are within 10% of each other
+  and the longest is 3.6% over the mean of all eight. Each chain ends at a buffer beside its ``scan_out``
+  pin.
 - With ``test_mode`` at 1, ``scan_en`` at 1 shifts the chains and ``scan_en`` at 0 captures. A full load takes
-  1,645 cycles of the 25 MHz shift clock on both clock pins. ``scan_en`` reaches its 12,941
-  flops and clock gates through a buffer tree nine levels deep with a fanout of 8 at most, 2.14 to 3.26 ns
-  after the pin at the slow corner (run s10), so a change of ``scan_en`` settles well within one shift
+  1,643 cycles of the 25 MHz shift clock on both clock pins. ``scan_en`` reaches its 12,941
+  flops and clock gates through a buffer tree nine levels deep with a fanout of 8 at most, 2.18 to 3.14 ns
+  after the pin at the slow corner (run s11), so a change of ``scan_en`` settles well within one shift
   cycle.

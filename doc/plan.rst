@@ -298,16 +298,23 @@ Each clock enters on the west edge and runs east along a buffered trunk, with th
 trunk is a line of sg13g2_buf_16 from a buffer beside the clock pin to the middle of the core, which branches
 in halves to one tap per eighth of the core width, so every tap sits behind the same buffers and wire. Each
 tap stands at the centre of its sinks. The tree builder runs under the taps with its skew bounded, first on
-the nets behind the clock gates and then on the taps, and taps that end early get small delay buffers ahead
-of them. Insertion delay is at most 3.0 ns and skew at most 0.6 ns. Port delays count from the mean clock arrival at
-the port registers, so the registers at the west, north and south pins must all arrive near that mean.
-Wide registers with an enable sit behind integrated clock gates (sg13g2_slgcp_1, test enable from
-``scan_en``). There are eight scan chains, one for the line domain and seven for the system domain, and no
-chain mixes domains or ends on a synchronizer's first stage. The seven system chains are within 10% of each
-other, and the longest chain is within 10% of the mean of all eight. The line domain has too few flops for its
-chain to match the others, and the rule allows for that. ``scan_en`` reaches the scan flops and clock gates
-through a buffer tree of fanout 8 at most, which is built by location once the chains are stitched and is kept
-out of later repairs.
+the nets behind the clock gates and then on the taps, and taps that end early get small delay buffers ahead of
+them. Insertion delay is at most 3.0 ns and skew at most 0.6 ns. Port delays count from the mean clock arrival
+at the port registers, so the registers at the west, north and south pins must all arrive near that mean. Wide
+registers with an enable sit behind integrated clock gates (sg13g2_slgcp_1, test enable from ``scan_en``).
+There are eight scan chains, one for the line domain and seven for the system domain, and no chain mixes
+domains or ends on a synchronizer's first stage. The seven system chains are within 10% of each other, and the
+longest chain is within 10% of the mean of all eight. The line domain has too few flops for its chain to match
+the others, and the rule allows for that. ``scan_en`` reaches the scan flops and clock gates through a buffer
+tree of fanout 8 at most, which is built by location once the chains are stitched and is kept out of later
+repairs.
+
+The three reset nets that leave the synchronizers' test-mode bypasses (the system main reset, the system
+flush and the line flush) reach their registers through buffer trees that the flow builds from the placed
+sinks, as it builds the ``scan_en`` tree, and keeps out of later repairs. Each stage drives at most 8 pins,
+the slew at every asynchronous reset pin is at most 0.5 ns at the slow corner, and recovery and removal close
+in ``func`` at every corner and in ``shift`` at the shift clock. The document Flow notes describes how the
+trees are built and reported.
 
 Every output port is driven by a buffer of its own within 100 um of its pin, so the block's timing views show a
 driver at the pin and not a long wire. After global placement the flow fixes each port's buffer on the free
@@ -322,16 +329,18 @@ Parasitic estimates and stage margins
 -------------------------------------
 
 Placement, the tree and global routing estimate wires with per-layer R and C fitted at the slow and the fast
-corner to sign-off's extraction of run s5, and judged on run s9. The platform's values had half the
-extracted Metal5 capacitance, on the layer with 43% of the signal wire, and a tenth of the kit's via
-resistance. Per-layer values cannot follow coupling, which spreads a net's capacitance per micron from 0.115
-to 0.210 fF/um, so the capacitance target of 95% of nets within 10% is not met (run records c1 and c3).
+corner to sign-off's extraction of run a1, the first full build of release 2.0 (release 1.0 used a fit on run
+s5). The platform's values had half the extracted Metal5 capacitance, on the layer with 43% of the signal
+wire, and a tenth of the kit's via resistance. Per-layer values cannot follow coupling, which spreads a net's
+capacitance per micron from 0.115 to 0.210 fF/um, so the capacitance target of 95% of nets within 10% is not
+met (run records c1 and c3).
 
-Setup repair at placement, after the tree and on the global routes aims at each stage's margin, the
-optimism of its estimate against sign-off on the 500 worst endpoints. The margins of 0.60, 0.53 and 0.00 ns
-were derived on run s6 and fixed before runs s7 to s9. The first ones, derived on run b1 before the output
-stages were fenced, held only on the global routes of run s6. Only clock cells may drive clock nets, so the tree's
-buffers are kept from that repair, and other buffers are barred while the trees are built.
+Setup repair at placement, after the tree and on the global routes aims at each stage's margin, the optimism
+of its estimate against sign-off on the 500 worst endpoints. The margins of 0.60, 0.53 and 0.00 ns were
+derived on run s6, and hold on release 2.0 with the refitted values (runs a2 and s11). The first ones, derived
+on run b1 before the output stages were fenced, held only on the global routes of run s6. Only clock cells may
+drive clock nets, so the tree's buffers are kept from that repair, and other buffers are barred while the
+trees are built.
 
 Release 1.1
 -----------
@@ -342,6 +351,15 @@ LOP-C, or in AIS or AIS-C, and the configuration control keeps the flags in the 
 beside LOA, DROP and ABORT. The two flops and 26 gates go into the release 1.0 layout as a functional ECO,
 which the document Release 1.1 ECO describes. Sizes, floorplan, clocks and budgets above are unchanged, one
 system scan chain grows by two flops, and the scan enable tree gains one last-level buffer.
+
+Release 2.0
+-----------
+
+Release 2.0 is built from the sources with release 1.1 rolled in: the RTL, model, testbench and cases are
+what the release 1.1 patches made of release 1.0's. It keeps release 1.0's die, core, pins, pin order and
+stripes exactly, so the chip takes it in the same slot, and the synthesized area sets only the starting
+utilization. Besides the roll-in, the flow builds the reset trees and holds every output's driver beside its
+pin, and the layer values are fitted again on release 2.0's own extraction.
 
 Figures the testbench reports
 -----------------------------

@@ -222,10 +222,11 @@ unknown from cycle 35 after power-on to the end of the run, through all three la
 Release 1.1
 -----------
 
-Release 1.1 is verified on a patched copy of the sources in the build folder: ``eco/rtl.patch`` gives the RTL,
-``eco/model.patch`` the model, whose generator writes the copy's cases, and ``eco/testbench.patch`` the bench,
-which reads those cases through ``+cases=``. The model and bench changes were written from the changed
-specification by an engineer who did not write the RTL patch. Sign-off runs them as ``marietta_hpp-eco``.
+Release 1.1 added the LOP and AIS flags. It was verified on a patched copy of the sources, whose model and
+bench changes were written from the changed specification by an engineer who did not write the RTL patch,
+and signed off as ``marietta_hpp-eco`` (run s10). Release 2.0 rolled the patches into the sources: the RTL,
+model, bench and cases are exactly what the patches made of release 1.0's files (the run record of release
+2.0 shows the empty difference), so the runs below are now part of the main bench.
 
 .. list-table::
    :header-rows: 1
@@ -262,17 +263,17 @@ specification by an engineer who did not write the RTL patch. Sign-off runs them
      - ER-1
 
 The other runs are those of release 1.0 with their expected flag reads written again by the patched model.
-Each new rule has a planted fault in the ECO's sign-off configuration, a patch of the copy that the bench must
-fail: a clear that wins over a set, LOP cleared by bit 3, the flags on the flush reset, and AIS-C left out of
-the AIS decode. On run s10 each was caught, by ``alarms``, ``pointer_events``, ``reset_line`` and ``workload``
-in that order. Coverage on the patched RTL was 99.7% of lines and 99.1% of branches, and 29 of 30 and 17 of 20
-mutants were caught; none of the drawn mutants fell in the new lines, which is why the faults are planted.
+Each new rule has a planted fault in the main sign-off configuration, a patch of the sources in
+``tests/faults`` that the bench must fail: a clear that wins over a set, LOP cleared by bit 3, the flags on
+the flush reset, and AIS-C left out of the AIS decode. On run s10, as patches of the ECO's copy, each was
+caught, by ``alarms``, ``pointer_events``, ``reset_line`` and ``workload`` in that order; rebased onto the
+sources, all four were caught on runs r0 and a1. Coverage on the patched RTL was 99.7% of lines and 99.1% of
+branches, and 29 of 30 and 17 of 20 mutants were caught; none of the drawn mutants fell in the new lines,
+which is why the faults are planted.
 
-``make eco-equivalence`` proves the ECO's routed netlist equal to the patched RTL. It passed on the trial
-build of run x1, whose ECO layout equals that of run s10, and the same netlist against the release 1.0 RTL
-fails. Sign-off's own equivalence compares the ECO's final netlist with
-the resynthesized patched netlist, register by register. Neither sees the scan chains, which the scan shift
-check covers on the ECO layout.
+For release 1.1, ``make eco-equivalence`` proved the ECO's routed netlist equal to the patched RTL (trial
+build x1, whose ECO layout equals that of run s10). Release 2.0 is proved as every full build is: the placed
+netlist against the RTL, and sign-off's equivalence of the final netlist with the synthesized one.
 
 What was not run
 ----------------
