@@ -11,6 +11,14 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_SOURCE = constraints/marietta_hpp.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 
+# GRADES
+# One layout is signed off at 140 MHz (level marietta_hpp) and at 155.52 MHz
+# (level marietta_hpp_155). The constraint file takes the system period from
+# SYS_PERIOD_NS: sign-off's levels set it in their modes, and the flow and its
+# own reports build and time the layout at the faster grade.
+export SYS_PERIOD_NS = 6.430
+SIGNOFF_LEVELS = marietta_hpp_155 marietta_hpp
+
 # FOLDERS
 # BUILD_DIR may be a link, and some tools refuse paths through one.
 BUILD := $(shell realpath -m $(BUILD_DIR))
@@ -362,19 +370,25 @@ handoff-faults: $(STAMPS)/handoff.done
 		--work $(BUILD)/handoff_faults --openroad "$(HANDOFF_CHECK)" --python "$(PYTHON) -B"
 
 # SIGN-OFF
-# Sign-off reads the files of this build folder and writes where the
-# project's own checks look for its parasitics and currents. The checks run
-# whatever its verdict, and any failure fails the target.
-SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN_NAME)
+# Sign-off reads the files of this build folder once for each level, one
+# whole run after the other, and each level sets its own system period. The
+# project's own checks then read the 155.52 MHz level's outputs: its
+# parasitics, its currents at the faster grade's power and its timing at
+# 6.430 ns, which the flow's stage estimates are compared with. The checks run
+# whatever the verdicts, and any failure fails the target.
 SIGNOFF_ARGS ?=                    # --record writes the figures to runs/signoff.csv
 CHECKS = $(sort $(wildcard checks/run_*.sh))
+CHECKS_LEVEL = marietta_hpp_155
 
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+		env -u SYS_PERIOD_NS signoff run signoff/$$level.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/$$level \
+			$(SIGNOFF_ARGS) || status=1; \
+	done; \
 	if [ -z "$(CHECKS)" ]; then echo "signoff: no project checks (checks/run_*.sh) found"; status=1; fi; \
 	for check in $(CHECKS); do \
-		bash $$check $(BUILD) || { echo "signoff: $$check failed"; status=1; }; \
+		SIGNOFF_NAME=$(CHECKS_LEVEL) bash $$check $(BUILD) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -7,7 +7,7 @@ signoff_folder "${2:-}"
 
 DEF=$RESULTS/6_final.def
 LIMITS=$KIT/sg13g2_stdcell/lef/sg13g2_tech.lef
-CONFIG=${SIGNOFF_CONFIG:-$ROOT/signoff/$DESIGN.toml}
+CONFIG=${SIGNOFF_CONFIG:-$ROOT/signoff/${DESIGN}_common.toml}
 need "$DEF" "$LIMITS" "$CONFIG"
 layout_lefs
 shopt -s nullglob

@@ -10,6 +10,22 @@ if {$mode ni {flow func shift}} {
     error "marietta_hpp.sdc: unknown mode $mode"
 }
 
+# SYSTEM PERIOD
+# One layout serves two grades, 140 MHz (7.142 ns) and 155.52 MHz (6.430 ns).
+# Each sign-off level names its period in its mode variables, and the flow
+# names 6.430 ns, so that a miss at the faster grade leaves the slower one
+# timed at its own period. The file has no default.
+if {[info exists ::SYS_PERIOD_NS]} {
+    set sys_func_period $::SYS_PERIOD_NS
+} elseif {[info exists ::env(SYS_PERIOD_NS)]} {
+    set sys_func_period $::env(SYS_PERIOD_NS)
+} else {
+    error "marietta_hpp.sdc: SYS_PERIOD_NS is not set (7.142 or 6.430)"
+}
+if {$sys_func_period ni {7.142 6.430}} {
+    error "marietta_hpp.sdc: SYS_PERIOD_NS $sys_func_period is neither grade's period (7.142 or 6.430)"
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
     set sys_period 40.0
@@ -17,7 +33,7 @@ if {$mode eq "shift"} {
     set sys_setup_uncertainty 0.3
     set line_setup_uncertainty 0.3
 } else {
-    set sys_period 7.142
+    set sys_period $sys_func_period
     set line_period 12.86
     set sys_setup_uncertainty 0.2
     set line_setup_uncertainty 0.3
@@ -27,6 +43,10 @@ create_clock -name line_clk -period $line_period [get_ports line_clk]
 set_clock_uncertainty -setup $sys_setup_uncertainty [get_clocks sys_clk]
 set_clock_uncertainty -setup $line_setup_uncertainty [get_clocks line_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {sys_clk line_clk}]
+
+# Crossings, resets and chain ends are bounded under one system period of the
+# faster grade, 6.4 ns, which meets the specification's bound at both grades.
+set bound 6.4
 
 # DERATES
 set_timing_derate -early 0.95
@@ -80,8 +100,8 @@ if {$mode eq "shift"} {
 
     # Outside shift the chain ends carry no data that the tester samples. Bound them
     # within a system period so that the chain heads and tails are still timed.
-    set_max_delay 7.0 -ignore_clock_latency -from [concat $line_scan_in $sys_scan_in]
-    set_max_delay 7.0 -ignore_clock_latency -to [concat $line_scan_out $sys_scan_out]
+    set_max_delay $bound -ignore_clock_latency -from [concat $line_scan_in $sys_scan_in]
+    set_max_delay $bound -ignore_clock_latency -to [concat $line_scan_out $sys_scan_out]
 }
 
 # RESETS
@@ -99,7 +119,7 @@ if {$mode eq "shift"} {
     # Both resets assert asynchronously and are released through synchronizers,
     # so only a bound applies. It stays under one system period so that a reset
     # reaches the synchronizers within the cycle that they allow.
-    set_max_delay 7.0 -ignore_clock_latency -from $reset_ports -to $reset_sync_stages
+    set_max_delay $bound -ignore_clock_latency -from $reset_ports -to $reset_sync_stages
 }
 
 if {$mode eq "flow"} {
@@ -135,13 +155,13 @@ set fifo_read_word [get_cells {u_fifo.read_word[*]*}]
 # synchronizers, so their paths need only a bound of one system period, which
 # keeps the skew between the bits under one step. Hold has no meaning between
 # the asynchronous clocks.
-set_max_delay 7.0 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
+set_max_delay $bound -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
 set_false_path -hold -from $write_pointer -to $write_pointer_sync
-set_max_delay 7.0 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
+set_max_delay $bound -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
 set_false_path -hold -from $read_pointer -to $read_pointer_sync
 
 # An entry is read on sys_clk only after the write pointer that covers it has
 # passed the synchronizer, at least two system cycles after it was written, so
 # the data words need the same bound and no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from $fifo_entries -to $fifo_read_word
+set_max_delay $bound -ignore_clock_latency -from $fifo_entries -to $fifo_read_word
 set_false_path -hold -from $fifo_entries -to $fifo_read_word

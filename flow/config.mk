@@ -9,6 +9,9 @@ export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
 export SDC_FILE = $(PROJECT_DIR)/constraints/marietta_hpp.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
+# The constraint file takes the system period from here: the flow builds the
+# layout at the faster grade, 155.52 MHz.
+export SYS_PERIOD_NS ?= 6.430
 
 # MACROS
 include $(FLOW_DIR)/macros.mk

@@ -38,8 +38,13 @@ cases_check() {
 step cases cases_check
 
 # FUNCTION
+# Each sign-off level sets its own system period, so the flow's is not passed on.
+unset SYS_PERIOD_NS
 step function signoff run signoff/marietta_hpp.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" \
     --out "$BUILD_DIR/signoff/ci_function"
+step design_155 python3 signoff/make_design_155.py --check
+step function_155 signoff run signoff/marietta_hpp_155.toml --only lock,design,bench -j "$NUM_CORES" \
+    --out "$BUILD_DIR/signoff/ci_function_155"
 
 # FLOW THROUGH PLACEMENT AND EQUIVALENCE
 step flow make place BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
@@ -50,6 +55,8 @@ step equivalence_bad make -C tests/cases/equivalence_bad check BUILD="$(realpath
 # CONSTRAINTS ON THE PLACED DESIGN
 step early signoff run signoff/marietta_hpp.toml --early "$RESULTS/3_place.def" \
     --out "$BUILD_DIR/signoff/ci_early"
+step early_155 signoff run signoff/marietta_hpp_155.toml --early "$RESULTS/3_place.def" \
+    --out "$BUILD_DIR/signoff/ci_early_155"
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan_check() {

@@ -1,0 +1,17 @@
+# Marietta-HPP at 155.52 MHz: sys_clk 6.430 ns, twice the line rate
+include = ["signoff/marietta_hpp_155.limits.toml", "signoff/marietta_hpp_common.toml"]
+design = "design_155.json"
+
+# MODES
+# One constraint file serves both modes and both levels. It reads SIGNOFF_MODE,
+# holds the test controls by case analysis and takes the system period from
+# SYS_PERIOD_NS.
+[[mode]]
+name = "func"
+sdc = ["constraints/marietta_hpp.sdc"]
+vars = { SYS_PERIOD_NS = "6.430" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/marietta_hpp.sdc"]
+vars = { SYS_PERIOD_NS = "6.430" }
