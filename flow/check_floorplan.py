@@ -26,9 +26,13 @@ UPRIGHT_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 READ_REGISTER_REACH = 100.0
 READ_CHAIN_CELLS = 4            # buffers or inverters before the register
 
-# Each lane's port and select registers, cell boxes, within its quarter's south
-# band. One row of slack covers a legalizer's nudge at the band's edge.
+# Each lane's port registers, cell boxes, within its quarter's south band. One
+# row of slack covers a legalizer's nudge at the band's edge.
 OUTPUT_STAGE_TOLERANCE = 3.78
+# Reach of a lane's select register from the mean place of the logic that it
+# drives through buffers and inverters, cell centres (Manhattan, um). In the
+# lane's fence they stood up to 1,900 um from that logic (release 2.0, run s11).
+SELECT_REACH = 150.0
 # Reach of a port buffer, pin to cell centre (Manhattan, um). Placement leaves them
 # up to 61 um from their pins, and one left beside a register far off is caught.
 PORT_BUFFER_REACH = 100.0
@@ -767,6 +771,47 @@ def check_output_stages(design, masters, kinds, netlist, plan, report):
                 nets += outputs(inst)
         return True
 
+    def centre(inst):
+        component = design["components"][inst]
+        if component["x"] is None:
+            return None
+        box, _ = placed_box(component, masters[component["master"]])
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    def driven_logic(register):
+        """Cells that the register drives, looking through buffers and inverters."""
+        found, nets = set(), outputs(register)
+        for _ in range(4):
+            following = []
+            for net in nets:
+                for inst, pin in netlist.net_loads[net]:
+                    if inst == register or pin in SCAN_PINS:
+                        continue
+                    if re.match(r"sg13g2_(buf|inv)_", design["components"][inst]["master"]):
+                        following += outputs(inst)
+                    else:
+                        found.add(inst)
+            nets = following
+        return found
+
+    def check_select_place(select):
+        nonlocal checked
+        checked += 1
+        logic = [centre(inst) for inst in driven_logic(select)]
+        place = centre(select)
+        if place is None or not logic or None in logic:
+            report.fail("select registers", f"select register {select} or the logic it drives is not placed")
+            return
+        mean_x = sum(x for x, _ in logic) / len(logic)
+        mean_y = sum(y for _, y in logic) / len(logic)
+        distance = abs(place[0] - mean_x) + abs(place[1] - mean_y)
+        select_distances.append(distance)
+        if distance > SELECT_REACH:
+            report.fail("select registers", f"select register {select} lies {distance:.1f} um from the mean place "
+                                            f"of the {len(logic)} cells it drives, the limit is {SELECT_REACH:.0f} um")
+
+    select_distances = []
+
     # Quarter of each port, from the floorplan's stretches of the south edge
     quarter_of = {}
     for quarter in plan["quarters"]:
@@ -831,7 +876,8 @@ def check_output_stages(design, masters, kinds, netlist, plan, report):
             if len(selects) < SELECT_BITS:
                 report.fail("output stages", f"lane {lane} has {len(selects)} select registers, "
                                              f"expected {SELECT_BITS} or more")
-            stage.update((inst, "select register") for inst in selects)
+            for select in selects:
+                check_select_place(select)
 
         allowed = [band[0] - OUTPUT_STAGE_TOLERANCE, band[1] - OUTPUT_STAGE_TOLERANCE,
                    band[2] + OUTPUT_STAGE_TOLERANCE, band[3] + OUTPUT_STAGE_TOLERANCE]
@@ -858,9 +904,12 @@ def check_output_stages(design, masters, kinds, netlist, plan, report):
             if distance > PORT_BUFFER_REACH:
                 report.fail("output stages", f"buffer {inst} lies {distance:.1f} um from the pin of {port}, "
                                              f"the limit is {PORT_BUFFER_REACH:.0f} um")
-    report.note(f"{checked} cells of {len(lanes)} mapper output stages: registers within "
+    report.note(f"{checked} cells of {len(lanes)} mapper output stages: port registers within "
                 f"{OUTPUT_STAGE_TOLERANCE} um of their quarters' south bands, port buffers within "
                 f"{PORT_BUFFER_REACH:.0f} um of their pins")
+    if select_distances:
+        report.note(f"{len(select_distances)} select registers {min(select_distances):.1f} to "
+                    f"{max(select_distances):.1f} um from the logic they drive")
 
 
 def check_output_drivers(design, masters, netlist, report):

@@ -1,10 +1,16 @@
 # MAPPER OUTPUT STAGES
 # Timing-driven placement gathers the crossbar and the output registers of all
 # sixteen lanes in the east quarter, about 2,300 um from the pins of lane 0.
-# After global placement each lane's port registers, and the select registers
-# that only its crossbar lane reads, move into a fence under the lane's pins in
-# the south band, and its port buffers to the pins. Detailed placement keeps
-# the registers inside their fence at every later step.
+# After global placement each lane's port registers move into a fence under
+# the lane's pins in the south band, and its port buffers to the pins.
+# Detailed placement keeps the registers inside their fence at every later
+# step.
+#
+# The select registers that only one crossbar lane reads go beside the lane's
+# selection logic, which the crossbar's sixteen inputs hold in the east. In a
+# lane's fence (release 2.0) they sent each select up to 1,900 um to that
+# logic and its result the same way back: on run s11 the lane 3 select wire
+# carried 0.59 pF and the path failed sign-off at 6.430 ns by 0.025 ns.
 #
 # Fences made before global placement pulled the crossbar's logic into the
 # band, where global routes then overflowed, so that logic is left in place.
@@ -129,6 +135,35 @@ proc output_reach_within { register allowed } {
   return 1
 }
 
+# The cells that a register drives, looking through buffers and inverters
+proc output_load_cells { register } {
+  set cells [dict create]
+  set nets [lmap pin [output_signal_pins $register output] { $pin getNet }]
+  for { set depth 0 } { $depth < 4 && [llength $nets] } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { [$iterm isOutputSignal] || $load eq $register } {
+          continue
+        }
+        if { [regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]] } {
+          foreach pin [output_signal_pins $load output] {
+            lappend next [$pin getNet]
+          }
+        } else {
+          dict set cells [$load getName] $load
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $cells]
+}
+
 # PORTS BY LANE
 # Lane 0 is in map_data[127:120], map_spe[15] and map_j1[15]. Valid, frame and
 # row serve all lanes and keep only their port registers.
@@ -192,6 +227,7 @@ set site_width [[$first_row getSite] getWidth]
 
 set fences {}
 set total 0
+set total_selects 0
 dict for {lane ports} $lane_ports {
   set quarters [lsort -unique [lmap bterm $ports { output_quarter $bterm $output_bands $dbu }]]
   if { [llength $quarters] != 1 } {
@@ -231,7 +267,7 @@ dict for {lane ports} $lane_ports {
       output_stage_error "lane $lane has [llength $selects] select registers, expected 4 or more"
     }
   }
-  set members [concat [dict values $registers] $selects]
+  set members [dict values $registers]
 
   # half a pin step beyond the outer pins, so that neighbouring fences abut
   set pin_xs [lmap place $port_places { lindex $place 0 }]
@@ -285,16 +321,30 @@ dict for {lane ports} $lane_ports {
     }
     incr index
   }
-  set select_rows [expr { max($rows - 2, 1) }]
-  set index 0
+  # Each select at the mean place of the logic it drives
+  set core [$block getCoreArea]
+  set moved 0.0
   foreach inst $selects {
-    set x [expr { $x0 + ($x1 - $x0) * (2 * $index + 1) / (2 * [llength $selects]) }]
-    set row [expr { $rows > 2 ? 2 + $index % $select_rows : $index % $rows }]
-    output_move $inst $x [expr { $y0 + $row * $row_height }] $x0 $x1 $row_x $site_width
-    incr index
+    set loads [output_load_cells $inst]
+    if { ![llength $loads] } {
+      output_stage_error "select register [$inst getName] of lane $lane drives no logic"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [$load getLocation] load_x load_y
+      set sum_x [expr { $sum_x + $load_x + [[$load getMaster] getWidth] / 2.0 }]
+      set sum_y [expr { $sum_y + $load_y + [[$load getMaster] getHeight] / 2.0 }]
+    }
+    set x [expr { round($sum_x / [llength $loads]) }]
+    set y [expr { round($sum_y / [llength $loads]) }]
+    lassign [$inst getLocation] old_x old_y
+    set moved [expr { max($moved, (abs($x - $old_x) + abs($y - $old_y)) / double($dbu)) }]
+    output_move $inst $x $y [$core xMin] [$core xMax] $row_x $site_width
   }
   incr total [llength $members]
-  puts [format "place_output_stages: %s in quarter %d, %d port and %d select registers, fence %.2f to %.2f um, %d rows" \
-    $name $quarters $port_count [llength $selects] [expr { double($x0) / $dbu }] [expr { double($x1) / $dbu }] $rows]
+  incr total_selects [llength $selects]
+  puts [format "place_output_stages: %s in quarter %d, %d port registers, fence %.2f to %.2f um, %d rows; %d selects moved to their logic, up to %.0f um" \
+    $name $quarters $port_count [expr { double($x0) / $dbu }] [expr { double($x1) / $dbu }] $rows [llength $selects] $moved]
 }
-puts "place_output_stages: $total registers moved into fences in the south bands"
+puts "place_output_stages: $total registers moved into fences in the south bands, $total_selects selects beside their lanes' logic"

@@ -133,6 +133,9 @@ def main():
         selects = [f"u_slot_map.select_reg_{lane}_{bit}" for bit in range(4)]
         for bit, select in enumerate(selects):
             sx = along[ports[0]] + shift + 20.0 * bit
+            # Fault: a select of lane 2 stands 600 um east of the gates that it drives
+            if lane == 2 and bit == 0:
+                sx += 600.0
             components.append(f"- {select} sg13g2_sdfrbp_1 + PLACED ( {dbu(sx)} {dbu(bottom + 5 * 3.78)} ) N ;")
             connect("sys_clk", f"( {select} CLK )")
             connect("scan_en", f"( {select} SCE )")
