@@ -130,6 +130,13 @@ if {$mode eq "flow"} {
 }
 
 if {$mode eq "flow"} {
+    # SLEW
+    # Liberty allows 2.5 ns, and on release 2.0 (run s11) a select path crossed
+    # the die with slews near 1.1 ns that the placement estimate did not show,
+    # and a register's setup time doubled behind them. The flow holds every net
+    # to 0.6 ns at the slow corner, so that repair buffers long wires early.
+    set_max_transition 0.6 [current_design]
+
     # The chain ends take the hold side of the shift budget, 0 ns after the mean
     # arrival, so that repair pads the short paths from and to the scan pins.
     set_input_delay {*}$line_outside -min 0.0 $line_scan_in

@@ -186,6 +186,24 @@ foreach net [$block getNets] {
     if {$loads > 8} { lappend wide "[$net getName] ($loads)" }
 }
 puts $report "nets with more than 8 loads: [llength $wide] [lrange $wide 0 4]"
+
+# SLEW
+# The worst slew at any input pin, and the pins over 0.6 ns, the bound that
+# the flow holds at the slow corner
+set bound 0.6
+set worst_slew 0.0
+set worst_pin none
+set over 0
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $bound} { incr over }
+}
+puts $report [format "worst slew: %.3f ns at %s; input pins over %.1f ns: %d" $worst_slew $worst_pin $bound $over]
 puts $report ""
 close $report
 
