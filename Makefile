@@ -294,17 +294,20 @@ $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 # HAND-OFF
 # The views that chip integration takes from the routed block. The GDS and the
 # netlist are the final step's. The router writes the abstract, the wires at
-# each RC corner, each mode's constraints, and for each mode and corner a
-# timing view and the block's own port timing, every one in a session of its
-# own. OpenROAD and Python then read the views back against the layout and
-# the timing they come from, the abstract against release 1.1's outline and
-# pins, and every output's driver against the bound on its distance from the
-# pin. The stamp is set only if every check passes.
+# each RC corner, the constraints of each set (func at each grade, and shift),
+# and for each set and corner a timing view and the block's own port timing,
+# every one in a session of its own. OpenROAD and Python then read the views
+# back against the layout and the timing they come from and each set's SDC
+# against its grade's periods, compare the two grades' views, the abstract
+# against release 1.1's outline and pins, and every output's driver against
+# the bound on its distance from the pin. The stamp is set only if every check
+# passes.
 HANDOFF_RESULTS = $(RESULTS_DIR)
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_REPORT = $(REPORTS_DIR)/handoff_views.txt
-HANDOFF_MODES = func shift
+# Constraint sets: the functional mode at 155.52 and at 140 MHz, and shift
+HANDOFF_MODES = func_155 func_140 shift
 # Capacitance of each RC corner on the nominal extraction
 HANDOFF_RC_CORNERS = slow:1.12 typ:1.00 fast:0.88
 HANDOFF_INPUTS = $(shell find flow/handoff -type f -not -name '*.pyc' -not -path 'flow/handoff/faults/*') \
@@ -349,6 +352,8 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.sum $(STAMPS)/final.done
 		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_abstract_outline.log; }; \
 	$(HANDOFF_ENV) $(HANDOFF_CHECK) flow/handoff/check_output_drivers.tcl > $(HANDOFF_WORK)/check_output_drivers.log 2>&1 \
 		|| { status=1; tail -n 5 $(HANDOFF_WORK)/check_output_drivers.log; }; \
+	$(HANDOFF_ENV) $(PYTHON) -B flow/handoff/compare_grades.py > $(HANDOFF_WORK)/compare_grades.log 2>&1 \
+		|| { status=1; tail -n 5 $(HANDOFF_WORK)/compare_grades.log; }; \
 	for mode in $(HANDOFF_MODES); do \
 		for check in check_constraints check_timing_views; do \
 			log=$(HANDOFF_WORK)/$${check}_$$mode.log; \

@@ -1,6 +1,8 @@
 set design $::env(DESIGN_NAME)
 set handoff $::env(HANDOFF_DIR)
 set mode $::env(MODE)
+source [file join [file dirname [info script]] views.tcl]
+lassign [handoff_view $mode] sdc_mode sys_period periods
 set faults {}
 
 # NETLIST
@@ -21,7 +23,7 @@ puts $report "== $mode constraints against $design.v"
 # READING
 # The SDC must read without a message, so every name in it is found in the
 # netlist. Clocks, port delays and the test controls are listed.
-set test_value [dict get {func 0 shift 1} $mode]
+set test_value [dict get {func 0 shift 1} $sdc_mode]
 set sdc $handoff/${design}_$mode.sdc
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
@@ -41,6 +43,16 @@ set outputs [regexp -all -line {^set_output_delay} $text]
 puts $report "clocks [join $clocks {, }]; $inputs input and $outputs output delays; [join $cases {, }]"
 if {[llength $clocks] != 2} {
   lappend faults "${design}_$mode.sdc has [llength $clocks] clocks"
+}
+# PERIODS
+# Each set carries its grade's system period, and shift its 40 ns clocks.
+dict for {name period} $periods {
+  set clock [get_clocks -quiet $name]
+  if {![llength $clock]} {
+    lappend faults "${design}_$mode.sdc has no clock $name"
+  } elseif {[format %.3f [get_property $clock period]] ne $period} {
+    lappend faults "${design}_$mode.sdc gives $name a period of [format %.3f [get_property $clock period]] ns, the set's is $period ns"
+  }
 }
 foreach port {scan_en test_mode} {
   if {"set_case_analysis $test_value \[get_ports {$port}\]" ni $cases} {

@@ -2,6 +2,8 @@ set design $::env(DESIGN_NAME)
 set handoff $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 set mode $::env(MODE)
+source [file join [file dirname [info script]] views.tcl]
+lassign [handoff_view $mode] sdc_mode sys_period
 
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
@@ -10,13 +12,16 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $handoff/${design}_slow.spef
 
 # BLOCK CONSTRAINTS
-# The project's SDC as sign-off reads it for this mode, after the tree and
-# with the wires in place, so that the port budgets count from this layout's
-# mean clock arrival. The written file holds the result in plain SDC, with the
-# budgets' reference registers named.
-set ::env(SIGNOFF_MODE) $mode
+# The project's SDC as sign-off reads it for this mode and grade, after the
+# tree and with the wires in place, so that the port budgets count from this
+# layout's mean clock arrival. The written file holds the result in plain SDC,
+# with the budgets' reference registers named.
+set ::env(SIGNOFF_MODE) $sdc_mode
+set ::env(SYS_PERIOD_NS) $sys_period
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
+# The constraint file sets its own 'mode', the set's base mode
+set mode $::env(MODE)
 set_propagated_clock [all_clocks]
 write_sdc $handoff/${design}_$mode.sdc
 

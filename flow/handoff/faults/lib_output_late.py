@@ -1,9 +1,9 @@
 import re
 
-SPOILS = "the slow func view's late clock to map_data[5] made 50 ps longer"
+SPOILS = "the late clock of the slow func view at 155.52 MHz to map_data[5] made 50 ps longer"
 CHECK = "check_timing_views.tcl"
-MODE = "func"
-VIEW = "marietta_hpp_func_slow_1p08V_125C.lib"
+MODE = "func_155"
+VIEW = "marietta_hpp_func_155_slow_1p08V_125C.lib"
 EXPECT = "slow: late of map_data[5]"
 
 

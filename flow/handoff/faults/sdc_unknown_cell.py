@@ -1,7 +1,7 @@
-SPOILS = "the func SDC naming a register that the netlist lacks"
+SPOILS = "the func SDC at 155.52 MHz naming a register that the netlist lacks"
 CHECK = "check_constraints.tcl"
-MODE = "func"
-VIEW = "marietta_hpp_func.sdc"
+MODE = "func_155"
+VIEW = "marietta_hpp_func_155.sdc"
 EXPECT = "does not read cleanly"
 
 

@@ -1,8 +1,8 @@
-SPOILS = "the top's func constraints bounding a pin that the block lacks"
+SPOILS = "the top's func constraints at 155.52 MHz bounding a pin that the block lacks"
 CHECK = "check_timing_views.tcl"
-MODE = "func"
-VIEW = "marietta_hpp_top_func.sdc"
-EXPECT = "marietta_hpp_top_func.sdc does not read"
+MODE = "func_155"
+VIEW = "marietta_hpp_top_func_155.sdc"
+EXPECT = "marietta_hpp_top_func_155.sdc does not read"
 
 
 def spoil(text, handoff):
