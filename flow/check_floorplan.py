@@ -448,6 +448,17 @@ def check_names(design, report):
         report.fail("names", f"{len(shared)} cells share their name with a net, such as {shared[0]}")
 
 
+# A netlist written from the layout gives a port and a net of the same name one
+# wire, so a net that bears a port's name must be that port's own net. Release
+# 2.1's first layout (run s12) left 89 such nets before the output buffers, and
+# sign-off's netlist then drove those ports twice.
+def check_port_net_names(design, report):
+    clashes = sorted(port for port, pin in design["pins"].items() if port in design["nets"] and pin["net"] != port)
+    if clashes:
+        report.fail("port net names", f"{len(clashes)} nets bear a port's name but are not on that port, "
+                                      f"such as {clashes[0]} (the port is on {design['pins'][clashes[0]]['net']})")
+
+
 def check_macros(design, masters, plan, report):
     core = plan["core"]
     placed = {}
@@ -1097,6 +1108,7 @@ def main():
 
     check_layers(design, layers, report)
     check_names(design, report)
+    check_port_net_names(design, report)
     placed = check_macros(design, masters, plan, report)
     check_keepouts(design, masters, placed, plan, report)
     check_utilization(design, masters, plan, report, args.tolerance)

@@ -104,17 +104,22 @@ foreach port [lsort -integer -decreasing -index 0 $ports] {
   set iterms [$net getITerms]
   set buffer [expr { [llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : "" }]
   if { $buffer eq "" || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] } {
+    # The port keeps its net, which often bears the port's name, and the cells
+    # on it move to a new net before the buffer. A net named like a port but
+    # not on it is legal in the database, but a netlist written from the DEF
+    # then drives the port from both nets (release 2.1, run s12).
     set buffer_name "port_buffer_[regsub -all {[^A-Za-z0-9]+} $name _]"
     set buffer [odb::dbInst_create $block $port_buffer_master $buffer_name]
-    set port_net [odb::dbNet_create $block "${buffer_name}_net"]
-    if { $buffer eq "NULL" || $port_net eq "NULL" } {
+    set inner_net [odb::dbNet_create $block "${buffer_name}_in"]
+    if { $buffer eq "NULL" || $inner_net eq "NULL" } {
       error "place_port_buffers: cannot add $buffer_name before $name"
     }
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
-    set net $port_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm X] connect $net
     incr added
   }
 

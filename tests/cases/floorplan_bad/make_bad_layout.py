@@ -219,7 +219,10 @@ def main():
                 layer = "TopMetal1"                                        # fault: signal pin above Metal5
             direction = "OUTPUT" if port.startswith(("map_", "cfg_req_ready", "cfg_rsp_valid", "cfg_rsp_data",
                                                      "cfg_rsp_last", "scan_out")) else "INPUT"
-            pins.append(f"- {port} + NET {port} + DIRECTION {direction} + USE SIGNAL\n"
+            pin_net = port
+            if port == "cfg_rsp_last":
+                pin_net = "cfg_rsp_last_out"     # fault: the port's name stays on the net before its buffer
+            pins.append(f"- {port} + NET {pin_net} + DIRECTION {direction} + USE SIGNAL\n"
                         f"  + PORT + LAYER {layer} ( -100 -100 ) ( 100 100 ) + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
             # Outputs that no cell above drives get a buffer beside the pin, clear of the keep-outs
             if direction == "OUTPUT" and port not in nets:
@@ -233,8 +236,10 @@ def main():
                         raise SystemExit(f"no free place for a buffer beside {port}")
                     cy = min(max(y + (tries + 1) // 2 * 3.78 * (1 if tries % 2 else -1), core[1]), core[3] - 3.78)
                 components.append(f"- {buffer} sg13g2_buf_1 + PLACED ( {dbu(cx)} {dbu(cy)} ) N ;")
-                connect(port, f"( {buffer} X )")
-            nets.setdefault(port, []).insert(0, f"( PIN {port} )")
+                connect(pin_net, f"( {buffer} X )")
+                if pin_net != port:
+                    connect(port, f"( {buffer} A )")
+            nets.setdefault(pin_net, []).insert(0, f"( PIN {port} )")
     for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         height = dbu(die[3] - die[1]) // 2
         pins.append(f"- {supply} + NET {supply} + SPECIAL + DIRECTION INOUT + USE {use}\n"
