@@ -6,7 +6,8 @@ import sys
 from pathlib import Path
 
 # Each gate turns into one with the same pins and another function
-SWAPS = {"and2": "or2", "or2": "and2", "nand2": "nor2", "nor2": "nand2"}
+SWAPS = {"and2": "or2", "or2": "and2", "nand2": "nor2", "nor2": "nand2", "and3": "or3", "or3": "and3",
+         "nand3": "nor3", "nor3": "nand3"}
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK")
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
