@@ -322,6 +322,56 @@ that depend on them are estimates.
      - 0
      - 1,296,411
      - s11: release 2.0
+   * - d1
+     - s11's layout, read at 0a3bdf0
+     - sign-off timing at 155.52 MHz
+     - -0.025 (func slow, 155.52 MHz; one endpoint, the lane 3 select path)
+     - -0.025
+     - +0.062 (fast)
+     - n/a
+     - n/a
+     - 1,296,411
+     - s13: release 2.1 (diagnosis)
+   * - g0
+     - 0a3bdf0
+     - routed; sign-off timing at 155.52 MHz
+     - +0.230 (func slow, 155.52 MHz; a delay-line memory read); 7,530 pins over 0.6 ns slew, worst 1.37 ns
+     - 0
+     - +0.064 (fast)
+     - 0
+     - not run
+     - not read
+     - s13: release 2.1
+   * - g1
+     - 4ce6a7e and 24e6b20 (select registers beside their logic, 0.6 ns slew bound)
+     - routed; sign-off timing at 155.52 MHz; hand-off
+     - +0.237 (func slow, 155.52 MHz; memory reads only within +0.35); worst slew 0.463 ns
+     - 0
+     - +0.089 (fast)
+     - 0
+     - not run
+     - not read
+     - s13: release 2.1
+   * - s12
+     - 8afec74
+     - sign-off of the 155.52 MHz level, stopped
+     - as g1 (same layout)
+     - 0
+     - as g1
+     - 0
+     - not reached
+     - as g1
+     - s13: release 2.1 (failed structure, equiv and gatesim: ports driven twice in the netlist from the DEF)
+   * - s13
+     - c789005 (release 2.1), hand-off at the same commit
+     - sign-off of both levels and hand-off
+     - +0.229 (func slow, 155.52 MHz); +0.941 (func slow, 140 MHz)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 1,359,753
+     - s13: release 2.1
 
 Sign-off's function checks, run on the RTL and the bench alone:
 
