@@ -495,3 +495,66 @@ and that plan (RT rows). Runs named below are described in the run record of rel
      - None needed in the plan: the scan shift check simulates every chain on the final netlist in test
        mode, and the synthesized netlist's proof has the test controls free.
      - scan shift check; equivalence of the synthesized netlist
+
+Release 2.1
+-----------
+
+Release 2.1 signs off release 2.0's block at 155.52 MHz as well as at 140 MHz, on one layout. Its plan had
+one review before any work (GR rows). Runs named below are described in the run record of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - GR-1
+     - At 6.430 ns every system path of run s11 loses 0.712 ns, so only the lane 12 output register fails
+       (about -0.025 ns). The lane 11 register and the status entry that the plan listed keep about +0.19
+       and +0.21 ns. A triage on the placed design finds nothing, because placement reads the failing
+       endpoint 1.2 ns optimistic.
+     - medium
+     - The triage started from sign-off's timing of run s11's routed layout at 6.430 ns (``signoff run
+       signoff/marietta_hpp_155.toml --only timing``). One endpoint was under +0.1 ns, ``map_spe[12]`` of
+       mapper lane 3 at -0.025 ns (long wire and slew): its select register stood in the lane's output fence
+       about 1,900 um from the selection logic. The selects now stand beside that logic and the flow holds
+       every net to 0.6 ns. No endpoint was under +0.1 ns from logic depth, memory access or fanout, so no
+       RTL changed and no memory clock was skewed.
+     - the run record's diagnosis list; sign-off slack at both levels on run s13
+   * - GR-2
+     - Sign-off times the committed SDC, and the locked period only bounds it from above. One constraint
+       file with the flow's 6.430 ns would time the 140 MHz level at 6.430 ns too, and the file's five
+       7.0 ns bounds fail the new 6.4 ns limit.
+     - medium
+     - The constraint file takes the system period from ``SYS_PERIOD_NS``, which each level sets in its
+       modes' variables (7.142 and 6.430 ns) and the flow exports (6.430 ns); it has no default and
+       accepts only those two periods. Every ``set_max_delay`` bound is 6.4 ns.
+     - sign-off's sdc and slack checks at both levels on run s13, with the period each read in the run
+       record; the hand-off's period check on each constraint set, seen to fail on a 140 MHz SDC with the
+       faster period
+   * - GR-3
+     - Run a3 used the least margins plus 0.05 ns, which changed repair and the worst endpoints and missed.
+       At 155.52 MHz the failing endpoint is also the most optimistic one, so a smaller placement margin
+       hides it further.
+     - medium
+     - The margins stay at 0.60, 0.53 and 0.00 ns unless the stage check misses; the check compares the
+       flow's estimates with sign-off at 6.430 ns.
+     - the stage margin check on run s13, against the 155.52 MHz level's timing
+   * - GR-4
+     - An RTL change that moves the write-back, the flag decode or the request path by a cycle fails the
+       alarms run or lets ``clear_over_set`` escape, at both levels.
+     - medium
+     - No RTL changed, so the alarms case keeps its clears. The four planted faults of the flags are in the
+       configuration that both levels share.
+     - sign-off's bench and faults checks at both levels on run s13
+   * - GR-5
+     - The bench toggles each clock every half period at 1 ps resolution and the case file gives the line
+       period in whole picoseconds, so an offset of a few ppm is rounded away and the workload still runs at
+       exactly 2:1.
+     - low
+     - Every run of the 155.52 MHz level sets the system period to 6.428 ns (half period 3.214 ns), against
+       the workload's 12.860 ns line period; the committed cases serve both levels.
+     - the 155.52 MHz level's bench runs, whose logs print the periods

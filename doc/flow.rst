@@ -172,6 +172,12 @@ values refitted on a1, run a2 met the target at every stage with those same marg
 spare. Run a3 took a2's least margins plus 0.05 ns and missed at placement and after the tree, so release
 2.0 keeps 0.60, 0.53 and 0.00 ns. Run s11, which signs off, has the same least margins as a2.
 
+From release 2.1 the flow builds at 6.430 ns, and the check compares its estimates with the 155.52 MHz
+level's timing. On run s13 the least margins were -0.04, -0.13 and -0.12 ns, every stage pessimistic, and
+100% of the 500 worst endpoints lay within 0.15 ns at the flow's margins, so 0.60, 0.53 and 0.00 ns were kept.
+With the select registers beside their logic and the 0.6 ns slew bound, the most optimistic endpoint at
+placement is +0.282 ns, against +1.175 ns on s11.
+
 Late changes
 ------------
 
@@ -306,6 +312,30 @@ main reset as chains up to 17 levels deep, with 0.609 ns. On release 2.0 (run s1
      - 0.143 ns
      - 11.258 ns (func slow)
      - 0.380 ns (func fast)
+
+Two grades from one layout
+--------------------------
+
+From release 2.1 the block is signed off at 140 MHz and at 155.52 MHz on one layout. The constraint file
+takes the system period from ``SYS_PERIOD_NS`` and has no default: each sign-off level sets it in its modes'
+variables (7.142 and 6.430 ns), the Makefile and ``flow/config.mk`` export 6.430 ns, and the hand-off sets
+it for each constraint set it writes. The flow therefore builds and repairs at the faster grade, and the
+slower level is timed at its own period on the same GDS. A block that adds a grade adds a level
+configuration (its locked limits, the shared file and its modes), a design file, and a hand-off set.
+
+Two settings came from the diagnosis of release 2.0's layout at 6.430 ns and hold at both grades:
+
+- Slew. Liberty allows 2.5 ns, and a net that repair leaves at 1 ns doubles a register's setup time
+  without showing at placement. In flow mode the constraint file sets a 0.6 ns transition limit on the
+  design, which repair meets from placement on; the stage reports give the worst slew at any input pin and
+  the pins over 0.6 ns. Run g0 (release 2.0's flow at 6.430 ns) left 7,530 pins over 0.6 ns, the worst at
+  1.37 ns; with the bound the worst after extraction was 0.46 ns (run g1).
+- Select registers. A register that feeds only one mapper lane's selection logic goes to the mean place of
+  the cells it drives after global placement; the floorplan check holds it within 150 um of them.
+
+Output buffers must leave each port on its own net. A netlist written from the DEF gives a port and a net of
+the same name one wire, so a net named like a port but not on it drives the port twice; the floorplan check
+fails such a net (rule ``port net names``), as it did on run s12.
 
 Taking the flow to a new block
 ------------------------------

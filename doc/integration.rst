@@ -2,16 +2,16 @@ Integration notes
 =================
 
 These notes are for the chip team that places Marietta-HPP between the line-overhead block to the north and
-the mapper to the south. Figures come from run s11, the sign-off run of release 2.0 at commit 88dd5c4 and its
-hand-off at commit bd7d515, unless they name another. Release 2.0 is built from the sources with release
-1.1's LOP and AIS flags rolled in, and changes no port, pin, outline, budget or supply connection of releases
-1.0 and 1.1.
+the mapper to the south. Figures come from run s13, the sign-off run of release 2.1 at commit c789005, and
+its hand-off from the same build and commit, unless they name another. Release 2.1 is release 2.0's block,
+with release 1.1's LOP and AIS flags, signed off at 155.52 MHz as well as at 140 MHz; it changes no port,
+pin, outline, budget or supply connection of releases 1.0 to 2.0.
 
 Views
 -----
 
 ``make handoff`` writes the views below from the routed database. Figures in this section come from the
-hand-off of run s11.
+hand-off of run s13.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +27,32 @@ hand-off of run s11.
        and the TopMetal1 stripes as supply pins
    * - ``marietta_hpp_{slow,typ,fast}.spef``
      - parasitics of the block's nets at the three RC corners
-   * - ``marietta_hpp_{func,shift}.sdc``
-     - the block's own constraints in each mode, written after the tree, with port delays as numbers against
-       named reference registers
-   * - ``marietta_hpp_{func,shift}_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib``
-     - timing views, one for each mode and corner, each from that corner's libraries and parasitics
-   * - ``marietta_hpp_top_{func,shift}.sdc``
+   * - ``marietta_hpp_{func_155,func_140,shift}.sdc``
+     - the block's own constraints for each set, written after the tree, with port delays as numbers against
+       named reference registers: ``func`` at 155.52 MHz (``sys_clk`` 6.430 ns) and at 140 MHz (7.142 ns),
+       and ``shift`` (40 ns), which serves both grades
+   * - ``marietta_hpp_{func_155,func_140,shift}_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib``
+     - timing views, one for each set and corner, each from that corner's libraries and parasitics
+   * - ``marietta_hpp_top_{func_155,func_140,shift}.sdc``
      - what the top adds to its own constraints where it times the block by the timing views
 
 The netlist, the block's SDC and the SPEF are for flat timing of the block inside the chip. The timing
-views with the top's constraints are for timing the block as a cell. The top reads the view of the mode it
-times, and sets ``marietta_hpp_instance`` to the block's instance before it reads the top's constraints.
+views with the top's constraints are for timing the block as a cell. The top reads the views and
+constraints of the grade and mode it times, and sets ``marietta_hpp_instance`` to the block's instance
+before it reads the top's constraints.
+
+Grades
+~~~~~~
+
+From release 2.1 the same layout is signed off at two grades: 140 MHz (level ``marietta_hpp``, ``sys_clk``
+7.142 ns) and 155.52 MHz (level ``marietta_hpp_155``, 6.430 ns, twice the line rate, for a chip that
+derives its system clock from the line reference). The line clock, the shift clock, every port budget in
+nanoseconds, the loads and drivers are the same at both. The constraint file reads the system period from
+``SYS_PERIOD_NS`` and stops without it; the hand-off writes each grade's constraints with its period, and
+its check holds each set's ``sys_clk`` and ``line_clk`` periods to the grade's. A timing view carries no
+period, so the two grades' views differ only where the timer's numbers move in the last digit; the hand-off
+compares them and writes the result into its report. The crossings, resets and chain ends are bounded by
+6.4 ns at both grades.
 
 Parasitics
 ~~~~~~~~~~
@@ -45,7 +60,8 @@ Parasitics
 The router extracts every net with the flow's rules and the kit's cut resistance. The rules hold a single
 model, so the slow and fast files are the nominal extraction with its capacitance scaled by 1.12 and 0.88
 and its resistance unchanged. Sign-off makes its RC corners on this kit the same way. The extraction holds
-56,705 nets, 1,033.0 pF and 12,734 kohm in total. Sign-off's own extraction of the same layout gives 1,016.1 pF.
+61,805 nets, 993.8 pF and 12,960 kohm in total. Sign-off's own extraction of the same layout gives 1,016.1 pF on
+release 2.0 (run s11) and 985.3 pF on run s13.
 
 Timing views
 ~~~~~~~~~~~~
@@ -59,20 +75,20 @@ and its constraints file sets a derate of 1 on the instance.
 
 The views hold no clock uncertainty in their setup and hold arcs, and the top applies its own. The minimum
 period of each clock pin is the block's own with its setup uncertainty included. In ``func`` at the slow
-corner this is 6.452 ns for ``sys_clk`` and 3.462 ns for ``line_clk`` (run s11). The arcs are tables over input
+corner this is 6.205 ns for ``sys_clk`` and 3.463 ns for ``line_clk``, in the views of both grades. The arcs are tables over input
 transition and output load, and the clock ports are taken as ideal, so the top's own drivers and loads
 apply. Time the views with propagated clocks. With ideal clocks the timer subtracts the block's insertion
 delay from every arc.
 
 The writer cannot express a bound set with ``set_max_delay``. In ``func`` this affects three groups of ports:
 
-- ``sys_rst_n`` and ``line_rst_n`` assert asynchronously, and the block bounds them by 7.0 ns from the pin to
+- ``sys_rst_n`` and ``line_rst_n`` assert asynchronously, and the block bounds them by 6.4 ns from the pin to
   its synchronizers. Written as they are, they would show as synchronous inputs of both clocks. The views
   are therefore written with both pins as false paths and carry no arc for them. The top's ``func``
   constraints bound the top's path to each pin by the least that the block's own path leaves at any corner,
-  which is the slow corner's: 5.738 ns for ``sys_rst_n`` and 5.526 ns for ``line_rst_n``.
+  which is the slow corner's: 5.141 ns for ``sys_rst_n`` and 5.236 ns for ``line_rst_n``, at both grades.
 - ``scan_in`` and ``scan_out`` carry ordinary setup, hold and clock-to-output arcs of their clock. The
-  block's 7.0 ns bounds on the chain ends are part of its own sign-off, and the top needs nothing for them
+  block's 6.4 ns bounds on the chain ends are part of its own sign-off, and the top needs nothing for them
   in ``func`` beyond its own test constraints.
 - ``scan_en`` and ``test_mode`` are held by case analysis and carry no arc.
 
@@ -113,27 +129,32 @@ The hand-off reads every view back with OpenROAD or Python, and the target fails
      - the driving cell's output pin in the final DEF, and the load on the port's net in each SPEF and
        timing view
      - driver within 100 um of the pin (Manhattan), every load read
-     - 1,683.1 um, four ports over (see below)
+     - 48.3 um, none over
    * - SPEF, each corner
      - the nominal extraction and the nets with wires in the final DEF
      - each net within 0.1% of its corner's factor
      - 0.000%, no net missing
-   * - block SDC, each mode
-     - the final netlist
-     - no message on reading
+   * - block SDC, each set
+     - the final netlist, and the periods of the set's grade
+     - no message on reading, ``sys_clk`` and ``line_clk`` to 1 ps
      - none
-   * - top's constraints, each mode
+   * - top's constraints, each set
      - the views at the top
      - no message on reading but that a bounded pin is no endpoint (STA-1551), and each bound as the block
        leaves it, to 1 ps
      - 1 ps (rounding)
-   * - timing views, each mode and corner
+   * - timing views, each set and corner
      - the router's timing of the routed block with that corner's parasitics and derates
      - 20 ps on every arc
      - see below
+   * - timing views of the two grades
+     - each other, corner by corner, with the library names taken out
+     - reported only
+     - slow and fast equal; typical differs in one table value by 0.00001 ns
 
 The timing views are checked on every port arc: 173 input checks in ``func`` and 177 in ``shift``, and 206
-clock-to-output arcs, each against both clocks where a path exists. The worst differences in ps are:
+clock-to-output arcs, each against both clocks where a path exists. The worst differences in ps, the same
+for ``func`` at both grades, are:
 
 .. list-table::
    :header-rows: 1
@@ -146,49 +167,49 @@ clock-to-output arcs, each against both clocks where a path exists. The worst di
    * - ``func``, slow
      - 0.0
      - 0.0
-     - +3.1
+     - +3.4
      - 0.0
    * - ``func``, typical
      - 0.0
      - 0.0
-     - +2.0
-     - -0.1
+     - +2.2
+     - -0.4
    * - ``func``, fast
      - 0.0
      - 0.0
-     - +1.4
+     - +1.5
      - 0.0
    * - ``shift``, slow
-     - 0.0
-     - 0.0
-     - +3.1
-     - -0.1
-   * - ``shift``, typical
-     - 0.0
-     - 0.0
-     - +2.0
-     - -0.1
-   * - ``shift``, fast
-     - 0.0
-     - 0.0
      - +1.4
+     - 0.0
+     - +3.4
+     - 0.0
+   * - ``shift``, typical
+     - +1.0
+     - 0.0
+     - +2.2
+     - -0.4
+   * - ``shift``, fast
+     - +0.6
+     - 0.0
+     - +1.5
      - 0.0
 
 The clock-to-output arcs are tables whose lowest load lies above the zero load of the check, which
 accounts for their few ps.
 
-Release 2.0 keeps the outline, pins and pin order of release 1.1, so the chip takes it in the same slot
-and the supply points of sign-off still lie on the stripes. The reference is a plain summary of run s10's
+Releases 2.0 and 2.1 keep the outline, pins and pin order of release 1.1, so the chip takes them in the
+same slot and the supply points of sign-off still lie on the stripes. The reference is a plain summary of run s10's
 abstract, one line for each pin shape and each place along an edge, kept in the repository with the command
 that wrote it. The check writes the same summary of the new abstract and fails on any line that differs,
-listing those lines. The abstracts of runs s10 and s11 pass (469 pin shapes, 385 signal pins, no line
+listing those lines. The abstracts of runs s10, s11 and s13 pass (469 pin shapes, 385 signal pins, no line
 differs).
 
 Every output must be driven by a cell within 100 um of its pin, so the timing views show a driver at the
 port and not a long wire. The check lists each output's driving cell, its distance from the pin and the
 load on the port's net at each RC corner. The timing views give each output pin the same load as the SPEF
-of their corner. On release 2.0 (run s11) every output is driven from within 48.3 um, the farthest being
-``cfg_rsp_data[30]``, and ``scan_out[1]`` loads its buffer with 1.3 fF at the slow corner. Release 1.1 fails
+of their corner. On release 2.1 (run s13) every output is driven from within 48.3 um, the farthest being
+``cfg_rsp_data[30]``, and ``scan_out[1]`` loads its buffer with 1.2 fF at the slow corner. Release 1.1 fails
 the check, because three scan chains end far from the west edge and the output buffer of ``cfg_rsp_valid``
 is placed 331 um from its pin. Its hand-off (run s10) has:
 
@@ -224,7 +245,8 @@ missing net, the slow view in place of the typical one, one arc 50 ps late, an u
 block's SDC and an unknown pin in the top's constraints. Every check fails on its fault. The cases need a
 finished hand-off, so the integration run leaves them out. A further case moves ``scan_out[0]`` 10.08 um
 north, past ``scan_out[1]``, and the outline check fails on it with the two pins' shapes and places listed.
-On run s11 all ten planted faults were caught. The output driver check has no planted case of its own; it
+A case for the grades gives the 140 MHz ``func`` SDC the faster period, and the constraint check fails on
+it. On run s13 all eleven planted faults were caught. The output driver check has no planted case of its own; it
 was seen to fail on release 1.1's views.
 
 Outline and pins
@@ -280,36 +302,44 @@ fourfold. Each crossing feeds at most its stripe's 2.0 mA, which a single TopVia
    * - the straps' crossings only, release 2.0
      - 0.162% (1.94 mV, VSS), with VDD at 0.117% (1.40 mV)
      - s11
+   * - the straps' crossings only, release 2.1 at 140 MHz
+     - 0.140% (1.67 mV, VDD), with VSS at 0.123% (1.47 mV)
+     - s13
+   * - the straps' crossings only, release 2.1 at 155.52 MHz
+     - 0.154% (1.84 mV, VDD), with VSS at 0.135% (1.61 mV)
+     - s13
 
-The block uses 0.16% of the 2% limit, so the chip's grid, straps and pads included, may take the remaining
-1.84% (22.1 mV). The workload draws 61.8 mW (run s11). The drop of run e1 came from a dense cluster of cells
+The block uses 0.16% of the 2% limit at the faster grade, so the chip's grid, straps and pads included, may
+take the remaining 1.84% (22.1 mV). The workload draws 65.1 mW at 155.52 MHz and 61.6 mW at 140 MHz (run
+s13); power rests on the kit's memory models and is an estimate. The drop of run e1 came from a dense cluster of cells
 at the south-east of the core in the layouts of runs s4 and s5, which later placements no longer have.
 
-The DC current density of every supply wire and via is held to the kit's limits under the same model:
+The DC current density of every supply wire and via is held to the kit's limits under the same model, with
+the currents of the 155.52 MHz workload:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Limit
-     - Worst (run s11)
+     - Worst (run s13)
      - Share of the limit
    * - Metal1 rails
      - 1 mA per um
-     - 0.249 mA per um
-     - 0.25
+     - 0.330 mA per um
+     - 0.33
    * - Via1 to Via4 stacks
      - 0.4 mA per cut
-     - 0.021 mA per cut
-     - 0.05
+     - 0.015 mA per cut
+     - 0.04
    * - TopVia1
      - 1.4 mA per cut
-     - 0.053 mA per cut
-     - 0.04
+     - 0.037 mA per cut
+     - 0.03
    * - TopMetal1 stripes
      - 15 mA per um
-     - 0.195 mA per um
-     - 0.013
+     - 0.208 mA per um
+     - 0.014
 
 Metal4 and Metal5 carry under 0.01 of their limits.
 
@@ -323,15 +353,15 @@ Clocks and ports
      - Insertion delay slow / fast (ns)
      - Skew slow / fast (ns)
    * - ``sys_clk``
-     - 2.499 / 1.111
-     - 0.361 / 0.186
+     - 2.514 / 1.128
+     - 0.304 / 0.164
    * - ``line_clk``
-     - 2.050 / 0.942
-     - 0.106 / 0.054
+     - 2.245 / 1.028
+     - 0.106 / 0.074
 
 Insertion delay is the latest clock-pin arrival, memories included; skew is the spread over every flop and
 memory clock pin. Port budgets count from the mean clock arrival at the port registers, so the mapper and the
-line-overhead block see the registers at the pins within 0.192 ns of that mean (run s11). The budgets are 5.8
+line-overhead block see the registers at the pins within 0.152 ns of that mean (run s13). The budgets are 5.8
 ns into the line bus, 2.9 ns out to the mapper (15 fF), and 3.9 ns each way on configuration (30 fF). Inputs
 are taken as driven by sg13g2_buf_4.
 
@@ -344,15 +374,15 @@ Resets and test
 - In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry the 25 MHz shift clock. The reset
   pins then act on the registers directly, through the reset trees, and are timed as shift-clock inputs with
   10 ns of budget.
-- Each reset net below its synchronizer is a buffer tree (6, 5 and 3 levels, fanout 8 at most) with at most
-  0.281 ns of slew at a reset pin at the slow corner, and recovery and removal close in both modes at every
-  corner (run s11).
+- Each reset net below its synchronizer is a buffer tree (8, 5 and 3 levels, fanout 8 at most) with at most
+  0.235 ns of slew at a reset pin at the slow corner, and recovery and removal close in both modes at every
+  corner (run s13).
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chain 0 on ``line_clk`` with 1,184 flops, chains 1
   to 7 on ``sys_clk`` with 1,642 to 1,643 flops each. The seven system chains are within 10% of each other
   and the longest is 3.6% over the mean of all eight. Each chain ends at a buffer beside its ``scan_out``
   pin.
 - With ``test_mode`` at 1, ``scan_en`` at 1 shifts the chains and ``scan_en`` at 0 captures. A full load takes
   1,643 cycles of the 25 MHz shift clock on both clock pins. ``scan_en`` reaches its 12,941
-  flops and clock gates through a buffer tree nine levels deep with a fanout of 8 at most, 2.18 to 3.14 ns
-  after the pin at the slow corner (run s11), so a change of ``scan_en`` settles well within one shift
+  flops and clock gates through a buffer tree nine levels deep with a fanout of 8 at most, 2.03 to 2.98 ns
+  after the pin at the slow corner (run s13), so a change of ``scan_en`` settles well within one shift
   cycle.

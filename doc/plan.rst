@@ -63,7 +63,7 @@ The stages follow the word from the north pins to the south pins.
 5. The SPE tracker marks SPE-valid and J1 for each lane from the delayed position and the slot's entry in the
    active pointer table.
 6. The slot map selects, for each output lane, an input lane's byte and flags by the select of the current
-   word position. The selects in use sit in flops beside the output lanes.
+   word position. The selects in use sit in flops beside each output lane's selection logic.
 7. Output registers at the south pins drive the mapper.
 
 The pointer pass runs beside this path on the captured H1 and H2 bytes. The configuration port at the west
@@ -269,10 +269,12 @@ that is 3,743 by 941 um, in a die of 3,763 by 964 um (run s4; the first synthesi
   in the resolver's registers; the pass budget counts these stages.
 - The north pins of each quarter's lanes sit over its logic column. The mapper pins of lanes 4q to 4q+3 sit
   under quarter q.
-- Each mapper lane's output stage (its port registers and the select registers that feed only that lane's
-  output registers) is held in a five-row fence under the lane's own pins, one row above the core edge. Left
-  free, placement drew lanes 0 and 1 towards the crossbar at x = 3,000 um, and the lanes' clock-to-output
-  spread over 1.7 ns; fenced, it spreads over 0.4 ns.
+- Each mapper lane's port registers are held in a fence under the lane's own pins, one row above the core
+  edge. Left free, placement drew lanes 0 and 1 towards the crossbar at x = 3,000 um, and the lanes'
+  clock-to-output spread over 1.7 ns; fenced, it spreads over 0.4 ns. Until release 2.0 the select
+  registers that feed only one lane stood in that fence too; from release 2.1 they stand beside the lane's
+  selection logic, which the crossbar's inputs hold in the east, since a select in the fence crossed the
+  die twice on its way to the port register.
 - Macros keep 40 um halos on their pin edges only. Every macro's pins face logic.
 
 Power grid
@@ -360,6 +362,32 @@ what the release 1.1 patches made of release 1.0's. It keeps release 1.0's die, 
 stripes exactly, so the chip takes it in the same slot, and the synthesized area sets only the starting
 utilization. Besides the roll-in, the flow builds the reset trees and holds every output's driver beside its
 pin, and the layer values are fitted again on release 2.0's own extraction.
+
+Release 2.1: the 155.52 MHz grade
+---------------------------------
+
+Release 2.1 closes the same block with ``sys_clk`` at 155.52 MHz (6.430 ns), twice the line rate, so that a
+chip can derive its system clock from the line reference. Inside the block the two clocks stay asynchronous,
+so the word FIFO and the synchronizers stay as they are, and every other target is unchanged: uncertainties,
+port budgets in nanoseconds, corners and OCV, the line and shift clocks, release 1.0's outline, pins, pin
+order and stripes, the tree targets, static drop, current density, the cell ceiling, and throughput and pass
+time in cycles. At 155.52 MHz half the system cycles carry a word, against 56% at 140 MHz.
+
+One layout serves both grades. The same GDS is signed off twice: as ``marietta_hpp`` with the 140 MHz
+limits and as ``marietta_hpp_155`` with the 155.52 MHz ones, which differ only in the system period and in
+the bound on crossings and asynchronous inputs (6.4 ns, under one period of the faster grade). The
+constraint file takes the system period from each level's mode variables (7.142 ns and 6.430 ns; the flow
+builds at 6.430 ns), and every ``set_max_delay`` bound is 6.4 ns, which meets both levels' limits, so a miss
+at the faster grade leaves the slower level timed at its own period. The RTL is frozen: a change needs a
+reason from a sign-off timing report and keeps the behaviour at the ports.
+
+The release started from sign-off's timing of release 2.0's routed layout (run s11) at 6.430 ns. Only one
+endpoint was under +0.1 ns, and its cause was placement, not logic: the mapper's select registers stood in
+the lanes' output fences under the pins while the selection logic that they drive stays in the east with
+the crossbar's sixteen inputs, so each select crossed the die and its result crossed back, with slews near
+1.1 ns that the placement estimate did not see. The select registers now stand beside the logic that they
+drive, and the flow holds every net to a 0.6 ns slew. No RTL changed. The run record of release 2.1 lists
+the diagnosis, the runs and the figures at both grades.
 
 Figures the testbench reports
 -----------------------------

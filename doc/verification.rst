@@ -275,6 +275,45 @@ For release 1.1, ``make eco-equivalence`` proved the ECO's routed netlist equal 
 build x1, whose ECO layout equals that of run s10). Release 2.0 is proved as every full build is: the placed
 netlist against the RTL, and sign-off's equivalence of the final netlist with the synthesized one.
 
+Release 2.1: the bench at each grade
+------------------------------------
+
+Release 2.1 signs off one layout at two grades: ``marietta_hpp`` at 140 MHz and ``marietta_hpp_155`` at
+155.52 MHz. The testbench is locked as it stood in release 2.0 and is not edited; it takes the system
+period as the plusarg ``+period_ns``. The 155.52 MHz level has a design file of its own,
+``design_155.json``, which ``signoff/make_design_155.py`` writes from ``design.json`` (CI checks that the
+two agree): the same RTL, bench, cases and runs, with the system clock at 6.430 ns and ``+period_ns=6.428``
+added to every run.
+
+The system period in the bench is 6.428 ns, not 6.430 ns. The bench toggles each clock every half period at
+1 ps resolution, and the workload's line period is 12,860 ps, so a system period of 6.430 ns would stand in
+an exact 2:1 ratio with the line clock and the word FIFO would only ever see one phase of the two clocks.
+6.428 ns keeps its half period (3.214 ns) exact at 1 ps, and is 2 ps, 0.03%, shorter than the grade's
+period, within sign-off's 1% on the period that a run applies. Sign-off adds ``+period_ns=6.430`` after the
+run's own arguments, and the bench reads the first one it finds, so each run's log prints the periods it
+ran at:
+
+::
+
+    INFO workload: sys_clk 6.428 ns, line_clk 12.860 ns, 34864 line words
+    INFO full_rate: sys_clk 6.428 ns, line_clk 6.428 ns, 38188 line words
+
+The runs with no line period of their own (every case but ``workload``) run the line clock at the system
+period at both grades, as in release 2.0. The offset was chosen on the system side, so no case of the
+level's own was needed, and the committed cases serve both levels unchanged.
+
+Throughput (at least 0.99 words per cycle) and the pass end (at most 100 cycles after the last H2 word) are
+sign-off goals of both levels, each judged from its own bench runs. The first runs of the 155.52 MHz bench
+(``signoff run signoff/marietta_hpp_155.toml --only lock,design,bench``, commit 0a3bdf0) passed 14 of 14
+items with 1.000 words per cycle (``full_rate``) and a pass end of at most 94 cycles (``full_rate``, whose
+clocks are equal at both grades); the workload's pass ended 83 cycles after its last H2 word, against 86 at
+140 MHz. The sign-off figures of both levels on run s12 are in the run
+record of release 2.1.
+
+No RTL changed in release 2.1, so the alarms case keeps its two flag clears where release 2.0 placed them
+(GR-4), and the four planted faults of the flags are faults of both levels' configurations: sign-off's
+``faults`` check plants them again at each level.
+
 What was not run
 ----------------
 
