@@ -25,6 +25,16 @@ writes the record. The periods that each level's timing read, from its effective
     both              create_clock -name line_clk -period 12.860000 [get_ports {line_clk}]
     both              six set_max_delay bounds of 6.4 ns
 
+The 155.52 MHz level's bench runs at a 6.428 ns system period, so that the workload's clocks are not exactly
+2:1 (the bench toggles each clock every half period at 1 ps). The runs' logs print the periods:
+
+::
+
+    marietta_hpp_155  INFO workload: sys_clk 6.428 ns, line_clk 12.860 ns, 34864 line words
+    marietta_hpp_155  INFO full_rate: sys_clk 6.428 ns, line_clk 6.428 ns, 38188 line words
+    marietta_hpp      INFO workload: sys_clk 7.142 ns, line_clk 12.860 ns, 34864 line words
+    marietta_hpp      INFO full_rate: sys_clk 7.142 ns, line_clk 7.142 ns, 38188 line words
+
 The four planted faults of the flags were caught at both levels. Coverage is 99.7% of lines and 99.1% of
 branches, with 29 of 30 and 17 of 20 mutants caught. Throughput is 1.000 words per cycle at both levels and
 the pass ends at most 94 cycles after the last H2 word (``full_rate``; the workload's pass 83 cycles at
