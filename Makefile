@@ -62,7 +62,7 @@ PLATFORM_INPUTS = $(wildcard flow/platform/*)
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/scripts/count_cells.py \
 	$(STAMPS)/platform.sum
 FLOORPLAN_INPUTS = flow/config.mk flow/macros.mk $(SDC_FILES) \
-	$(shell find flow/floorplan flow/scan flow/reset flow/hooks -type f -not -name '*.pyc' 2>/dev/null) \
+	$(shell find flow/floorplan flow/spares flow/scan flow/reset flow/hooks -type f -not -name '*.pyc' 2>/dev/null) \
 	$(wildcard flow/pdn.tcl) $(STAMPS)/synth.sum
 PLACE_INPUTS = flow/scripts/write_placed_def.tcl tools/router_settings.tcl flow/stage_margins.mk $(STAMPS)/floorplan.sum
 CTS_INPUTS = $(shell find flow/cts -type f) flow/stage_margins.mk $(SDC_FILES) $(STAMPS)/place.sum
@@ -221,7 +221,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 final: $(STAMPS)/final.done $(REPORTS_DIR)/cts_timing.txt $(REPORTS_DIR)/grt_timing.txt $(REPORTS_DIR)/final_timing.txt \
 	$(REPORTS_DIR)/final_timing_func.txt $(REPORTS_DIR)/final_timing_shift.txt $(REPORTS_DIR)/final.png \
 	$(REPORTS_DIR)/scan_enable.txt $(REPORTS_DIR)/reset_trees.txt $(REPORTS_DIR)/map_outputs.txt \
-	$(REPORTS_DIR)/final_output_drivers.txt $(REPORTS_DIR)/overview.png
+	$(REPORTS_DIR)/final_output_drivers.txt $(REPORTS_DIR)/overview.png $(REPORTS_DIR)/final_spares.txt
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
 	rm -f $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
@@ -234,6 +234,16 @@ $(REPORTS_DIR)/final_timing.txt: $(STAMPS)/final.done flow/scripts/stage_timing.
 
 $(REPORTS_DIR)/final_timing_%.txt: $(STAMPS)/final.done flow/scripts/stage_timing.tcl
 	$(call stage_timing,final,$*)
+
+# Spares of the finished layout: each one placed is still there, fixed and
+# unmoved, and the islands keep their mix, ties and reach.
+$(REPORTS_DIR)/final_spares.txt: $(STAMPS)/final.done flow/check_floorplan.py flow/spares/island.tsv
+	$(FLOW_MAKE) vars > /dev/null
+	$(PYTHON) flow/check_floorplan.py --def $(RESULTS_DIR)/6_final.def --final $(RESULTS_DIR)/3_place.def \
+		--settings $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN_NAME)/base/vars.sh > $@.log 2>&1 \
+		|| { cat $@.log; exit 1; }
+	mv $@.log $@
+	cat $@
 
 # Macros, lane quarters, south band, output-stage fences and clock trunks
 $(REPORTS_DIR)/overview.png: $(STAMPS)/final.done flow/scripts/overview_picture.py

@@ -1,3 +1,5 @@
+source [file join $::env(CHECK_ROOT) flow spares spares.tcl]
+
 # LAYOUT AND PARASITICS
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
@@ -74,9 +76,16 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   }
 }
 set sinks [dict create]
+set spares 0
 foreach pin [concat [all_registers -edge_triggered -clock_pins] $macro_pins] {
+  if { [spare_is_idle [sta::sta_to_db_inst [get_cells -of_objects $pin]]] } {
+    incr spares
+    continue
+  }
   dict set sinks [get_full_name $pin] $pin
 }
+puts "clock_tree: $spares idle spare flops left out"
+
 
 # Registers behind the line, mapper and configuration ports
 set inputs [get_ports {line_data[*] line_frame line_row cfg_req_valid cfg_req_data[*] cfg_req_last cfg_rsp_ready}]

@@ -5,7 +5,7 @@ import json
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -43,6 +43,18 @@ PORT_CHAIN_CELLS = 8            # buffers, inverters or delay cells between a po
 OUTPUT_DRIVER_REACH = 100.0
 SELECT_BITS = 4                 # select registers of a lane at least, one for each bit
 SCAN_PINS = {"SCD", "SCE"}
+# Spare islands: every point of the core outside the macros within SPARE_REACH of
+# an island's centre, and every mapper port register within SPARE_PORT_REACH
+# (Manhattan, um), sampled on a raster of SPARE_RASTER. A tie holds at most the
+# library's fanout limit of inputs.
+SPARE_PREFIX = "spare_"
+SPARE_ISLAND = re.compile(r"^spare_(\d+)_")
+SPARE_MIX = HERE / "spares" / "island.tsv"
+SPARE_REACH = 150.0
+SPARE_PORT_REACH = 100.0
+SPARE_RASTER = 10.0
+TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+TIE_FANOUT = 8
 SEQUENTIAL = ("flop", "scan_flop", "latch", "clock_gate")
 
 # Expected edge of each port, by name
@@ -387,6 +399,18 @@ class Netlist:
             else:
                 return None
         return None
+
+    def idle_spare(self, inst):
+        """A spare whose every input a tie cell holds."""
+        if not inst.startswith(SPARE_PREFIX):
+            return False
+        if TIE.match(self.design["components"][inst]["master"]):
+            return True
+        for pin in self.signal_inputs(inst):
+            driver = self.net_driver.get(self.pin_net.get((inst, pin)))
+            if driver is None or driver[0] != "inst" or not TIE.match(self.design["components"][driver[1]]["master"]):
+                return False
+        return True
 
     def source(self, net):
         for _ in range(64):
@@ -958,12 +982,16 @@ def check_output_drivers(design, masters, netlist, report):
 def check_scan(design, masters, kinds, netlist, scan_plan, report):
     scan_masters = set(scan_plan["equivalents"].values())
     flops = {}
+    idle = 0
     for name, component in design["components"].items():
         kind = kinds.get(component["master"])
         master = masters[component["master"]]
         if kind is None and master["class"] != "BLOCK" and not master["physical"]:
             die(f"no Liberty cell {component['master']} ({name})")
         if kind in ("flop", "scan_flop"):
+            if netlist.idle_spare(name):
+                idle += 1
+                continue
             root = netlist.clock_root(name)
             if root is None:
                 report.fail("scan", f"cannot trace the clock of {name} to a port")
@@ -998,7 +1026,8 @@ def check_scan(design, masters, kinds, netlist, scan_plan, report):
     scan_flops = [n for n, f in flops.items() if f["scan"]]
     previous = {n: netlist.source(netlist.pin_net.get((n, "SCD"))) for n in scan_flops}
     self_tied = [n for n in scan_flops if previous[n] == ("inst", n)]
-    report.note(f"{len(scan_flops)} scan flops, {len(first_stages)} synchronizer first stages kept plain")
+    report.note(f"{len(scan_flops)} scan flops, {len(first_stages)} synchronizer first stages kept plain, "
+                f"{idle} idle spare flops left out")
     if len(self_tied) == len(scan_flops):
         report.note("chains not stitched yet, every SCD is tied to its own Q")
         return
@@ -1046,6 +1075,129 @@ def check_scan(design, masters, kinds, netlist, scan_plan, report):
             report.fail("scan chains", f"scan flop {name} is on no chain")
 
 
+# SPARES
+def read_spare_mix():
+    if not SPARE_MIX.is_file():
+        die(f"no {SPARE_MIX}")
+    mix = Counter()
+    for line in SPARE_MIX.read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split("\t")
+        mix[fields[0]] = int(fields[1])
+    return mix
+
+
+def check_spares(design, masters, netlist, plan, report, placed_design=None):
+    mix = read_spare_mix()
+    components = design["components"]
+    islands = defaultdict(list)
+    for name in components:
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        match = SPARE_ISLAND.match(name)
+        if not match:
+            report.fail("spare names", f"{name} carries no island number")
+            continue
+        islands[int(match.group(1))].append(name)
+    spares = [name for names in islands.values() for name in names]
+    if not spares:
+        report.fail("spare count", "the layout has no spare cells")
+        return
+
+    for name in spares:
+        if components[name]["status"] != "FIXED":
+            report.fail("spares fixed", f"{name} is {components[name]['status']}")
+
+    for island, names in sorted(islands.items()):
+        logic = Counter(components[name]["master"] for name in names if not TIE.match(components[name]["master"]))
+        if logic != mix:
+            missing = ", ".join(f"{count} {cell}" for cell, count in (mix - logic).items())
+            extra = ", ".join(f"{count} {cell}" for cell, count in (logic - mix).items())
+            report.fail("spare mix", f"island {island} lacks [{missing}] and has more [{extra}]")
+        if not any(TIE.match(components[name]["master"]) for name in names):
+            report.fail("spare mix", f"island {island} has no tie cell")
+
+    for net, (kind, driver) in netlist.net_driver.items():
+        if kind == "inst" and TIE.match(components[driver]["master"]) and len(netlist.net_loads[net]) > TIE_FANOUT:
+            report.fail("tie fanout", f"{driver} drives {len(netlist.net_loads[net])} inputs on {net}, "
+                                      f"more than {TIE_FANOUT}")
+
+    idle = [name for name in spares if netlist.idle_spare(name)]
+    for name in idle:
+        master = masters[components[name]["master"]]
+        if TIE.match(components[name]["master"]):
+            continue
+        for pin, info in master["pins"].items():
+            net = netlist.pin_net.get((name, pin))
+            if info["direction"] == "OUTPUT" and net and netlist.net_loads[net]:
+                report.fail("spare outputs", f"idle spare {name} drives {net}")
+
+    # REACH
+    centres = []
+    for island, names in sorted(islands.items()):
+        boxes = [placed_box(components[n], masters[components[n]["master"]])[0] for n in names
+                 if components[n]["x"] is not None]
+        if boxes:
+            centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+
+    def nearest(x, y):
+        return min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+
+    core = plan["core"]
+    macros = [macro["box"] for macro in plan["macros"]]
+    farthest = 0.0
+    open_points = []
+    y = core[1] + SPARE_RASTER / 2
+    while y < core[3]:
+        x = core[0] + SPARE_RASTER / 2
+        while x < core[2]:
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in macros):
+                distance = nearest(x, y)
+                farthest = max(farthest, distance)
+                if distance > SPARE_REACH + 1e-3:
+                    open_points.append((x, y, distance))
+            x += SPARE_RASTER
+        y += SPARE_RASTER
+    for x, y, distance in open_points:
+        report.fail("spare reach", f"({x:.0f}, {y:.0f}) is {distance:.0f} um from the nearest island")
+
+    port_farthest = 0.0
+    registers = set()
+    for port, info in design["pins"].items():
+        if not port.startswith("map_"):
+            continue
+        source = netlist.source(info["net"])
+        if source is None or source[0] != "inst":
+            report.fail("spare reach", f"no register found behind {port}")
+            continue
+        registers.add(source[1])
+    for register in sorted(registers):
+        box = placed_box(components[register], masters[components[register]["master"]])[0]
+        distance = nearest((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        port_farthest = max(port_farthest, distance)
+        if distance > SPARE_PORT_REACH + 1e-3:
+            report.fail("spare reach", f"mapper port register {register} is {distance:.0f} um from the nearest "
+                                       f"island, more than {SPARE_PORT_REACH:.0f}")
+
+    if placed_design is not None:
+        placed = {name for name in placed_design["components"] if name.startswith(SPARE_PREFIX)}
+        for name in sorted(placed - set(spares)):
+            report.fail("spare count", f"{name} of the placed layout is missing")
+        for name in sorted(set(spares) - placed):
+            report.fail("spare count", f"{name} was not in the placed layout")
+        for name in sorted(placed & set(spares)):
+            before = placed_design["components"][name]
+            after = components[name]
+            if (before["x"], before["y"], before["master"]) != (after["x"], after["y"], after["master"]):
+                report.fail("spare count", f"{name} moved or changed after placement")
+
+    report.note(f"{len(islands)} spare islands, {len(spares)} spare cells of which {len(idle)} idle; "
+                f"farthest point {farthest:.0f} um, farthest mapper port register ({len(registers)}) "
+                f"{port_farthest:.0f} um from an island")
+
+
 def trace_chains(design, netlist, flops, previous, report):
     following = defaultdict(list)
     for name, source in previous.items():
@@ -1083,6 +1235,8 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--tolerance", type=float, default=UTILIZATION_TOLERANCE,
                         help="allowed distance of the utilization from its target")
+    parser.add_argument("--final", metavar="PLACED_DEF",
+                        help="check only the spares of a finished layout, against those of the placed DEF")
     args = parser.parse_args()
 
     report = Report()
@@ -1106,6 +1260,10 @@ def main():
         if component["master"] not in masters:
             die(f"no LEF for {component['master']} ({name})")
 
+    if args.final:
+        check_spares(design, masters, Netlist(design, masters), plan, report, read_def(args.final))
+        sys.exit(report.finish())
+
     check_layers(design, layers, report)
     check_names(design, report)
     check_port_net_names(design, report)
@@ -1118,6 +1276,7 @@ def main():
     check_output_stages(design, masters, kinds, netlist, plan, report)
     check_output_drivers(design, masters, netlist, report)
     check_scan(design, masters, kinds, netlist, read_scan_plan(), report)
+    check_spares(design, masters, netlist, plan, report)
     sys.exit(report.finish())
 
 

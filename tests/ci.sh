@@ -68,6 +68,9 @@ floorplan_check() {
 }
 step floorplan floorplan_check
 step floorplan_bad make -C tests/cases/floorplan_bad check BUILD="$(realpath -m "$BUILD_DIR/floorplan_bad")"
+step spares_bad make -C tests/cases/spares_bad check BUILD="$(realpath -m "$BUILD_DIR/spares_bad")" \
+    GOOD_DEF="$(realpath -m "$RESULTS/3_place.def")" FLOORPLAN="$(realpath -m "$BUILD_DIR/floorplan/floorplan.json")" \
+    SETTINGS="$(realpath -m "$BUILD_DIR/flow/objects/ihp-sg13g2/marietta_hpp/base/vars.sh")"
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -33,6 +33,19 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "after_tree: $kept clock buffers and inverters kept from repair"
 
+# SPARE FLOPS KEPT FROM REPAIR
+# The tree builder stops at a flop that may not be touched, so the spare
+# flops are kept only now.
+source [file join [file dirname [info script]] .. spares spares.tcl]
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${::spare_prefix}*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "after_tree: $kept spare flops kept from repair"
+
 # REPAIR
 # Setup is repaired to the stage margin of the tree's estimate.
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_STAGE_MARGIN)

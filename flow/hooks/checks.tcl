@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. spares spares.tcl]
+
 # The flow sources its hooks inside a procedure, so the checks keep their
 # faults in a namespace and raise one error at the end of the stage.
 namespace eval checks {
@@ -180,21 +182,48 @@ proc checks::describe {query} {
 # check_setup counts an endpoint that only a set_max_delay from an unclocked
 # input reaches as unconstrained, so such endpoints are passed when that bound holds a path.
 proc checks::coverage {} {
+    # Each warning is a line followed by its pins, indented
     sta::with_output_to_variable report { check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks }
-    foreach line [lrange [split [string trim $report] "\n"] 0 20] {
-        if {$line ne ""} { fault "check_setup: $line" }
+    set warnings {}
+    set spare_pins 0
+    foreach line [split [string trim $report] "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> name] && [llength $warnings]} {
+            set pin [get_pins -quiet $name]
+            if {$pin ne "" && [spare_is_idle [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
+                incr spare_pins
+                continue
+            }
+            lset warnings end 1 [concat [lindex $warnings end 1] [list $name]]
+        } elseif {$line ne ""} {
+            lappend warnings [list $line {} [regexp {^\s+\S+$} $line]]
+        }
     }
+    set listed 0
+    foreach warning $warnings {
+        lassign $warning line names
+        if {[regexp {^\s*Warning: There (are|is) \d+ } $line] && ![llength $names]} continue
+        if {$listed > 20} break
+        fault "check_setup: $line [lrange $names 0 9]"
+        incr listed
+    }
+    puts "coverage: $spare_pins pins of idle spares left out of the clock checks"
 
     sta::with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
     set open {}
+    set spares 0
     foreach line [split $report "\n"] {
         if {![regexp {^\s+(\S+)$} $line -> name]} continue
         set pin [get_pins -quiet $name]
+        if {$pin ne "" && [spare_is_idle [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
+            incr spares
+            continue
+        }
         if {$pin eq ""} { set pin [get_ports -quiet $name] }
         if {$pin eq "" || ![llength [find_timing_paths -to $pin -path_delay max -group_path_count 1]]} {
             lappend open $name
         }
     }
+    puts "coverage: $spares endpoints of idle spares left out"
     foreach name [lrange $open 0 19] { fault "unconstrained endpoint $name" }
     if {[llength $open] > 20} { fault "[expr {[llength $open] - 20}] more unconstrained endpoints" }
 }

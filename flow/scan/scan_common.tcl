@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. spares spares.tcl]
+
 # SCAN CELLS
 # Every flop of the kit has a reset, and so has its scan equivalent, which
 # adds SCD and SCE.
@@ -97,12 +99,17 @@ proc scan_source { net } {
   return {none}
 }
 
-# Every edge-triggered standard cell, with its clock port
+# Every edge-triggered standard cell but the idle spares, with its clock port
 proc scan_flops { } {
   set flops {}
+  set spares 0
   foreach cell [all_registers -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if { ![string match CORE* [[$inst getMaster] getType]] } {
+      continue
+    }
+    if { [spare_is_idle $inst] } {
+      incr spares
       continue
     }
     set clock [$inst findITerm CLK]
@@ -115,6 +122,7 @@ proc scan_flops { } {
     }
     lappend flops [list $inst $root]
   }
+  puts "scan: $spares idle spare flops left out"
   return $flops
 }
 
