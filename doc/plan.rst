@@ -389,6 +389,84 @@ the crossbar's sixteen inputs, so each select crossed the die and its result cro
 drive, and the flow holds every net to a 0.6 ns slew. No RTL changed. The run record of release 2.1 lists
 the diagnosis, the runs and the figures at both grades.
 
+Release 2.2: spare cells
+------------------------
+
+Release 2.2 is release 2.1's block with spare cells in its base layers, so that a late logic change can be
+made on the metal and via masks alone. The RTL, the outline, pins, pin order and stripes, and every target
+at both grades are those of release 2.1. Spares are not synthesized, so the synthesized cell count and the
+equivalence proof of the base are unchanged. The first change made from them is release 2.3's SQUELCH
+command.
+
+Spares stand in islands of one fixed mix. The mix follows the synthesized netlist's cell statistics
+(a22oi 8,373, inv 4,040, o21ai 2,468, nand2 1,917, a21oi 1,510, nor2 1,230, and2 823 of 26,067 logic
+cells) and what a small change needs: gates to decode a field and to gate or merge a register's next state,
+a multiplexer for a load enable, a buffer for a long net, a delay cell for hold, and one scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Inputs tied
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - RESET_B high, D, SCD, SCE and CLK low
+   * - ``sg13g2_and2_1``
+     - 2
+     - high
+   * - ``sg13g2_nand2_1``
+     - 2
+     - high
+   * - ``sg13g2_nor2_1``
+     - 2
+     - low
+   * - ``sg13g2_inv_1``
+     - 2
+     - high
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - high
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - A1 and A2 high, B1 low
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - low
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 2 each
+     - 
+
+The 15 logic cells have 32 inputs, 16 held high and 16 low, so two ties of each kind with eight loads each
+meet the library's fanout limit of 8. An island is 19 cells and 232 um2 in two rows about 31 um long. Outputs are
+left open. A spare flop's clock is tied low and its reset inactive, so it is no sink of a clock or reset
+tree and stands in no scan chain. Every spare's instance name starts with ``spare_`` and its island's number.
+
+Every point of the core outside the macros must lie within 150 um (Manhattan) of an island's centre, and
+every mapper port register within 100 um, since interface changes land at the port registers. A Manhattan
+reach R covers a diamond of 2 R\ :sup:`2`, and diamonds tile the plane on a staggered grid: rows R apart,
+islands 2R apart in a row, each row shifted by R. A square grid with the same reach needs twice the
+islands. For the 2.84 mm2 outside the macros that is 63 islands at R = 150 um. We build the grid with rows
+140 um apart, which leaves 10 um of the reach to the move from a grid point to a free place. Grid points
+in a macro are left out. Points that remain out of reach, mostly in the 10 um gaps between the west
+macro pairs and along the upright macros, get islands of their own, and islands are added along the south
+band until every mapper port register is within 100 um of one. On release 2.2's placement (run s14) that
+gives 141 islands: 86 on the grid, 47 for reach and 8 for port registers, 2,679 cells and 32,746 um2, 2.4%
+of the cell area. The farthest point of the core outside the macros lies 150 um from an island and the
+farthest mapper port register 90 um.
+
+The islands are placed by ``flow/spares/place_spares.tcl`` after global placement, once the output stages
+stand in their fences, and before the scan chains are stitched. It finds rows, macros, halos, blockages,
+fences and fixed cells by query, and fixes each island at once, so that repair, detailed placement, fill
+and later ECOs never move it. The spare gates and ties are kept from repair at once. The spare flops are
+kept only after the clock tree is built, since the tree builder stops at a flop that it may not touch.
+The scan, clock tree and unconstrained-endpoint scripts leave out exactly the spares whose inputs are all
+tied, and print how many. A spare in use is judged like any other cell.
+
+The floorplan check holds the reach, the mix of each island, the tie fanout and the fixed status on the
+placed layout, and the final layout's spares against the placed ones by name and place, so that a spare
+lost to repair fails.
+
 Figures the testbench reports
 -----------------------------
 
