@@ -71,12 +71,12 @@ Ports
      - out
      - 16
      - ``sys_clk``
-     - SPE-valid for each output lane, lane 0 in bit 15.
+     - SPE-valid for each output lane, lane 0 in bit 15. 0 while the squelch is set.
    * - ``map_j1``
      - out
      - 16
      - ``sys_clk``
-     - J1 for each output lane, lane 0 in bit 15.
+     - J1 for each output lane, lane 0 in bit 15. 0 while the squelch is set.
    * - ``map_frame``
      - out
      - 1
@@ -462,6 +462,34 @@ Until the first load after alignment, and in every region whose pass did not com
 the active entries keep their state, valid bit and pointer and have both justification flags cleared. After
 ``sys_rst_n`` every entry is in state LOP with valid = 0, pointer 0 and both flags clear.
 
+Squelch
+~~~~~~~
+
+The squelch is a configuration register that holds the path flags of the mapper port at 0. While it is
+set, ``map_spe`` and ``map_j1`` are 0 on every lane, and ``map_valid``, ``map_data``, ``map_frame`` and
+``map_row`` are the same as with the squelch clear. SQUELCH (op 7) sets the squelch when index bit 0 is 1 and
+clears it when index bit 0 is 0. The other index bits are ignored. FLAGS_READ returns the squelch at bit 11,
+and FLAGS_CLEAR does not change it. ``sys_rst_n`` clears it and ``line_rst_n`` keeps it.
+
+A change of the squelch, set or clear, takes effect at one mapper word and holds for every later word until
+the next change. We count the rising edges of ``sys_clk`` from the edge at which ``cfg_req_valid`` and
+``cfg_req_ready`` take the SQUELCH word, which is edge 0. When the responses to all earlier requests have been
+taken by edge 0 and ``cfg_rsp_ready`` stays 1 until the SQUELCH response is taken, the first changed word is
+the first word with ``map_valid`` = 1 sampled at or after edge 5. Otherwise, for example behind a COUNT_READ
+that waits for the counter memory or with ``cfg_rsp_ready`` held at 0, the first changed word lies in a
+window. The window opens with the first word sampled at or after edge 5 and closes with the first word
+sampled at or after the first edge at which ``cfg_rsp_valid`` is 1 with the SQUELCH response header. Both
+words belong to the window, and which word in it is the first changed one is free.
+
+No request is taken during ``sys_rst_n`` and the init sweep after it, since ``cfg_req_ready`` is 0 then, and
+the squelch is 0 from ``sys_rst_n`` on until a SQUELCH sets it. A SQUELCH offered during that time is taken
+in the first cycle in which ``cfg_req_ready`` is 1. While ``line_rst_n`` is asserted SQUELCH is served as
+usual. A SQUELCH while a swap is pending is answered with OK, and the swap goes on unchanged.
+
+SQUELCH and bit 11 of FLAGS_READ are new in release 2.3. Releases before 2.3 answer op 7 with BAD_OP, do
+nothing, and read bit 11 as 0. A driver can therefore learn whether the block has the squelch from the
+status of a SQUELCH that clears it.
+
 Pointer interpretation
 ----------------------
 
@@ -689,6 +717,11 @@ ignored.
      - 1
      - bit 0: LOA, bit 1: DROP, bit 2: ABORT, bit 3: pass maximum, bit 4: LOP, bit 5: AIS
      -
+   * - 7
+     - SQUELCH (new in release 2.3)
+     - 1
+     - bit 0: 1 sets the squelch, 0 clears it
+     -
 
 Response packets
 ~~~~~~~~~~~~~~~~
@@ -708,7 +741,7 @@ FLAGS_READ has one data word after the header; every other response is the heade
      - Done.
    * - 1
      - BAD_OP
-     - op is 0 or 7 to 15. Nothing is done.
+     - op is 0 or 8 to 15. Nothing is done. Releases before 2.3 answer op 7 with BAD_OP as well.
    * - 2
      - BAD_LENGTH
      - The packet has fewer or more words than its command. Nothing is done.
@@ -735,7 +768,8 @@ short is a packet whose ``cfg_req_last`` comes early; the next word starts a new
        ``[26]`` decrement, ``[9:0]`` pointer, all from the slot's active entry
    * - FLAGS_READ
      - ``[0]`` LOA, ``[1]`` DROP, ``[2]`` ABORT, ``[4]`` LOP, ``[5]`` AIS, ``[8]`` swap pending, ``[9]`` aligned,
-       ``[10]`` active page, ``[23:16]`` largest pass time, ``[31:24]`` last pass time
+       ``[10]`` active page, ``[11]`` squelch (new in release 2.3), ``[23:16]`` largest pass time, ``[31:24]``
+       last pass time
 
 Unused bits are 0.
 
@@ -803,6 +837,16 @@ Requests meeting on one resource
      - The flag is returned set or clear (the order is free); a set flag is never lost
    * - FLAGS_CLEAR and a flag being set in the same cycle
      - The flag stays set
+   * - SQUELCH while a swap is pending
+     - OK, and the swap goes on unchanged
+   * - SQUELCH taking effect in the output frame in which a swap takes effect
+     - Both apply independently. The page changes at the frame boundary, and the squelch at its first changed
+       word, which may come before, at or after that boundary
+   * - SQUELCH set, then SQUELCH clear taken before the set's window has closed
+     - The two changes take effect in the order of the requests, each in its own window. The words between them
+       are squelched, and if no word lies between them, no word is
+   * - FLAGS_READ behind a SQUELCH
+     - Bit 11 gives the squelch as that SQUELCH left it, whether or not the mapper port shows the change yet
 
 Resets
 ------
@@ -817,12 +861,13 @@ Resets
        the system side is out of reset. ``cfg_req_ready``, ``cfg_rsp_valid`` and ``map_valid`` are 0 during
        reset and during the init sweep that follows, which writes the context and counter memories and both
        map pages. ``cfg_req_ready`` rises at most 100 ``sys_clk`` cycles after the first rising edge at which
-       ``sys_rst_n`` is 1. The block then waits for ``line_frame``.
+       ``sys_rst_n`` is 1. The block then waits for ``line_frame``. The squelch is cleared.
    * - ``line_rst_n`` alone
      - The line side is reset and the FIFO is flushed from both sides. The system side drops alignment,
        aborts a pass in progress, discards the words not yet sent, sets DROP, and waits for the next
        ``line_frame`` once the line side is out of reset. Maps, counters, the pointer table, the sticky
-       flags (LOP and AIS too) and configuration are kept, and configuration goes on being served.
+       flags (LOP and AIS too) and configuration (the squelch too) are kept, and configuration goes on being
+       served.
    * - ``test_mode`` = 1
      - Both resets act directly on the registers, without the synchronizers.
 
