@@ -109,7 +109,7 @@ index 366cfeb..1302c68 100644
 +        self.mark_squelch()
          return self
 diff --git a/model/make_cases.py b/model/make_cases.py
-index e767921..029a531 100644
+index e767921..ba64a74 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -133,6 +133,7 @@ class Run:
@@ -140,7 +140,7 @@ index e767921..029a531 100644
             [0x10000003, 0x12345678], [0x10000003, 1, 2, 3], [0x10000003],
             [0x20000000, 0], [0x30000005, 0], [0x50000000, 1, 2], [0x60000007, 0],
             [0x1000000C, 1, 2], [0x100000FF, 1, 2], [0x300000C0], [0x400000C8],
-@@ -862,7 +867,98 @@ def alarms():
+@@ -862,7 +867,102 @@ def alarms():
      return run
  
  
@@ -163,7 +163,7 @@ index e767921..029a531 100644
 +    run.flags_read(run.at(frame, 2800))
 +    run.squelch(run.at(frame, 3000), 1, words=[1, 2])
 +    run.flags_read(run.at(frame, 3100))
-+    run.exact_squelch = 4
++    run.exact_squelch = 5
 +
 +    # behind a counter read that waits for the update after the pass
 +    busy = run.at(frame, m.H2_LAST + 110)
@@ -179,6 +179,10 @@ index e767921..029a531 100644
 +    run.squelch(hold, 0, window=600)
 +    run.wait_sys(hold, 300)
 +    run.pace(hold, 0, 0)
++
++    # a set and a clear back to back, the set on its exact word and the clear in its window
++    run.squelch(run.at(frame, 6500), 1)
++    run.squelch(run.at(frame, 6500), 0)
 +
 +    # set while a swap is pending, which still takes effect at the next frame
 +    run.swap(run.map_page(run.at(frame, 6700), MAP_B))
@@ -240,7 +244,7 @@ index e767921..029a531 100644
  
  
  # WRITERS
-@@ -901,6 +997,8 @@ def write_run(run, folder, debug=None):
+@@ -901,6 +1001,8 @@ def write_run(run, folder, debug=None):
      # configuration script
      backpressure, gaps, seed = run.options
      lines = [f"# {GENERATED}", f"O {backpressure} {gaps} {seed}"]
@@ -249,7 +253,7 @@ index e767921..029a531 100644
      for item in run.script:
          if item[0] == "Q":
              r = block.responses[item[1]]
-@@ -921,6 +1019,7 @@ def write_run(run, folder, debug=None):
+@@ -921,6 +1023,7 @@ def write_run(run, folder, debug=None):
      flags_of = TableFlags(block.tables)
      debug_lines = []
      words_total = 0
@@ -257,7 +261,7 @@ index e767921..029a531 100644
      for segment in block.segments:
          required = len(segment.words) - segment.optional
          lines.append(f"SEG {required} {segment.optional}")
-@@ -930,11 +1029,14 @@ def write_run(run, folder, debug=None):
+@@ -930,11 +1033,14 @@ def write_run(run, folder, debug=None):
          for k, e in enumerate(segment.words):
              frame_start = e.arrival - e.idx + m.DELAY
              pages = allowed.get(frame_start, (0,))
@@ -273,7 +277,7 @@ index e767921..029a531 100644
              current["count"] += 1
              current["next"] = e.idx + 1
              if e.idx % ROW_WORDS == 0:
-@@ -1024,7 +1126,8 @@ def word_value(fid, idx, pointers):
+@@ -1024,7 +1130,8 @@ def word_value(fid, idx, pointers):
  
  
  def debug_word(block, e, data, spe, j1, pages, optional):
@@ -284,10 +288,10 @@ index e767921..029a531 100644
          sel = block.versions[v][e.idx % 12]
          lanes = [(data >> (8 * (15 - k))) & 0xFF for k in range(16)]
 diff --git a/model/test_hpp_model.py b/model/test_hpp_model.py
-index cd4ca57..dff50d2 100644
+index cd4ca57..658abf2 100644
 --- a/model/test_hpp_model.py
 +++ b/model/test_hpp_model.py
-@@ -550,5 +550,114 @@ class PathAlarms(unittest.TestCase):
+@@ -550,5 +550,121 @@ class PathAlarms(unittest.TestCase):
          self.assertEqual(block.flags["LOP"].events, [])
  
  
@@ -383,8 +387,7 @@ index cd4ca57..dff50d2 100644
 +    def test_statuses(self):
 +        squelches = [r for r in self.block.responses if r["words"][0] >> 28 == m.SQUELCH]
 +        statuses = [(len(r["words"]), (r["header"] >> 24) & 0xF) for r in squelches]
-+        self.assertEqual(statuses, [(1, m.OK), (2, m.BAD_LENGTH), (1, m.OK), (3, m.BAD_LENGTH), (1, m.OK),
-+                                    (1, m.OK), (1, m.OK), (1, m.OK)])
++        self.assertEqual(statuses, [(1, m.OK), (2, m.BAD_LENGTH), (1, m.OK), (3, m.BAD_LENGTH)] + [(1, m.OK)] * 6)
 +
 +    def test_flags_reads(self):
 +        reads = [r["a"] for r in self.block.responses if r["note"].startswith("flags") and r["data"]]
@@ -398,6 +401,14 @@ index cd4ca57..dff50d2 100644
 +        states = [e.squelch for segment in self.block.segments for e in segment.words]
 +        settled = [s for k, s in enumerate(states) if s is not None and (k == 0 or states[k - 1] != s)]
 +        self.assertEqual(settled, [0, 1, 0, 1, 0, 1, 0])
++
++    def test_set_and_clear_back_to_back(self):
++        squelches = [r for r in self.block.responses if r["words"] in ([0x70000001], [0x70000000])]
++        pair = [(a, b) for a, b in zip(squelches, squelches[1:]) if a["at"] == b["at"]]
++        self.assertEqual(len(pair), 1)
++        first, second = pair[0]
++        self.assertIsNone(self.block.squelch_at(first["at"] + 10))
++        self.assertEqual(self.block.squelch_at(second["r1"] + 3), 0)
 +
 +
  if __name__ == "__main__":
