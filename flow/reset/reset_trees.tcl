@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. scan scan_common.tcl]
 namespace eval reset_trees {
   variable synchronizers {sys_main sys_flush line_flush}
   variable fanout 8             ;# IHP's default_max_fanout
+  variable leaf_fanout 7        ;# one load free in each leaf for a spare flop
   variable buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   variable stage_ns 0.2         ;# drive resistance times load
   variable feed_um 700
@@ -229,6 +230,7 @@ foreach name $reset_trees::synchronizers {
   }
 
   # LEAVES
+  # A leaf takes at most seven sinks, leaving room for a spare flop's reset.
   # Sinks in a mapper output-stage fence are grouped among themselves, and
   # their leaf joins the fence's group, so that legalization keeps it beside
   # its registers. The fences are exclusive and would push it out otherwise.
@@ -242,7 +244,7 @@ foreach name $reset_trees::synchronizers {
   set fenced 0
   set index 0
   dict for {fence points} $by_fence {
-    set groups [expr { ([llength $points] + $reset_trees::fanout - 1) / $reset_trees::fanout }]
+    set groups [expr { ([llength $points] + $reset_trees::leaf_fanout - 1) / $reset_trees::leaf_fanout }]
     foreach group [reset_trees::bisect $points $groups] {
       lassign [reset_trees::centre $group $fence] x y
       set inst [reset_trees::buffer $block "reset_tree_${name}_1_$index" $x $y]

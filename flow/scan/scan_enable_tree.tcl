@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] scan_common.tcl]
 
-# IHP's Liberty gives every output a default_max_fanout of 8.
+# IHP's Liberty gives every output a default_max_fanout of 8. The last level
+# keeps one load free in each net, so that a metal-only ECO can give a spare
+# flop its scan enable.
 set ::scan_tree_fanout 8
+set ::scan_tree_leaf_fanout 7
 set ::scan_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # A buffer is the smallest whose drive resistance times its load stays under
@@ -180,7 +183,8 @@ set levels {}
 set points [lmap iterm $sinks { scan_tree_point $iterm }]
 set level 1
 while { 1 } {
-  set groups [expr { ([llength $points] + $::scan_tree_fanout - 1) / $::scan_tree_fanout }]
+  set fanout [expr { $level == 1 ? $::scan_tree_leaf_fanout : $::scan_tree_fanout }]
+  set groups [expr { ([llength $points] + $fanout - 1) / $fanout }]
   set next {}
   set cells {}
   set index 0
