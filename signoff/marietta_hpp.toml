@@ -1,5 +1,5 @@
 # Marietta-HPP at 140 MHz: sys_clk 7.142 ns
-include = ["signoff/marietta_hpp.limits.toml", "signoff/marietta_hpp_common.toml"]
+include = ["signoff/marietta_hpp.limits.toml", "signoff/marietta_hpp_common.toml", "signoff/marietta_hpp_base.toml"]
 design = "design.json"
 
 # MODES

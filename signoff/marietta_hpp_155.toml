@@ -1,5 +1,5 @@
 # Marietta-HPP at 155.52 MHz: sys_clk 6.430 ns, twice the line rate
-include = ["signoff/marietta_hpp_155.limits.toml", "signoff/marietta_hpp_common.toml"]
+include = ["signoff/marietta_hpp_155.limits.toml", "signoff/marietta_hpp_common.toml", "signoff/marietta_hpp_base.toml"]
 design = "design_155.json"
 
 # MODES

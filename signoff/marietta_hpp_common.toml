@@ -1,41 +1,14 @@
-# Marietta-HPP sign-off: what both levels share. The block is signed off as
-# two levels on one layout, marietta_hpp (140 MHz) and marietta_hpp_155
-# (155.52 MHz); each level's file includes its limits and this file, and
-# names its design file and its modes with the system period.
+# Marietta-HPP sign-off: what every level shares. The release layout is
+# signed off as marietta_hpp (140 MHz) and marietta_hpp_155 (155.52 MHz),
+# and its metal-only ECO as marietta_hpp_eco and marietta_hpp_eco_155. Each
+# level's file includes its grade's limits, this file, and the files and
+# faults of its layout, and names its design file and its modes with the
+# system period.
 patience = 3
 
 [vars]
 layout = "6_final"                 # -D layout=3_place judges the placed design
 build = "build"                    # make signoff names its own build folder
-
-[files]
-synth = "$build/flow/results/ihp-sg13g2/marietta_hpp/base/1_2_yosys.v"
-def = "$build/flow/results/ihp-sg13g2/marietta_hpp/base/$layout.def"
-gds = "$build/flow/results/ihp-sg13g2/marietta_hpp/base/6_final.gds"
-
-# PLANTED FAULTS
-# Sign-off's own mutants are drawn over every module and seldom land on the
-# few lines of the path alarm flags, so each rule of the flags has a fault of
-# its own.
-[[fault]]
-name = "clear_over_set"
-patch = "tests/faults/clear_over_set.patch"
-fails = "bench"
-
-[[fault]]
-name = "lop_cleared_by_bit3"
-patch = "tests/faults/lop_cleared_by_bit3.patch"
-fails = "bench"
-
-[[fault]]
-name = "flags_on_flush_reset"
-patch = "tests/faults/flags_on_flush_reset.patch"
-fails = "bench"
-
-[[fault]]
-name = "ais_c_missing"
-patch = "tests/faults/ais_c_missing.patch"
-fails = "bench"
 
 # MACROS
 [[macro]]

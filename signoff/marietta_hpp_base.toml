@@ -1,0 +1,29 @@
+# The release layout and its planted faults, for marietta_hpp and marietta_hpp_155
+[files]
+synth = "$build/flow/results/ihp-sg13g2/marietta_hpp/base/1_2_yosys.v"
+def = "$build/flow/results/ihp-sg13g2/marietta_hpp/base/$layout.def"
+gds = "$build/flow/results/ihp-sg13g2/marietta_hpp/base/6_final.gds"
+
+# PLANTED FAULTS
+# Sign-off's own mutants are drawn over every module and seldom land on the
+# few lines of the path alarm flags, so each rule of the flags has a fault of
+# its own.
+[[fault]]
+name = "clear_over_set"
+patch = "tests/faults/clear_over_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "lop_cleared_by_bit3"
+patch = "tests/faults/lop_cleared_by_bit3.patch"
+fails = "bench"
+
+[[fault]]
+name = "flags_on_flush_reset"
+patch = "tests/faults/flags_on_flush_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "ais_c_missing"
+patch = "tests/faults/ais_c_missing.patch"
+fails = "bench"
