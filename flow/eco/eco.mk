@@ -1,10 +1,11 @@
-# FUNCTIONAL ECO
+# METAL-ONLY ECO
 # A late change leaves the released sources as they are, so that make still
 # rebuilds the released database. Its patches, in ECO_PATCH_DIR, are applied
 # to a copy of the sources and of the specification, which the model's tests
 # read. The cases are generated again from the patched model, and the copy is
-# synthesized on its own. The ECO stage then carries the changed registers'
-# cones into the released database. Release 1.1 was the last change made so.
+# synthesized on its own. The ECO stage then makes the change from the
+# release's spare cells, following a hand-written edit list. Release 1.1 was
+# a functional ECO with new cells; release 2.3 is the first made from spares.
 ECO_PATCH_DIR ?= eco
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/source
@@ -19,7 +20,8 @@ ECO_REPORTS = $(REPORTS_DIR)/eco
 
 include tools/eco.mk
 
-ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/* model/*.py) doc/interface.rst design.json $(ECO_PATCHES) flow/eco/design_file.py
+ECO_SOURCE_INPUTS = $(RTL_FILES) $(wildcard tb/* model/*.py) doc/interface.rst design.json $(ECO_PATCHES) flow/eco/design_file.py \
+	signoff/make_design_155.py
 # Synthesis depends on the patched RTL alone, so a change of the model or
 # the testbench does not redo it. The copy is made before its files are hashed.
 ECO_SYNTH_INPUTS = $(SDC_FILES) tools/synth.tcl tools/tools.mk tools/eco.mk $(STAMPS)/platform.sum \
@@ -45,6 +47,7 @@ $(STAMPS)/eco_source.done: $(STAMPS)/eco_source.sum
 	done
 	cd $(ECO_SOURCE) && $(PYTHON) -B model/make_cases.py --out tests/cases > /dev/null
 	$(PYTHON) -B flow/eco/design_file.py --source $(ECO_SOURCE_NAME) --out $(ECO_SOURCE)/design.json
+	$(PYTHON) -B signoff/make_design_155.py --in $(ECO_SOURCE)/design.json --out $(ECO_SOURCE)/design_155.json
 	touch $@
 
 # SYNTHESIS
@@ -66,12 +69,15 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sum $(STAMPS)/eco_source.done $(ST
 	touch $@
 
 # LAYOUT
-# The release database after its fill is the start. The flow's own steps then
-# write the final database, netlist, wires and GDS of the ECO, as a variant
-# of the flow beside the release.
+# The release database after its fill is the start. The edit list connects
+# idle spares and moves release pins, with every cell held, and the flow's
+# own steps then write the final database, netlist, wires and GDS of the ECO,
+# as a variant of the flow beside the release. The changed registers are
+# found by comparing the two syntheses, as a check of the list.
 ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
-ECO_LAYOUT_INPUTS = flow/eco/cone_patch.py flow/eco/functional_eco.tcl flow/scan/scan_common.tcl checks/netlist.py \
-	tools/eco_route.tcl \
+ECO_EDITS = eco/squelch.edits
+ECO_LAYOUT_INPUTS = $(ECO_EDITS) flow/eco/cone_patch.py flow/eco/spare_eco.tcl flow/spares/spares.tcl \
+	flow/scan/scan_common.tcl checks/netlist.py tools/eco_route.tcl \
 	$(STAMPS)/final.sum $(STAMPS)/eco_synth.sum
 ECO_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
@@ -92,9 +98,12 @@ $(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.sum $(STAMPS)/eco_synth.done $(S
 	cp $(RESULTS_DIR)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(PYTHON) -B flow/eco/cone_patch.py --old $(RESULTS_DIR)/1_2_yosys.v --new $(ECO_NETLIST) --layout $(RESULTS_DIR)/6_final.v \
 		--models $(ECO_MODELS) --liberty $(SYNTH_CELL_LIBS) --top $(DESIGN_NAME) \
-		--tcl $(ECO_DIR)/edits.tcl --report $(ECO_REPORTS)/cones.txt
-	ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_REPORT=$(ECO_REPORTS)/eco.txt ECO_SCRIPTS=$(abspath flow/eco) \
-		$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco/functional_eco.tcl) RUN_LOG_NAME_STEM=5_4_functional_eco
+		--tcl $(ECO_DIR)/cones.tcl --report $(ECO_REPORTS)/cones.txt
+	sed -n '/^changed register inputs/,/^copied gates/p' $(ECO_REPORTS)/cones.txt | sed -n 's/^  //p' | sort > $(ECO_DIR)/changed.txt
+	awk '$$1 == "rewire" { print $$2 }' $(ECO_EDITS) | sort | diff $(ECO_DIR)/changed.txt - \
+		|| { echo "eco: the edit list does not move exactly the register inputs that synthesis changed"; exit 1; }
+	ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_REPORT=$(ECO_REPORTS)/eco.txt ECO_SCRIPTS=$(abspath flow/eco) \
+		$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco/spare_eco.tcl) RUN_LOG_NAME_STEM=5_4_spare_eco
 	$(ECO_FLOW_MAKE) do-5_route do-5_route.sdc do-finish do-gds
 	touch $@
 
@@ -114,8 +123,9 @@ $(ECO_REPORTS)/scan_enable.txt: $(STAMPS)/eco_layout.done flow/scripts/scan_enab
 $(ECO_REPORTS)/final.png: $(STAMPS)/eco_layout.done flow/scripts/save_picture.tcl
 	$(SCRIPT_ENV) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_ROUTED=1 $(PICTURE)
 
-# The release's overview with the ECO's cells marked
+# The release's overview with the spares that the ECO uses marked
 $(ECO_REPORTS)/overview.png: $(STAMPS)/eco_layout.done flow/scripts/overview_picture.py
 	$(PYTHON) flow/scripts/overview_picture.py --def $(ECO_RESULTS)/6_final.def \
 		--lef $(PLATFORM_OUT)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_OUT)/lef/$(macro).lef) \
-		--floorplan $(FLOORPLAN_OUT)/floorplan.json --mark '^(eco_|u_cfg_control[.](lop|ais)[$$])' $@
+		--floorplan $(FLOORPLAN_OUT)/floorplan.json \
+		--mark "^($$(awk '$$2 ~ /^sg13g2_/ && $$3 ~ /^spare_/ { print $$3 }' $(ECO_REPORTS)/eco.txt | paste -sd '|'))$$" $@
