@@ -11,6 +11,7 @@ keeps (half periods 3.214 ns against the line clock's 6.430 ns). Sign-off adds
 the first one that it finds.
 
 Usage: make_design_155.py [--check]   (--check compares instead of writing)
+       make_design_155.py --in DESIGN --out DESIGN_155   (the ECO's patched copy)
 """
 import json
 import sys
@@ -21,8 +22,8 @@ SYS_PERIOD_NS = 6.430
 BENCH_PERIOD_NS = "6.428"
 
 
-def build():
-    design = json.loads((ROOT / "design.json").read_text())
+def build(source=ROOT / "design.json"):
+    design = json.loads(Path(source).read_text())
     clocks = [c for c in design["clocks"] if c["port"] == "sys_clk"]
     if len(clocks) != 1:
         raise SystemExit("make_design_155: design.json has no single sys_clk entry")
@@ -36,6 +37,9 @@ def build():
 
 
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--in" and sys.argv[3] == "--out":
+        Path(sys.argv[4]).write_text(build(sys.argv[2]))
+        return 0
     text = build()
     target = ROOT / "design_155.json"
     if sys.argv[1:] == ["--check"]:

@@ -1,8 +1,8 @@
 deliberate test bug: FLAGS_READ returns the squelch at bit 12 instead of bit 11
-diff --git a/rtl/hpp_cfg_control.sv b/rtl/hpp_cfg_control.sv
+diff --git a/build/eco/source/rtl/hpp_cfg_control.sv b/build/eco/source/rtl/hpp_cfg_control.sv
 index 89227d7..1ae8356 100644
---- a/rtl/hpp_cfg_control.sv
-+++ b/rtl/hpp_cfg_control.sv
+--- a/build/eco/source/rtl/hpp_cfg_control.sv
++++ b/build/eco/source/rtl/hpp_cfg_control.sv
 @@ -263,7 +263,7 @@ module hpp_cfg_control (
      end
    end

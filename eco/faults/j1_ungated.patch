@@ -1,8 +1,8 @@
 deliberate test bug: map_j1 is not squelched
-diff --git a/rtl/hpp_crossbar.sv b/rtl/hpp_crossbar.sv
+diff --git a/build/eco/source/rtl/hpp_crossbar.sv b/build/eco/source/rtl/hpp_crossbar.sv
 index e2323de..aab0cf7 100644
---- a/rtl/hpp_crossbar.sv
-+++ b/rtl/hpp_crossbar.sv
+--- a/build/eco/source/rtl/hpp_crossbar.sv
++++ b/build/eco/source/rtl/hpp_crossbar.sv
 @@ -57,7 +57,7 @@ module hpp_crossbar (
        map_valid <= out_valid;
        map_data <= out_valid ? cross_data : '0;

@@ -1,8 +1,8 @@
 deliberate test bug: lane 7 of map_spe is left out of the squelch
-diff --git a/rtl/hpp_crossbar.sv b/rtl/hpp_crossbar.sv
+diff --git a/build/eco/source/rtl/hpp_crossbar.sv b/build/eco/source/rtl/hpp_crossbar.sv
 index e2323de..72ac189 100644
---- a/rtl/hpp_crossbar.sv
-+++ b/rtl/hpp_crossbar.sv
+--- a/build/eco/source/rtl/hpp_crossbar.sv
++++ b/build/eco/source/rtl/hpp_crossbar.sv
 @@ -56,7 +56,7 @@ module hpp_crossbar (
      end else begin
        map_valid <= out_valid;

@@ -1,8 +1,8 @@
 deliberate test bug: the squelch register has no reset, so it survives sys_rst_n
-diff --git a/rtl/hpp_cfg_control.sv b/rtl/hpp_cfg_control.sv
+diff --git a/build/eco/source/rtl/hpp_cfg_control.sv b/build/eco/source/rtl/hpp_cfg_control.sv
 index 89227d7..d135bd7 100644
---- a/rtl/hpp_cfg_control.sv
-+++ b/rtl/hpp_cfg_control.sv
+--- a/build/eco/source/rtl/hpp_cfg_control.sv
++++ b/build/eco/source/rtl/hpp_cfg_control.sv
 @@ -218,10 +218,8 @@ module hpp_cfg_control (
      end
    end
