@@ -18,6 +18,7 @@ SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 # own reports build and time the layout at the faster grade.
 export SYS_PERIOD_NS = 6.430
 SIGNOFF_LEVELS = marietta_hpp_155 marietta_hpp
+ECO_SIGNOFF_LEVELS = marietta_hpp_eco_155 marietta_hpp_eco
 
 # FOLDERS
 # BUILD_DIR may be a link, and some tools refuse paths through one.
@@ -386,8 +387,9 @@ handoff-faults: $(STAMPS)/handoff.done
 
 # SIGN-OFF
 # Sign-off reads the files of this build folder once for each level, one
-# whole run after the other, and each level sets its own system period. The
-# project's own checks then read the 155.52 MHz level's outputs: its
+# whole run after the other, and each level sets its own system period: the
+# release layout at both grades, then its metal-only ECO at both grades. The
+# project's own checks then read each layout's 155.52 MHz level: its
 # parasitics, its currents at the faster grade's power and its timing at
 # 6.430 ns, which the flow's stage estimates are compared with. The checks run
 # whatever the verdicts, and any failure fails the target.
@@ -395,16 +397,32 @@ SIGNOFF_ARGS ?=                    # --record writes the figures to runs/signoff
 CHECKS = $(sort $(wildcard checks/run_*.sh))
 CHECKS_LEVEL = marietta_hpp_155
 
-signoff: final
+# The stage margins have no stages to judge on the ECO, which only routes,
+# and its wire estimates are compared with the release's global routes,
+# which carry every net but the ECO's own. The planted frozen case shows the
+# ECO levels' frozen check failing a moved cell and a changed supply stripe.
+ECO_CHECKS = $(filter-out checks/run_stage_margins.sh,$(CHECKS))
+ECO_CHECK_ENV = VARIANT=eco SIGNOFF_NAME=marietta_hpp_eco_155 SYNTHESIZED=$(ECO_NETLIST) \
+	GLOBAL_ROUTES=$(RESULTS_DIR)/5_1_grt.odb
+
+signoff: final eco-layout eco-equivalence
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 		env -u SYS_PERIOD_NS signoff run signoff/$$level.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/$$level \
 			$(SIGNOFF_ARGS) || status=1; \
 	done; \
+	for level in $(ECO_SIGNOFF_LEVELS); do \
+		env -u SYS_PERIOD_NS signoff run signoff/$$level.toml -D build=$(BUILD) -D source=$(ECO_SOURCE_NAME) -j 8 \
+			--out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	if [ -z "$(CHECKS)" ]; then echo "signoff: no project checks (checks/run_*.sh) found"; status=1; fi; \
 	for check in $(CHECKS); do \
 		SIGNOFF_NAME=$(CHECKS_LEVEL) bash $$check $(BUILD) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	for check in $(ECO_CHECKS); do \
+		$(ECO_CHECK_ENV) bash $$check $(BUILD) || { echo "signoff: $$check failed on the ECO"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory -C tests/cases/frozen_bad check BUILD=$(abspath $(BUILD)) || status=1; \
 	exit $$status
 
 # EQUIVALENCE

@@ -1,0 +1,3 @@
+changed config/cfg.txt
+new squelch
+new squelch_resets
