@@ -303,7 +303,8 @@ $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 	$(SCRIPT_ENV) PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_ROUTED=1 $(PICTURE)
 
 # HAND-OFF
-# The views that chip integration takes from the routed block. The GDS and the
+# The views that chip integration takes from the routed block, by default
+# from release 2.3's layout. The GDS and the
 # netlist are the final step's. The router writes the abstract, the wires at
 # each RC corner, the constraints of each set (func at each grade, and shift),
 # and for each set and corner a timing view and the block's own port timing,
@@ -313,16 +314,19 @@ $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 # against release 1.1's outline and pins, and every output's driver against
 # the bound on its distance from the pin. The stamp is set only if every check
 # passes.
-HANDOFF_RESULTS = $(RESULTS_DIR)
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/handoff_work
-HANDOFF_REPORT = $(REPORTS_DIR)/handoff_views.txt
+# HANDOFF_VARIANT names the layout: eco is release 2.3's, base release 2.2's.
+HANDOFF_VARIANT ?= eco
+HANDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN_NAME)/$(HANDOFF_VARIANT)
+HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_VARIANT)
+HANDOFF_WORK = $(BUILD)/handoff_work/$(HANDOFF_VARIANT)
+HANDOFF_REPORT = $(REPORTS_DIR)/handoff_views_$(HANDOFF_VARIANT).txt
+HANDOFF_LAYOUT = $(if $(filter eco,$(HANDOFF_VARIANT)),eco_layout,final)
 # Constraint sets: the functional mode at 155.52 and at 140 MHz, and shift
 HANDOFF_MODES = func_155 func_140 shift
 # Capacitance of each RC corner on the nominal extraction
 HANDOFF_RC_CORNERS = slow:1.12 typ:1.00 fast:0.88
 HANDOFF_INPUTS = $(shell find flow/handoff -type f -not -name '*.pyc' -not -path 'flow/handoff/faults/*') \
-	tools/handoff_extract.tcl $(SDC_FILES) $(STAMPS)/final.sum
+	tools/handoff_extract.tcl $(SDC_FILES) $(STAMPS)/$(HANDOFF_LAYOUT).sum
 HANDOFF_ENV = $(SCRIPT_ENV) RESULTS_DIR=$(HANDOFF_RESULTS) DESIGN_NAME=$(DESIGN_NAME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_REPORT=$(HANDOFF_REPORT) HANDOFF_EXTRACT_TCL=$(abspath tools/handoff_extract.tcl) \
 	HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
@@ -330,12 +334,12 @@ HANDOFF_ENV = $(SCRIPT_ENV) RESULTS_DIR=$(HANDOFF_RESULTS) DESIGN_NAME=$(DESIGN_
 HANDOFF_CHECK = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: handoff handoff-faults
-handoff: final $(STAMPS)/handoff.done
+handoff: $(STAMPS)/handoff_$(HANDOFF_VARIANT).done
 
-$(STAMPS)/handoff.sum: $(STAMPS)/final.sum FORCE
+$(STAMPS)/handoff_$(HANDOFF_VARIANT).sum: $(STAMPS)/$(HANDOFF_LAYOUT).sum FORCE
 	$(call inputs_stamp,$@,$(HANDOFF_INPUTS),$(HANDOFF_MODES) $(HANDOFF_RC_CORNERS))
 
-$(STAMPS)/handoff.done: $(STAMPS)/handoff.sum $(STAMPS)/final.done
+$(STAMPS)/handoff_$(HANDOFF_VARIANT).done: $(STAMPS)/handoff_$(HANDOFF_VARIANT).sum $(STAMPS)/$(HANDOFF_LAYOUT).done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_REPORT)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
@@ -380,10 +384,10 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.sum $(STAMPS)/final.done
 # Each case in flow/handoff/faults spoils one view of the finished hand-off,
 # and its check must fail on it. They need a routed build, so the
 # integration run leaves them out, and they are no input of the hand-off.
-handoff-faults: $(STAMPS)/handoff.done
-	rm -rf $(BUILD)/handoff_faults
+handoff-faults: $(STAMPS)/handoff_$(HANDOFF_VARIANT).done
+	rm -rf $(BUILD)/handoff_faults/$(HANDOFF_VARIANT)
 	$(HANDOFF_ENV) $(PYTHON) -B flow/handoff/plant_faults.py --cases flow/handoff/faults \
-		--work $(BUILD)/handoff_faults --openroad "$(HANDOFF_CHECK)" --python "$(PYTHON) -B"
+		--work $(BUILD)/handoff_faults/$(HANDOFF_VARIANT) --openroad "$(HANDOFF_CHECK)" --python "$(PYTHON) -B"
 
 # SIGN-OFF
 # Sign-off reads the files of this build folder once for each level, one
