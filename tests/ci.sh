@@ -33,7 +33,7 @@ step model python3 -m unittest discover -s model -p "test_*.py"
 cases_check() {
     rm -rf "$LOGS/cases"
     python3 model/make_cases.py --out "$LOGS/cases" &&
-        diff -r -x floorplan_bad -x spares_bad -x checks_bad -x equivalence_bad "$LOGS/cases" tests/cases
+        diff -r -x floorplan_bad -x spares_bad -x frozen_bad -x checks_bad -x equivalence_bad "$LOGS/cases" tests/cases
 }
 step cases cases_check
 
@@ -53,7 +53,7 @@ step eco_source make eco-source BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
 step eco_model bash -c "cd '$BUILD_DIR/eco/source' && python3 -m unittest discover -s model -p 'test_*.py'"
 eco_cases_check() {
     local copy=$BUILD_DIR/eco/source/tests/cases
-    diff -rq -x floorplan_bad -x spares_bad -x checks_bad -x equivalence_bad tests/cases "$copy" |
+    diff -rq -x floorplan_bad -x spares_bad -x frozen_bad -x checks_bad -x equivalence_bad tests/cases "$copy" |
         sed -e "s#^Only in $copy: #new #" -e "s#^Files tests/cases/\([^ ]*\) and .* differ#changed \1#" |
         diff eco/cases_changed.txt -
 }
