@@ -74,7 +74,7 @@ def main():
         x0, y0, x1, y1 = (dbu(v) for v in blockage["box"])
         blockages.append(f"- PLACEMENT RECT ( {x0} {y0} ) ( {x1} {y1} ) ;")
 
-    # A FEW CELLS
+    # A FEW CELLS, AND NO SPARE ISLANDS (fault)
     column = plan["quarters"][0]["column"]
     x = column[0] + 20.0
     y = column[1] + 10 * 3.78
