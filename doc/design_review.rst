@@ -558,3 +558,99 @@ one review before any work (GR rows). Runs named below are described in the run 
      - Every run of the 155.52 MHz level sets the system period to 6.428 ns (half period 3.214 ns), against
        the workload's 12.860 ns line period; the committed cases serve both levels.
      - the 155.52 MHz level's bench runs, whose logs print the periods
+
+Releases 2.2 and 2.3
+--------------------
+
+Release 2.2 puts spare cells into release 2.1's base layers, and release 2.3 makes the SQUELCH command from
+them as a metal-only ECO. The plan had one review before any work (SR rows). Run s14 builds both releases
+and signs off all four levels; its run records describe the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-1
+     - Every spare, flops included, fixed and marked ``dont_touch`` after global placement stops the tree
+       builder on the spare flops, and release 2.2 never reaches routing.
+     - high
+     - Spares are fixed at once. The spare gates and ties are kept from repair at once, the spare flops only
+       in the tree step's hook once the tree stands. The final layout's spares are held to the placed
+       ones by name, place and cell.
+     - the release 2.2 build through the tree on run s14 (141 spare flops kept after the tree); the
+       floorplan check on the final DEF, seen failing on a removed island in the planted case
+   * - SR-2
+     - The scan flop list takes every register, so a spare flop with its clock tied low stops stitching,
+       fails the floorplan check, and fails the clock tree check as clocked by nothing. The flow's check for
+       unconstrained endpoints sees the spare flops' pins.
+     - high
+     - One name prefix, ``spare_``. The scan scripts, the placement stage's clock and endpoint checks, the
+       floorplan check and the clock tree check leave out exactly the prefixed cells whose inputs are all
+       tied, and print how many. A spare in use is judged like any other cell.
+     - CI's flow and floorplan check (141 idle spare flops left out, printed); the planted case in which a
+       spare flop's data input is live, which the floorplan check then judges as a flop and fails on its
+       clock and chain
+   * - SR-3
+     - An island's 27 or more inputs on one tie of each kind break the library's fanout limit of 8.
+     - high
+     - Two ties of each kind an island, eight loads each, for 32 inputs. An island is 19 cells and 232 um2.
+     - sign-off's electrical check on both release 2.2 levels; the floorplan check's tie fanout rule, seen
+       failing on a tie with a ninth load in the planted case
+   * - SR-4
+     - The squelch flop's hookup fails: reset leaves drive 8 pins already, the nearest clock leaf may be full
+       or behind a clock gate, and with only clock and reset the flop is in no chain.
+     - high
+     - The ECO stage connects the clock to the nearest leaf of ``sys_clk`` that no clock gate feeds and that
+       drives flip-flops only, with room under the cluster size; the reset to the nearest main reset leaf
+       with fewer than 8 loads; scan enable to the nearest last-level ``scan_en`` net with room; and
+       splices the flop into the system chain after a flop on its own clock leaf. No reset leaf and only
+       three scan enable nets had room in the first release 2.2 build, so the base's reset and scan enable
+       trees now keep one load free in every leaf. A first hookup took a leaf of clock gates, 0.35 ns
+       earlier than any flip-flop; the leaf must now drive flip-flops. The chain's next flop takes the scan
+       data through a spare delay cell.
+     - sign-off's equiv, electrical and clocks checks on both ECO levels of run s14; the scan shift
+       simulation through every chain of the ECO layout; the clock tree check on the ECO layout with the
+       flop's arrival
+   * - SR-5
+     - A SQUELCH behind a waiting COUNT_READ or a held response cannot change the mapper port at a fixed
+       count of cycles, and a bench that checks one exact word fails under ordinary traffic.
+     - high
+     - The specification gives the exact word (the first sampled at or after the fifth edge after the
+       request word is taken) only with no earlier response outstanding and ``cfg_rsp_ready`` held at 1,
+       and otherwise a window that closes with the first word sampled with the SQUELCH response header.
+       Release is stated the same way.
+     - the ECO bench's ``squelch`` run, with exact changes and changes behind a waiting COUNT_READ and held
+       responses, and ``squelch_resets``
+   * - SR-6
+     - A layer-by-layer comparison of the two GDS files repeats what sign-off's frozen table checks.
+     - low
+     - The frozen table of the ECO levels is the metal-only check: base layers, pins, pin order, outline and
+       ports kept, TopMetal1 and TopVia1 held by ``layers``, no ``except`` entry. The project writes no mask
+       comparison.
+     - sign-off's frozen check on both ECO levels of run s14; the planted frozen case, a moved cell and a
+       shortened TopMetal1 stripe, fails ``base_layers`` and ``layer/TopMetal1``
+   * - SR-7
+     - With TopMetal1 frozen, antenna repair has no layer to jump to, and a diode is a new cell.
+     - low
+     - None was needed: the ECO stage fails on any antenna violation, and the ECO's routes had none. Had
+       one appeared, the fix would have been a layer change below TopMetal1 or a spare buffer.
+     - sign-off's antenna check on both ECO levels of run s14; the ECO stage's antenna count
+   * - SR-8
+     - The router moves neighbouring wires and clock trunks too, so the new flop's arrival alone does not
+       show the tree after the ECO.
+     - low
+     - The run record gives the whole ``sys_clk`` tree's insertion delay and skew on the ECO layout beside
+       release 2.2's.
+     - the clock tree check on the ECO layout of run s14
+   * - SR-9
+     - The island count was not derived, and a square grid with the same reach takes twice the islands.
+     - low
+     - The plan derives a staggered grid: 63 islands by area at a reach of 150 um, rows built 140 um apart,
+       and islands added for points still out of reach and for the mapper port registers.
+     - the spare plan in the plan document; the floorplan check's reach rule on the placed and final
+       layouts, seen failing in the planted case

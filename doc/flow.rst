@@ -181,16 +181,16 @@ placement is +0.282 ns, against +1.175 ns on s11.
 Late changes
 ------------
 
-A change after sign-off that must keep the routed layout goes in as a functional ECO, as release 1.1 did
-(run s10, the last run of this path). The released sources stay as they are. The change is written as
-patches of ``rtl/``, ``model/``, ``tb/`` and ``design.json`` in an ``eco/`` folder, and ``make eco-source``
-applies them to a copy in the build folder and regenerates the copy's cases. ``make eco-synth`` synthesizes
-the copy with the release's script, and ``make eco-layout`` runs ``flow/eco/cone_patch.py``, which finds
-the changed register inputs by simulating both netlists on shared random patterns, and
-``flow/eco/functional_eco.tcl``, which copies those cones into the filled release database, places each new
-cell in the nearest free run of fill, hangs new flops on an ungated clock leaf, the main reset branch and a
-scan chain, and routes only the changed nets. ``make eco-equivalence`` proves the routed result against the
-patched RTL.
+A change after sign-off that must keep the routed layout but may add cells goes in as a functional ECO, as
+release 1.1 did (run s10). The released sources stay as they are. The change is written as patches of
+``rtl/``, ``model/``, ``tb/`` and ``design.json`` in an ``eco/`` folder, and ``make eco-source`` applies
+them to a copy in the build folder and regenerates the copy's cases. ``make eco-synth`` synthesizes the copy
+with the release's script, and ``flow/eco/cone_patch.py`` finds the changed register inputs by simulating
+both netlists on shared random patterns. Release 1.1's stage then copied those cones into the filled
+release database, placed each new cell in the nearest free run of fill, and routed only the changed nets;
+that script is at commit 65e3400. From release 2.3 the same sources and copy feed a metal-only change made
+from spare cells, as the next section describes. ``make eco-equivalence`` proves the routed result against
+the patched RTL.
 
 The change is signed off with a configuration of its own beside the release's, whose ``[frozen]`` table
 starts from the release's final DEF and whose goals bound the cells added, removed, moved and resized and
@@ -312,6 +312,40 @@ main reset as chains up to 17 levels deep, with 0.609 ns. On release 2.0 (run s1
      - 0.143 ns
      - 11.258 ns (func slow)
      - 0.380 ns (func fast)
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.2 the base carries spare cells, and a late change that must keep the base masks is made from
+them on the metal and via layers alone, as release 2.3 did (run s14). These are the steps for a later block.
+
+- Spare plan. Choose the mix from the synthesized netlist's cell statistics and what small changes need,
+  and write it into ``flow/spares/island.tsv`` with the pins each cell holds high. Give each tie at most the
+  library's fanout limit of inputs. ``flow/spares/place_spares.tcl`` places the islands on a staggered grid
+  after global placement, once the fences stand and before the chains are stitched, and fixes them. Keep
+  the spare flops free of ``dont_touch`` until the clock tree stands (the tree step's hook marks them).
+- Room for a spare flop. The reset and scan enable trees keep one load free in each leaf, and the clock
+  tree's leaves mostly have room under the cluster size. Without the free loads a spare flop has nowhere to
+  take its reset and scan enable from on the metal layers alone.
+- Checks. The floorplan check holds the reach, mix, tie fanout and fixed status of the islands, and the
+  final layout's spares against the placed ones. Scripts that walk every register skip the idle spares
+  (``spare_is_idle`` in ``flow/spares/spares.tcl``) and print how many.
+- The change. Patch the sources in ``eco/`` as for a functional ECO, and write an edit list against the
+  release's final netlist in the spare mix's cell types (``eco/squelch.edits`` is the example). Name release
+  nets by a pin of a register or a cell that drives or reads them, since synthesis and repair name the
+  nets. The stage checks that the list moves exactly the register inputs that synthesis of the patched
+  sources changed.
+- Timing. Put the last gate of a late path at its register with ``near=``, copy a weak or full net through
+  a spare buffer at its driver rather than loading it, and take hold margin on a new chain link from a
+  spare delay cell. The stage fails on a pin of its nets over 0.6 ns.
+- Routing. Every cell is held, fill included, and only the changed nets are routed. Restricting their
+  routes to Metal2 and Metal3 to hold Metal4 and Metal5 failed here: the layer range applies to the whole
+  design's routes, and detailed routing left 169,486 violations. Holding upper layers needs the changed nets
+  routed in a session of their own against the others as fixed wiring.
+- Sign-off. A level for each grade includes its locked limits, reads the patched copy and the resynthesized
+  netlist, and holds the layout to the release's with a ``[frozen]`` table: ``base_layers``, ``pins``,
+  ``pin_order``, ``outline`` and ``ports`` kept, the supply grid's layers held by ``layers``, and goals of
+  zero cells added, removed, moved and resized. ``tests/cases/frozen_bad`` shows the table failing.
 
 Two grades from one layout
 --------------------------

@@ -2,16 +2,19 @@ Integration notes
 =================
 
 These notes are for the chip team that places Marietta-HPP between the line-overhead block to the north and
-the mapper to the south. Figures come from run s13, the sign-off run of release 2.1 at commit c789005, and
-its hand-off from the same build and commit, unless they name another. Release 2.1 is release 2.0's block,
-with release 1.1's LOP and AIS flags, signed off at 155.52 MHz as well as at 140 MHz; it changes no port,
-pin, outline, budget or supply connection of releases 1.0 to 2.0.
+the mapper to the south. Figures come from run s14, the sign-off run of releases 2.2 and 2.3 at commit
+05bbe62, and its hand-offs from the same build and commit, unless they name another. Release 2.2 is
+release 2.1's block with spare cells in its base layers. Release 2.3 is release 2.2's layout with the
+SQUELCH configuration command (op 7, see the interface specification) made from those spares on the metal
+and via layers alone. Neither changes a port, pin, outline, budget or supply connection of releases 1.0 to
+2.1.
 
 Views
 -----
 
-``make handoff`` writes the views below from the routed database. Figures in this section come from the
-hand-off of run s13.
+``make handoff`` writes the views below from release 2.3's routed database into ``build/handoff/eco``, and
+``make handoff HANDOFF_VARIANT=base`` writes release 2.2's into ``build/handoff/base``. Figures in this
+section come from the hand-offs of run s14.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +44,41 @@ views with the top's constraints are for timing the block as a cell. The top rea
 constraints of the grade and mode it times, and sets ``marietta_hpp_instance`` to the block's instance
 before it reads the top's constraints.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 2.2's layout holds 141 islands of spare cells, fixed in place, each of 15 logic cells and four
+ties: one ``sg13g2_sdfrbpq_1``, two each of ``and2_1``, ``nand2_1``, ``nor2_1`` and ``inv_1``, one each
+of ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4`` and ``dlygate4sd3_1``, and two ties of each
+kind. Every point of the core outside the macros lies within 150 um of an island, and every mapper port
+register within 100 um. The plan describes the mix and the grid. Every spare's instance name starts with
+``spare_`` and its island's number, and the netlist names every spare. An idle spare has every input on
+one of its island's ties and its output open.
+
+Integration keeps the spares as they are. A top-level flow must not remove them as unloaded cells, resize
+them, or move them, and must not reconnect their ties. They carry no timing arc that matters: their inputs
+are constant and their outputs drive nothing, and a spare flop's clock pin is tied low, so it is no sink of
+the clock tree. The leaves of the block's reset and scan enable trees keep one load free each for a
+spare flop.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later logic change is made from the spares by a hand-written edit list that the ECO stage applies to the
+routed database (``flow/eco/spare_eco.tcl``): each new gate takes the nearest idle spare of its type, its
+inputs leave the ties, release register inputs move onto the new nets, and only the changed nets are routed
+again, with every cell held. Sign-off's frozen table for the ECO levels holds the base layers (the same
+cells in the same places, fill too), the pins, pin order, outline and ports, and the supply grid's TopMetal1
+and TopVia1.
+
+Release 2.3 is the first such change. Its wires use Metal1 to Metal5 and the vias between them, so a chip
+that takes release 2.3 after a tapeout with release 2.2 changes the masks of Metal1 to Metal5 and of Via1
+to Via4, and keeps every base-layer mask and TopVia1, TopMetal1 and TopMetal2 (figures in the run record
+of release 2.3). The abstract, the pins and the supply stripes are unchanged, and the hand-off's check holds
+the abstract equal to release 1.1's. The timing views change only where the squelch reaches a port
+register: ``map_spe``, ``map_j1`` and ``cfg_rsp_data[11]`` have new paths inside the block, with the port
+budgets unchanged.
+
 Grades
 ~~~~~~
 
@@ -60,8 +98,9 @@ Parasitics
 The router extracts every net with the flow's rules and the kit's cut resistance. The rules hold a single
 model, so the slow and fast files are the nominal extraction with its capacitance scaled by 1.12 and 0.88
 and its resistance unchanged. Sign-off makes its RC corners on this kit the same way. The extraction holds
-61,805 nets, 993.8 pF and 12,960 kohm in total. Sign-off's own extraction of the same layout gives 1,016.1 pF on
-release 2.0 (run s11) and 985.3 pF on run s13.
+63,237 nets, 1,003.9 pF and 13,219 kohm in total on release 2.3 (run s14). Sign-off's own extraction of the
+same layout gives 994.9 pF at the typical corner, against 1,016.1 pF on release 2.0 (run s11) and 985.3 pF
+on run s13.
 
 Timing views
 ~~~~~~~~~~~~
@@ -198,18 +237,18 @@ for ``func`` at both grades, are:
 The clock-to-output arcs are tables whose lowest load lies above the zero load of the check, which
 accounts for their few ps.
 
-Releases 2.0 and 2.1 keep the outline, pins and pin order of release 1.1, so the chip takes them in the
+Releases 2.0 to 2.3 keep the outline, pins and pin order of release 1.1, so the chip takes them in the
 same slot and the supply points of sign-off still lie on the stripes. The reference is a plain summary of run s10's
 abstract, one line for each pin shape and each place along an edge, kept in the repository with the command
 that wrote it. The check writes the same summary of the new abstract and fails on any line that differs,
-listing those lines. The abstracts of runs s10, s11 and s13 pass (469 pin shapes, 385 signal pins, no line
-differs).
+listing those lines. The abstracts of runs s10, s11, s13 and both releases of s14 pass (469 pin shapes, 385
+signal pins, no line differs).
 
 Every output must be driven by a cell within 100 um of its pin, so the timing views show a driver at the
 port and not a long wire. The check lists each output's driving cell, its distance from the pin and the
 load on the port's net at each RC corner. The timing views give each output pin the same load as the SPEF
-of their corner. On release 2.1 (run s13) every output is driven from within 48.3 um, the farthest being
-``cfg_rsp_data[30]``, and ``scan_out[1]`` loads its buffer with 1.2 fF at the slow corner. Release 1.1 fails
+of their corner. On release 2.3 (run s14) every output is driven from within 52.6 um, the farthest being
+``scan_out[7]``, and ``scan_out[1]`` loads its buffer with 1.2 fF at the slow corner. Release 1.1 fails
 the check, because three scan chains end far from the west edge and the output buffer of ``cfg_rsp_valid``
 is placed 331 um from its pin. Its hand-off (run s10) has:
 
@@ -246,8 +285,8 @@ block's SDC and an unknown pin in the top's constraints. Every check fails on it
 finished hand-off, so the integration run leaves them out. A further case moves ``scan_out[0]`` 10.08 um
 north, past ``scan_out[1]``, and the outline check fails on it with the two pins' shapes and places listed.
 A case for the grades gives the 140 MHz ``func`` SDC the faster period, and the constraint check fails on
-it. On run s13 all eleven planted faults were caught. The output driver check has no planted case of its own; it
-was seen to fail on release 1.1's views.
+it. On runs s13 and s14 (release 2.3) all eleven planted faults were caught. The output driver check has no
+planted case of its own; it was seen to fail on release 1.1's views.
 
 Outline and pins
 ----------------
@@ -308,10 +347,17 @@ fourfold. Each crossing feeds at most its stripe's 2.0 mA, which a single TopVia
    * - the straps' crossings only, release 2.1 at 155.52 MHz
      - 0.154% (1.84 mV, VDD), with VSS at 0.135% (1.61 mV)
      - s13
+   * - the straps' crossings only, release 2.3 at 140 MHz
+     - 0.123% (1.48 mV, VSS), with VDD at 0.113% (1.36 mV)
+     - s14
+   * - the straps' crossings only, release 2.3 at 155.52 MHz
+     - 0.135% (1.62 mV, VSS), with VDD at 0.124% (1.49 mV)
+     - s14
 
-The block uses 0.16% of the 2% limit at the faster grade, so the chip's grid, straps and pads included, may
-take the remaining 1.84% (22.1 mV). The workload draws 65.1 mW at 155.52 MHz and 61.6 mW at 140 MHz (run
-s13); power rests on the kit's memory models and is an estimate. The drop of run e1 came from a dense cluster of cells
+The block uses 0.14% of the 2% limit at the faster grade, so the chip's grid, straps and pads included, may
+take the remaining 1.86% (22.3 mV). The workload draws 66.7 mW at 155.52 MHz and 63.0 mW at 140 MHz
+(release 2.3, run s14; release 2.2 draws 66.6 and 63.0 mW); power rests on the kit's memory models and is
+an estimate. The drop of run e1 came from a dense cluster of cells
 at the south-east of the core in the layouts of runs s4 and s5, which later placements no longer have.
 
 The DC current density of every supply wire and via is held to the kit's limits under the same model, with
@@ -322,24 +368,24 @@ the currents of the 155.52 MHz workload:
 
    * - Layer
      - Limit
-     - Worst (run s13)
+     - Worst (run s14, release 2.3)
      - Share of the limit
    * - Metal1 rails
      - 1 mA per um
-     - 0.330 mA per um
-     - 0.33
+     - 0.298 mA per um
+     - 0.30
    * - Via1 to Via4 stacks
      - 0.4 mA per cut
-     - 0.015 mA per cut
+     - 0.014 mA per cut
      - 0.04
    * - TopVia1
      - 1.4 mA per cut
-     - 0.037 mA per cut
+     - 0.036 mA per cut
      - 0.03
    * - TopMetal1 stripes
      - 15 mA per um
-     - 0.208 mA per um
-     - 0.014
+     - 0.221 mA per um
+     - 0.015
 
 Metal4 and Metal5 carry under 0.01 of their limits.
 
@@ -353,15 +399,16 @@ Clocks and ports
      - Insertion delay slow / fast (ns)
      - Skew slow / fast (ns)
    * - ``sys_clk``
-     - 2.514 / 1.128
-     - 0.304 / 0.164
+     - 2.526 / 1.143
+     - 0.317 / 0.165
    * - ``line_clk``
-     - 2.245 / 1.028
-     - 0.106 / 0.074
+     - 2.160 / 0.983
+     - 0.068 / 0.051
 
 Insertion delay is the latest clock-pin arrival, memories included; skew is the spread over every flop and
 memory clock pin. Port budgets count from the mean clock arrival at the port registers, so the mapper and the
-line-overhead block see the registers at the pins within 0.152 ns of that mean (run s13). The budgets are 5.8
+line-overhead block see the registers at the pins within 0.143 ns of that mean (run s14, both releases;
+the clock figures above are release 2.3's, and release 2.2's are the same). The budgets are 5.8
 ns into the line bus, 2.9 ns out to the mapper (15 fF), and 3.9 ns each way on configuration (30 fF). Inputs
 are taken as driven by sg13g2_buf_4.
 
@@ -374,15 +421,16 @@ Resets and test
 - In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry the 25 MHz shift clock. The reset
   pins then act on the registers directly, through the reset trees, and are timed as shift-clock inputs with
   10 ns of budget.
-- Each reset net below its synchronizer is a buffer tree (8, 5 and 3 levels, fanout 8 at most) with at most
-  0.235 ns of slew at a reset pin at the slow corner, and recovery and removal close in both modes at every
-  corner (run s13).
+- Each reset net below its synchronizer is a buffer tree (7, 5 and 3 levels, fanout 8 at most, seven sinks
+  at most in a leaf) with at most 0.209 ns of slew at a reset pin at the slow corner, and recovery and
+  removal close in both modes at every corner (run s14).
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chain 0 on ``line_clk`` with 1,184 flops, chains 1
-  to 7 on ``sys_clk`` with 1,642 to 1,643 flops each. The seven system chains are within 10% of each other
+  to 7 on ``sys_clk`` with 1,642 to 1,643 flops each; release 2.3's squelch flop is in chain 1. The seven
+  system chains are within 10% of each other
   and the longest is 3.6% over the mean of all eight. Each chain ends at a buffer beside its ``scan_out``
   pin.
 - With ``test_mode`` at 1, ``scan_en`` at 1 shifts the chains and ``scan_en`` at 0 captures. A full load takes
-  1,643 cycles of the 25 MHz shift clock on both clock pins. ``scan_en`` reaches its 12,941
-  flops and clock gates through a buffer tree nine levels deep with a fanout of 8 at most, 2.03 to 2.98 ns
-  after the pin at the slow corner (run s13), so a change of ``scan_en`` settles well within one shift
-  cycle.
+  1,643 cycles of the 25 MHz shift clock on both clock pins. ``scan_en`` reaches its 12,942
+  flops and clock gates (release 2.3) through a buffer tree nine levels deep with a fanout of 8 at most and
+  seven sinks at most in a leaf, 1.95 to 2.77 ns after the pin at the slow corner (run s14), so a change of
+  ``scan_en`` settles well within one shift cycle.

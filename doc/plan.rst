@@ -438,9 +438,10 @@ a multiplexer for a load enable, a buffer for a long net, a delay cell for hold,
      - 
 
 The 15 logic cells have 32 inputs, 16 held high and 16 low, so two ties of each kind with eight loads each
-meet the library's fanout limit of 8. An island is 19 cells and 232 um2 in two rows about 31 um long. Outputs are
-left open. A spare flop's clock is tied low and its reset inactive, so it is no sink of a clock or reset
-tree and stands in no scan chain. Every spare's instance name starts with ``spare_`` and its island's number.
+meet the library's fanout limit of 8. An island is 19 cells and 232 um2 in two rows about 31 um long.
+Outputs are left open. A spare flop's clock is tied low and its reset inactive, so it is no sink of a
+clock or reset tree and stands in no scan chain. Every spare's instance name starts with ``spare_`` and its
+island's number.
 
 Every point of the core outside the macros must lie within 150 um (Manhattan) of an island's centre, and
 every mapper port register within 100 um, since interface changes land at the port registers. A Manhattan
@@ -453,7 +454,7 @@ macro pairs and along the upright macros, get islands of their own, and islands 
 band until every mapper port register is within 100 um of one. On release 2.2's placement (run s14) that
 gives 141 islands: 86 on the grid, 47 for reach and 8 for port registers, 2,679 cells and 32,746 um2, 2.4%
 of the cell area. The farthest point of the core outside the macros lies 150 um from an island and the
-farthest mapper port register 90 um.
+farthest mapper port register 88 um.
 
 The islands are placed by ``flow/spares/place_spares.tcl`` after global placement, once the output stages
 stand in their fences, and before the scan chains are stitched. It finds rows, macros, halos, blockages,
@@ -466,6 +467,27 @@ tied, and print how many. A spare in use is judged like any other cell.
 The floorplan check holds the reach, the mix of each island, the tie fanout and the fixed status on the
 placed layout, and the final layout's spares against the placed ones by name and place, so that a spare
 lost to repair fails.
+
+A spare flop in use needs a clock, a reset and a scan enable from the metal layers alone. The clock tree's
+leaves mostly have room under the cluster size of 8, but the reset and scan enable trees filled theirs: the
+first release 2.2 build had no main reset leaf and only three of 1,618 scan enable leaves with a free load.
+From release 2.2 both trees take at most seven sinks in each leaf, which costs 126 reset and 263 scan
+enable buffers (main reset tree 1,027 buffers in 7 levels, scan enable tree 2,118 in 8, against 901 in 8
+and 1,855 in 8 in release 2.1).
+
+Release 2.3: SQUELCH from the spares
+------------------------------------
+
+Release 2.3 adds SQUELCH (op 7), which holds ``map_spe`` and ``map_j1`` at 0 on every lane while set, and
+returns the register at FLAGS_READ bit 11 (see the interface specification). The logic is one flop in the
+configuration control, the op decode and response status, the read bit, and one gate ahead of each of the
+32 port registers of ``map_spe`` and ``map_j1``. It is made as a metal-only ECO on release 2.2's routed
+layout: a hand-written edit list of 59 gates in the spare mix's types (19 in the configuration control and
+response, 8 buffers and 32 gates along the south band), each taken from the nearest free spare, with no cell
+added, removed, moved or resized. The squelch reaches the sixteen lanes over about 3.5 mm through a spare
+buffer for every two lanes. The RTL, model and bench changes are patches in ``eco/``, so release 2.2 still
+rebuilds from the sources. The run record of release 2.3 gives the edit list's figures and the timing of
+the squelch paths at both grades.
 
 Figures the testbench reports
 -----------------------------

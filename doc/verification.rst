@@ -314,6 +314,99 @@ No RTL changed in release 2.1, so the alarms case keeps its two flag clears wher
 (GR-4), and the four planted faults of the flags are faults of both levels' configurations: sign-off's
 ``faults`` check plants them again at each level.
 
+Release 2.2: spare cells
+------------------------
+
+Release 2.2 adds spare cells to the layout and changes no RTL, bench or case. Spares are not synthesized,
+so the synthesized netlist and sign-off's equivalence of the final netlist with it are as before, and the
+integration's proof of the placed netlist leaves the idle spares out (the log prints the count). The spare
+cells are held by the floorplan check, on the placed layout in CI and on the final layout in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What it holds
+   * - ``spare reach``
+     - Every point of the core outside the macros, on a 10 um raster, within 150 um (Manhattan) of an
+       island's centre, and every mapper port register within 100 um
+   * - ``spare mix``
+     - Each island's logic cells exactly the mix, and at least one tie
+   * - ``tie fanout``
+     - No tie cell with more than 8 loads
+   * - ``spares fixed``
+     - Every spare fixed
+   * - ``spare outputs``
+     - No idle spare drives a load
+   * - ``spare count``
+     - On the final layout, every spare of the placed layout still there, with its cell and place, and no
+       other
+
+The scan rules judge an idle spare flop as no flop, and a spare with a live input like any other cell.
+``tests/cases/spares_bad`` plants four faults in the flow's own placed layout: the islands nearest the
+core's centre removed, one spare left movable, a tie given a ninth load, and a spare flop's data input taken
+from the design. CI runs it after the flow: the placed check must fail exactly ``spare reach``, ``spares
+fixed``, ``tie fanout``, ``scan`` and ``scan chains`` (the live spare flop has no clock and no chain), and
+the final check exactly ``spare count``, ``spare reach``, ``spares fixed`` and ``tie fanout``.
+
+Release 2.3: SQUELCH
+--------------------
+
+Release 2.3 adds SQUELCH (op 7) and bit 11 of FLAGS_READ. As for release 1.1, the change is verified on a
+patched copy of the sources (``eco/``): the model and bench patches were written from the changed
+specification by an engineer who did not write the RTL patch. The patched model regenerates every case.
+The ten release cases come out unchanged but ``config``, whose example of op 7 as BAD_OP became a two-word
+SQUELCH that must answer BAD_LENGTH; CI compares the regenerated cases with the committed ones against
+that list. The patched bench changes only what op 7 changes and runs two new cases, twelve runs in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Review finding
+   * - ``squelch`` (new)
+     - Set and clear in mapper traffic, each held to its exact first changed word (the first word sampled
+       at or after the fifth edge after the request word is taken); a change behind a COUNT_READ that waits
+       for the counter memory and one behind responses held by ``cfg_rsp_ready`` at 0, each in its window;
+       a set and a clear in one burst, the clear taken before the set's window closes; FLAGS_READ bit 11
+       after each change; SQUELCH of two and three words (BAD_LENGTH, squelch unchanged); SQUELCH while a
+       swap is pending (OK, the swap goes on)
+     - SR-5
+   * - ``squelch_resets`` (new)
+     - ``line_rst_n`` alone in mid-traffic with the squelch set, which it keeps; ``sys_rst_n`` alone, which
+       clears it, with a FLAGS_READ offered during the reset; SQUELCH as the first request after each reset
+     - SR-5
+   * - ``config``
+     - op 7 of two words answered BAD_LENGTH
+     -
+
+The bench checks the exact word when no response to an earlier request is outstanding at the edge that
+takes the SQUELCH word and ``cfg_rsp_ready`` stays 1 until its response is taken, and otherwise accepts a
+squelched or an unsquelched word anywhere in the window. It prints each change's edge count and fails a run
+in which fewer changes than the case plans were held to their exact word. In the patched RTL every exact
+change came at edge 5, and the two changes behind other requests came 127 and 307 edges after the request
+word, each on the edge at which the response header was first sampled: the window's close is inclusive,
+and the RTL uses all of it.
+
+Four planted faults patch the copy and are faults of both ECO levels: lane 7 of ``map_spe`` left
+ungated (caught by ``squelch`` and ``squelch_resets``), ``map_j1`` ungated (both), the squelch register
+without reset (``squelch_resets``, on the FLAGS_READ during ``sys_rst_n``), and bit 11 of FLAGS_READ read at
+bit 12 (both). The ten release runs pass under every fault, so the new runs are what catch them. A fault
+that delays the squelch by one edge, tried once and not kept, failed the exact-word check.
+
+Coverage and mutants at the ECO levels are measured on the patched copy. Run s14 gives 99.7% of lines and
+99.1% of branches; the mutant draw caught 29 of 30 and 17 of 20, with the same four survivors as the
+release's draw, listed under Coverage and mutants above, and none in the new lines.
+
+``make eco-equivalence`` proves the ECO's routed netlist, with the idle spares left out, equal to the patched
+RTL, and sign-off's equiv and rtl checks compare the ECO's final netlist with the resynthesized netlist and
+the patched RTL; the used spare flop stands where synthesis has ``u_cfg_control.squelch``. The scan shift
+check simulates every chain of the ECO layout, the squelch flop's chain included. The planted frozen case
+(``tests/cases/frozen_bad``), run by ``make signoff``, moves a cell of the ECO's layout by one site and
+shortens a TopMetal1 stripe by 10 um; sign-off's frozen check must fail exactly ``base_layers`` and
+``layer/TopMetal1``.
+
 What was not run
 ----------------
 
