@@ -372,6 +372,76 @@ that depend on them are estimates.
      - 0
      - 1,359,753
      - s13: release 2.1
+   * - k1
+     - working tree before 228fa25 (release 2.2's first spares)
+     - final
+     - +0.197 (flow, func slow, 6.430 ns)
+     - 0
+     - +0.209 (flow, slow)
+     - 0
+     - 0
+     - not read
+     - s14: release 2.2 (the final spare check read 150.0001 um)
+   * - k2
+     - be47453
+     - final, then the ECO trials y1
+     - +0.194 (flow, func slow, 6.430 ns)
+     - 0
+     - +0.220 (flow, slow)
+     - 0
+     - 0
+     - not read
+     - s14: release 2.2 (no reset leaf with room)
+   * - y1
+     - the first ECO stage and edit list, on k2
+     - ECO connections
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - s14: release 2.3 (no main reset leaf with a free load)
+   * - k3
+     - d70782f (leaves keep a load free)
+     - final, then the ECO trials y2 and y3
+     - +0.232 (flow, func slow, 6.430 ns)
+     - 0
+     - +0.222 (flow, slow)
+     - 0
+     - 0
+     - 1,399,225
+     - s14: release 2.2
+   * - y2
+     - 875840a's edit list and stage, on k3
+     - ECO to final
+     - +0.232 (flow, func slow, 6.430 ns)
+     - 0
+     - +0.222 (flow, slow)
+     - 0
+     - 0
+     - 1,399,225 (no cell changed)
+     - s14: release 2.3 (what failed on the way)
+   * - y3
+     - y2 with the ECO's routes limited to Metal2 and Metal3
+     - ECO routing
+     - -0.053 (router)
+     - -0.053
+     - +0.067 (router)
+     - 0
+     - 169,486
+     - 1,399,225
+     - s14: release 2.3 (not kept)
+   * - s14
+     - 05bbe62 (releases 2.2 and 2.3)
+     - sign-off of four levels
+     - +0.231 (func slow, 155.52 MHz, both releases); +0.943 (func slow, 140 MHz, both)
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0
+     - 1,399,225
+     - s14: release 2.2; s14: release 2.3
 
 Sign-off's function checks, run on the RTL and the bench alone:
 
