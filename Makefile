@@ -18,7 +18,6 @@ SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 # own reports build and time the layout at the faster grade.
 export SYS_PERIOD_NS = 6.430
 SIGNOFF_LEVELS = marietta_hpp_155 marietta_hpp
-ECO_SIGNOFF_LEVELS = marietta_hpp_eco_155 marietta_hpp_eco
 
 # FOLDERS
 # BUILD_DIR may be a link, and some tools refuse paths through one.
@@ -303,8 +302,7 @@ $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 	$(SCRIPT_ENV) PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_ROUTED=1 $(PICTURE)
 
 # HAND-OFF
-# The views that chip integration takes from the routed block, by default
-# from release 2.3's layout. The GDS and the
+# The views that chip integration takes from the routed block. The GDS and the
 # netlist are the final step's. The router writes the abstract, the wires at
 # each RC corner, the constraints of each set (func at each grade, and shift),
 # and for each set and corner a timing view and the block's own port timing,
@@ -314,8 +312,9 @@ $(REPORTS_DIR)/final.png: $(STAMPS)/final.done flow/scripts/save_picture.tcl
 # against release 1.1's outline and pins, and every output's driver against
 # the bound on its distance from the pin. The stamp is set only if every check
 # passes.
-# HANDOFF_VARIANT names the layout: eco is release 2.3's, base release 2.2's.
-HANDOFF_VARIANT ?= eco
+# HANDOFF_VARIANT names the layout: base is the release's, eco a metal-only
+# ECO's made by flow/eco/eco.mk.
+HANDOFF_VARIANT ?= base
 HANDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN_NAME)/$(HANDOFF_VARIANT)
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_VARIANT)
 HANDOFF_WORK = $(BUILD)/handoff_work/$(HANDOFF_VARIANT)
@@ -391,42 +390,25 @@ handoff-faults: $(STAMPS)/handoff_$(HANDOFF_VARIANT).done
 
 # SIGN-OFF
 # Sign-off reads the files of this build folder once for each level, one
-# whole run after the other, and each level sets its own system period: the
-# release layout at both grades, then its metal-only ECO at both grades. The
-# project's own checks then read each layout's 155.52 MHz level: its
-# parasitics, its currents at the faster grade's power and its timing at
-# 6.430 ns, which the flow's stage estimates are compared with. The checks run
-# whatever the verdicts, and any failure fails the target.
+# whole run after the other, and each level sets its own system period. The
+# project's own checks then read the 155.52 MHz level: its parasitics, its
+# currents at the faster grade's power and its timing at 6.430 ns, which the
+# flow's stage estimates are compared with. The checks run whatever the
+# verdicts, and any failure fails the target.
 SIGNOFF_ARGS ?=                    # --record writes the figures to runs/signoff.csv
 CHECKS = $(sort $(wildcard checks/run_*.sh))
 CHECKS_LEVEL = marietta_hpp_155
 
-# The stage margins have no stages to judge on the ECO, which only routes,
-# and its wire estimates are compared with the release's global routes,
-# which carry every net but the ECO's own. The planted frozen case shows the
-# ECO levels' frozen check failing a moved cell and a changed supply stripe.
-ECO_CHECKS = $(filter-out checks/run_stage_margins.sh,$(CHECKS))
-ECO_CHECK_ENV = VARIANT=eco SIGNOFF_NAME=marietta_hpp_eco_155 SYNTHESIZED=$(ECO_NETLIST) \
-	GLOBAL_ROUTES=$(RESULTS_DIR)/5_1_grt.odb
-
-signoff: final eco-layout eco-equivalence
+signoff: final
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 		env -u SYS_PERIOD_NS signoff run signoff/$$level.toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/$$level \
 			$(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for level in $(ECO_SIGNOFF_LEVELS); do \
-		env -u SYS_PERIOD_NS signoff run signoff/$$level.toml -D build=$(BUILD) -D source=$(ECO_SOURCE_NAME) -j 8 \
-			--out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) || status=1; \
-	done; \
 	if [ -z "$(CHECKS)" ]; then echo "signoff: no project checks (checks/run_*.sh) found"; status=1; fi; \
 	for check in $(CHECKS); do \
 		SIGNOFF_NAME=$(CHECKS_LEVEL) bash $$check $(BUILD) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	for check in $(ECO_CHECKS); do \
-		$(ECO_CHECK_ENV) bash $$check $(BUILD) || { echo "signoff: $$check failed on the ECO"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory -C tests/cases/frozen_bad check BUILD=$(abspath $(BUILD)) || status=1; \
 	exit $$status
 
 # EQUIVALENCE

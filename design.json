@@ -72,7 +72,9 @@
       "+test=alignment",
       "+test=config",
       "+test=swap_stopped",
-      "+test=alarms"
+      "+test=alarms",
+      "+test=squelch",
+      "+test=squelch_resets"
     ]
   },
   "spec": "doc/interface.rst",

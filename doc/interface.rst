@@ -718,7 +718,7 @@ ignored.
      - bit 0: LOA, bit 1: DROP, bit 2: ABORT, bit 3: pass maximum, bit 4: LOP, bit 5: AIS
      -
    * - 7
-     - SQUELCH (new in release 2.3)
+     - SQUELCH
      - 1
      - bit 0: 1 sets the squelch, 0 clears it
      -
@@ -768,7 +768,7 @@ short is a packet whose ``cfg_req_last`` comes early; the next word starts a new
        ``[26]`` decrement, ``[9:0]`` pointer, all from the slot's active entry
    * - FLAGS_READ
      - ``[0]`` LOA, ``[1]`` DROP, ``[2]`` ABORT, ``[4]`` LOP, ``[5]`` AIS, ``[8]`` swap pending, ``[9]`` aligned,
-       ``[10]`` active page, ``[11]`` squelch (new in release 2.3), ``[23:16]`` largest pass time, ``[31:24]``
+       ``[10]`` active page, ``[11]`` squelch, ``[23:16]`` largest pass time, ``[31:24]``
        last pass time
 
 Unused bits are 0.

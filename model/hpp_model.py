@@ -25,9 +25,10 @@ I_BITS = 0x2AA
 D_BITS = 0x155
 
 # REQUEST OPS AND STATUS CODES
-MAP_WRITE, SWAP, COUNT_READ, STATUS_READ, FLAGS_READ, FLAGS_CLEAR = 1, 2, 3, 4, 5, 6
+MAP_WRITE, SWAP, COUNT_READ, STATUS_READ, FLAGS_READ, FLAGS_CLEAR, SQUELCH = 1, 2, 3, 4, 5, 6, 7
 OK, BAD_OP, BAD_LENGTH, BUSY, BAD_INDEX = 0, 1, 2, 3, 4
-OP_WORDS = {MAP_WRITE: 3, SWAP: 1, COUNT_READ: 1, STATUS_READ: 1, FLAGS_READ: 1, FLAGS_CLEAR: 1}
+OP_WORDS = {MAP_WRITE: 3, SWAP: 1, COUNT_READ: 1, STATUS_READ: 1, FLAGS_READ: 1, FLAGS_CLEAR: 1, SQUELCH: 1}
+SQUELCH_BIT = 11
 
 # LINE PROGRAM WORD FLAGS
 LINE_RESET = 1
@@ -46,6 +47,7 @@ SWEEP_WINDOW = 400     # counters updated after the last H2 word
 LOAD_WINDOW = 40       # table load after its trigger word arrives
 INIT_WINDOW = 160      # init sweep after sys_rst_n
 UNALIGNED_SWAP = 40    # swap while not aligned
+SQUELCH_LEAD = 50      # mapper words already on their way when a squelch request is sent
 IDENTITY = 0xFEDCBA9876543210
 
 
@@ -416,6 +418,7 @@ class Emitted:
     idx: int
     arrival: int
     table: int
+    squelch: int = 0    # None where either state is right
 
 
 @dataclass
@@ -703,6 +706,8 @@ class Block:
         max_cleared = (-1, -1)
         resets_done = 0
         flags_seen = None
+        squelch = 0
+        self.squelch_changes = []
         self.responses = []
 
         def version(words):
@@ -734,6 +739,7 @@ class Block:
                 for flag in self.flags.values():
                     flag.reset(start)
                 max_cleared = (start, start)
+                squelch = 0
                 resets_done += 1
 
             # swap pending
@@ -745,7 +751,7 @@ class Block:
                 pending = None
 
             status = OK
-            if op == 0 or op >= 7:
+            if op == 0 or op > SQUELCH:
                 status = BAD_OP
             elif len(words) != OP_WORDS[op]:
                 status = BAD_LENGTH
@@ -791,6 +797,7 @@ class Block:
                 else:
                     shown = active_page if pending == 0 else 1 - active_page
                     value |= (pending << 8) | (shown << 10)
+                value |= squelch << SQUELCH_BIT
                 first, last = self.aligned_line.window(r0, r1, "aligned")
                 if first != last:
                     mask &= ~(1 << 9)
@@ -806,7 +813,35 @@ class Block:
                         flag.clear(r0, r1, on_set=bool(on_set & (1 << flag.bit)))
                 if index & 8:
                     max_cleared = (r0, r1)
+            elif status == OK and op == SQUELCH:
+                squelch = index & 1
+                self.squelch_change(at, r0, r1, squelch)
             self.responses.append(response)
+
+    def squelch_change(self, at, r0, r1, value):
+        """A squelch change that takes effect on the mapper words emitted in [a, b]."""
+        starts = [start for start, end in self.sys_resets]
+        if any(at < start <= r1 for start in starts):
+            raise ModelError(f"squelch at {at} is pending across a system reset")
+        a = max([r0 - SQUELCH_LEAD] + [start for start in starts if start <= at])
+        self.squelch_changes.append((at, value, a, r1 + 2))
+
+    def squelch_at(self, cycle):
+        """Squelch of a mapper word emitted in this line cycle, None where either state is right."""
+        changes = [(start, 0, start, start) for start, end in self.sys_resets] + self.squelch_changes
+        changes.sort(key=lambda change: change[0])
+        value, moving = 0, set()
+        for at, new, a, b in changes:
+            if b < cycle:
+                value, moving = new, set()
+            elif a <= cycle:
+                moving.add(new)
+        return value if moving <= {value} else None
+
+    def mark_squelch(self):
+        for segment in self.segments:
+            for e in segment.words:
+                e.squelch = self.squelch_at(e.arrival + DELAY)
 
     def pass_checks(self, r0, r1, max_cleared):
         """Bits: 1 last >= 1, 2 largest >= last, 4 largest is 0, 8 last is 0."""
@@ -890,4 +925,5 @@ class Block:
     def run(self):
         self.run_line()
         self.run_config()
+        self.mark_squelch()
         return self

@@ -133,6 +133,7 @@ class Run:
         self.measure = None
         self.slots = None
         self.frame_count = 0
+        self.exact_squelch = 0
 
     # line side
     def drive(self, count, fid, idx, flags=0):
@@ -234,6 +235,10 @@ class Run:
 
     def flags_clear(self, at, bits=0xF, on_set=0):
         self.request(at, [(m.FLAGS_CLEAR << 28) | bits], note="flags clear", on_set=on_set)
+
+    def squelch(self, at, value, window=None, words=None):
+        header = (m.SQUELCH << 28) | value
+        self.request(at, [header] + (words or []), window, note="squelch set" if value & 1 else "squelch clear")
 
     def flags_echo(self, at):
         """FLAGS_CLEAR with the low byte of the last FLAGS_READ as its index."""
@@ -746,7 +751,7 @@ def config():
 
     # malformed packets
     t = run.at(fids[0], 200)
-    bad = [[0x00000005], [0x70000001], [0xF00000FF], [0x00000000, 1, 2],
+    bad = [[0x00000005], [0x70000001, 0], [0xF00000FF], [0x00000000, 1, 2],
            [0x10000003, 0x12345678], [0x10000003, 1, 2, 3], [0x10000003],
            [0x20000000, 0], [0x30000005, 0], [0x50000000, 1, 2], [0x60000007, 0],
            [0x1000000C, 1, 2], [0x100000FF, 1, 2], [0x300000C0], [0x400000C8],
@@ -862,7 +867,102 @@ def alarms():
     return run
 
 
-RUNS = [workload, full_rate, concat, pointer_events, reset_line, reset_sys, alignment, config, swap_stopped, alarms]
+def squelch():
+    run = Run("squelch", seed=21)
+    run.slots = layout([(0, 3, 30), (96, 12, 700)])
+    run.power_on(idle=600)
+    fids = [run.frame(end=QUIET) for _ in range(3)]
+    fids += [run.frame(), run.frame(end=QUIET)]
+    run.flags_clear(150)
+
+    # Set and clear with nothing else in flight and every response taken at once, so the
+    # bench holds each change to its exact mapper word. Other index bits are ignored.
+    frame = fids[3]
+    run.squelch(run.at(frame, 1500), 1)
+    run.flags_read(run.at(frame, 1700))
+    run.squelch(run.at(frame, 1900), 0, words=[0])
+    run.squelch(run.at(frame, 2600), 0xFE)
+    run.flags_read(run.at(frame, 2800))
+    run.squelch(run.at(frame, 3000), 1, words=[1, 2])
+    run.flags_read(run.at(frame, 3100))
+    run.exact_squelch = 5
+
+    # behind a counter read that waits for the update after the pass
+    busy = run.at(frame, m.H2_LAST + 110)
+    run.count_read(busy, 5)
+    run.squelch(busy, 1, window=700)
+    run.flags_read(run.at(frame, 4000))
+
+    # behind two responses that the receiver holds for 300 cycles, which fill the response buffer
+    hold = run.at(frame, 6000)
+    run.pace(hold, 100, 0)
+    for _ in range(2):
+        run.request(hold, [m.FLAGS_READ << 28], window=600, note="flags, response held")
+    run.squelch(hold, 0, window=600)
+    run.wait_sys(hold, 300)
+    run.pace(hold, 0, 0)
+
+    # a set and a clear back to back, the set on its exact word and the clear in its window
+    run.squelch(run.at(frame, 6500), 1)
+    run.squelch(run.at(frame, 6500), 0)
+
+    # set while a swap is pending, which still takes effect at the next frame
+    run.swap(run.map_page(run.at(frame, 6700), MAP_B))
+    run.squelch(run.at(frame, 7600), 1)
+    run.flags_read(run.at(frame, 7800))
+    run.squelch(run.at(fids[4], 1000), 0)
+    run.flags_read(run.at(fids[4], 1200))
+    run.reads_at_end([5, 96])
+    return run
+
+
+def squelch_resets():
+    run = Run("squelch_resets", backpressure=10, seed=22)
+    run.slots = layout([(0, 12, 400), (96, 48, 333)])
+    run.power_on(idle=600)
+    fids = [run.frame(end=QUIET) for _ in range(3)]
+    run.flags_clear(150)
+    run.squelch(300, 1)
+
+    def restart():
+        run.idle(1)
+        run.drive(1, 0, 0, NO_MARKS | FORCE_FRAME)
+
+    # line_rst_n in mid-traffic keeps the squelch
+    fids.append(run.frame(end=4700, spans=[(4500, 4700, LINE_RESET)]))
+    restart()
+    run.flags_read(run.at(fids[3], 4000))
+    run.flags_read(run.at(fids[3], 4600))
+
+    # a clear as the first request after a second line reset
+    fids.append(run.frame(end=3000, spans=[(2800, 3000, LINE_RESET)]))
+    restart()
+    run.flags_read(run.at(fids[4], 1000))
+    run.squelch(run.at(fids[4], 3000), 0)
+
+    # sys_rst_n in mid-traffic clears it; a FLAGS_READ offered during the reset is the first request
+    fids.append(run.frame(end=4040, spans=[(4000, 4040, SYS_RESET)]))
+    restart()
+    run.squelch(run.at(fids[5], 1500), 1)
+    run.flags_read(run.at(fids[5], 3800))
+    run.wait_responses(run.at(fids[5], 3800))
+    run.flags_read(run.at(fids[5], 4020))
+
+    # The entries start in LOP after the reset, so SPE-valid shows the squelch again only after
+    # the acquisition. A set offered during a second reset is the first request after it.
+    fids += [run.frame(end=QUIET) for _ in range(3)]
+    fids.append(run.frame(end=3640, spans=[(3600, 3640, SYS_RESET)]))
+    restart()
+    run.flags_read(run.at(fids[9], 3000))
+    run.wait_responses(run.at(fids[9], 3000))
+    run.squelch(run.at(fids[9], 3620), 1)
+    fids += [run.frame(end=QUIET) for _ in range(4)]
+    run.flags_read(run.at(fids[13], 1000))
+    return run
+
+
+RUNS = [workload, full_rate, concat, pointer_events, reset_line, reset_sys, alignment, config, swap_stopped, alarms,
+        squelch, squelch_resets]
 
 
 # WRITERS
@@ -901,6 +1001,8 @@ def write_run(run, folder, debug=None):
     # configuration script
     backpressure, gaps, seed = run.options
     lines = [f"# {GENERATED}", f"O {backpressure} {gaps} {seed}"]
+    if run.exact_squelch:
+        lines.append(f"SX {run.exact_squelch}")
     for item in run.script:
         if item[0] == "Q":
             r = block.responses[item[1]]
@@ -921,6 +1023,7 @@ def write_run(run, folder, debug=None):
     flags_of = TableFlags(block.tables)
     debug_lines = []
     words_total = 0
+    squelch = 0
     for segment in block.segments:
         required = len(segment.words) - segment.optional
         lines.append(f"SEG {required} {segment.optional}")
@@ -930,11 +1033,14 @@ def write_run(run, folder, debug=None):
         for k, e in enumerate(segment.words):
             frame_start = e.arrival - e.idx + m.DELAY
             pages = allowed.get(frame_start, (0,))
-            key = (e.fid, e.table, pages, e.idx // ROW_WORDS)
+            key = (e.fid, e.table, pages, e.idx // ROW_WORDS, e.squelch)
             if current is None or key != current["key"] or e.idx != current["next"] or k == required:
                 if current is not None:
                     lines.append(run_line(current))
                 current = {"first": e, "count": 0, "key": key, "pages": pages}
+                if e.squelch != squelch:
+                    squelch = e.squelch
+                    lines.append(f"SQ {2 if squelch is None else squelch}")
             current["count"] += 1
             current["next"] = e.idx + 1
             if e.idx % ROW_WORDS == 0:
@@ -1024,7 +1130,8 @@ def word_value(fid, idx, pointers):
 
 
 def debug_word(block, e, data, spe, j1, pages, optional):
-    out = [f"{e.fid} {e.idx} {e.arrival} t{e.table}" + (" optional" if optional else "")]
+    out = [f"{e.fid} {e.idx} {e.arrival} t{e.table}" + (" optional" if optional else "")
+           + {0: "", 1: " squelched", None: " squelch either"}[e.squelch]]
     for v in pages:
         sel = block.versions[v][e.idx % 12]
         lanes = [(data >> (8 * (15 - k))) & 0xFF for k in range(16)]

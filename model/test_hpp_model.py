@@ -550,5 +550,121 @@ class PathAlarms(unittest.TestCase):
         self.assertEqual(block.flags["LOP"].events, [])
 
 
+class Squelch(unittest.TestCase):
+    START = 36
+
+    def block(self, requests, frame=3000, tail=()):
+        """One unaligned stretch, then one frame of `frame` words from START, then tail commands."""
+        program = [("D", 8, 0, 0, m.LINE_RESET | m.SYS_RESET | m.NO_MARKS),
+                   ("D", 8, 0, 0, m.SYS_RESET | m.NO_MARKS), ("D", 20, 0, 0, m.NO_MARKS),
+                   ("D", frame, 1, 0, 0)] + list(tail)
+        pointers = {0: [0] * 192, 1: [0] * 192}
+        return m.Block(program, pointers, [dict(r) for r in requests]).run()
+
+    @staticmethod
+    def request(at, *words):
+        return {"at": at, "words": list(words)}
+
+    def test_op_7_is_squelch_and_8_to_15_stay_bad(self):
+        requests = [self.request(500, 0x70000001), self.request(520, 0x700000FE), self.request(540, 0x70000001, 0),
+                    self.request(560, 0x70000000, 1, 2), self.request(580, 0x00000001),
+                    self.request(600, 0x80000001), self.request(620, 0xF0000001)]
+        block = self.block(requests)
+        headers = [r["header"] for r in block.responses]
+        self.assertEqual(headers, [0x70000001, 0x700000FE, 0x72000001, 0x72000000, 0x01000001, 0x81000001,
+                                   0xF1000001])
+        self.assertFalse(any(r["data"] for r in block.responses))
+
+    def test_flags_read_bit_11(self):
+        read = self.request(0, m.FLAGS_READ << 28)
+        requests = [dict(read, at=400), self.request(420, 0x70000003), dict(read, at=440),
+                    self.request(460, 0x70000000, 0), dict(read, at=480), self.request(500, 0x700000FE),
+                    dict(read, at=520), self.request(540, 0x70000001, 1, 2), dict(read, at=560)]
+        block = self.block(requests)
+        reads = [r for r in block.responses if r["data"]]
+        self.assertTrue(all(r["mask"] & (1 << 11) for r in reads))
+        self.assertEqual([(r["a"] >> 11) & 1 for r in reads], [0, 1, 1, 0, 0])
+
+    def test_mapper_words_around_a_change(self):
+        block = self.block([self.request(1000, 0x70000001)])
+        r1 = block.responses[0]["r1"]
+        states = {e.arrival + m.DELAY: e.squelch for e in block.segments[0].words}
+        self.assertEqual(states[1000 - m.SQUELCH_LEAD - 1], 0)
+        self.assertIsNone(states[1000 - m.SQUELCH_LEAD])
+        self.assertIsNone(states[r1 + 2])
+        self.assertEqual(states[r1 + 3], 1)
+        self.assertEqual(block.squelch_at(2000), 1)
+
+    def test_wrong_length_changes_no_word(self):
+        block = self.block([self.request(1000, 0x70000001, 0), self.request(1100, 0x70000001, 1, 2)])
+        self.assertEqual({e.squelch for e in block.segments[0].words}, {0})
+
+    def test_line_reset_keeps_and_sys_reset_clears(self):
+        tail = [("D", 100, 0, 0, m.LINE_RESET | m.NO_MARKS), ("D", 200, 0, 0, m.NO_MARKS),
+                ("D", 40, 0, 0, m.SYS_RESET | m.NO_MARKS), ("D", 400, 0, 0, m.NO_MARKS)]
+        after = self.START + 1000
+        read = {"words": [m.FLAGS_READ << 28]}
+        requests = [self.request(500, 0x70000001), dict(read, at=after + 50), dict(read, at=after + 150),
+                    dict(read, at=after + 310)]
+        block = self.block(requests, frame=1000, tail=tail)
+        self.assertEqual([(r["a"] >> 11) & 1 for r in block.responses[1:]], [1, 1, 0])
+        self.assertEqual(block.squelch_at(after + 200), 1)
+        self.assertEqual(block.squelch_at(after + 310), 0)
+
+    def test_first_request_after_sys_reset(self):
+        tail = [("D", 40, 0, 0, m.SYS_RESET | m.NO_MARKS), ("D", 400, 0, 0, m.NO_MARKS)]
+        reset = self.START + 1000
+        requests = [self.request(500, 0x70000001), self.request(reset + 20, 0x70000001),
+                    {"at": reset + 20, "words": [m.FLAGS_READ << 28]}]
+        block = self.block(requests, frame=1000, tail=tail)
+        self.assertEqual(block.responses[1]["header"], 0x70000001)
+        self.assertEqual((block.responses[2]["a"] >> 11) & 1, 1)
+        self.assertEqual(block.squelch_at(reset - m.SQUELCH_LEAD - 1), 1)
+        self.assertIsNone(block.squelch_at(reset + 40))
+        self.assertEqual(block.squelch_at(reset + 420), 1)
+
+    def test_change_across_sys_reset_is_refused(self):
+        tail = [("D", 40, 0, 0, m.SYS_RESET | m.NO_MARKS), ("D", 400, 0, 0, m.NO_MARKS)]
+        with self.assertRaises(m.ModelError):
+            self.block([self.request(self.START + 990, 0x70000001)], frame=1000, tail=tail)
+
+
+class SquelchRun(unittest.TestCase):
+    """Responses and mapper words of the squelch run."""
+
+    @classmethod
+    def setUpClass(cls):
+        from make_cases import squelch
+        run = squelch()
+        run.finish()
+        cls.block = m.Block(run.program, run.pointers, run.requests).run()
+
+    def test_statuses(self):
+        squelches = [r for r in self.block.responses if r["words"][0] >> 28 == m.SQUELCH]
+        statuses = [(len(r["words"]), (r["header"] >> 24) & 0xF) for r in squelches]
+        self.assertEqual(statuses, [(1, m.OK), (2, m.BAD_LENGTH), (1, m.OK), (3, m.BAD_LENGTH)] + [(1, m.OK)] * 6)
+
+    def test_flags_reads(self):
+        reads = [r["a"] for r in self.block.responses if r["note"].startswith("flags") and r["data"]]
+        self.assertEqual([(a >> 11) & 1 for a in reads], [1, 0, 0, 1, 1, 1, 1, 0, 0])
+
+        # the read after the set that meets a pending swap sees both
+        pending = reads[6]
+        self.assertEqual((pending >> 8) & 1, 1)
+
+    def test_each_change_reaches_the_mapper(self):
+        states = [e.squelch for segment in self.block.segments for e in segment.words]
+        settled = [s for k, s in enumerate(states) if s is not None and (k == 0 or states[k - 1] != s)]
+        self.assertEqual(settled, [0, 1, 0, 1, 0, 1, 0])
+
+    def test_set_and_clear_back_to_back(self):
+        squelches = [r for r in self.block.responses if r["words"] in ([0x70000001], [0x70000000])]
+        pair = [(a, b) for a, b in zip(squelches, squelches[1:]) if a["at"] == b["at"]]
+        self.assertEqual(len(pair), 1)
+        first, second = pair[0]
+        self.assertIsNone(self.block.squelch_at(first["at"] + 10))
+        self.assertEqual(self.block.squelch_at(second["r1"] + 3), 0)
+
+
 if __name__ == "__main__":
     unittest.main()

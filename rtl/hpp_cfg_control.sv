@@ -37,7 +37,9 @@ module hpp_cfg_control (
   input  logic        pass_ais,
   input  logic [7:0]  pass_last,
   input  logic [7:0]  pass_max,
-  output logic        pass_max_clear
+  output logic        pass_max_clear,
+  // mapper
+  output logic        squelch
 );
 
   localparam logic [3:0] OP_MAP_WRITE = 4'd1;
@@ -46,6 +48,7 @@ module hpp_cfg_control (
   localparam logic [3:0] OP_STATUS_READ = 4'd4;
   localparam logic [3:0] OP_FLAGS_READ = 4'd5;
   localparam logic [3:0] OP_FLAGS_CLEAR = 4'd6;
+  localparam logic [3:0] OP_SQUELCH = 4'd7;
 
   localparam logic [2:0] ST_OK = 3'd0;
   localparam logic [2:0] ST_BAD_OP = 3'd1;
@@ -134,7 +137,7 @@ module hpp_cfg_control (
 
   // STATUS
 
-  assign op_bad = (op == 4'd0) | (op > OP_FLAGS_CLEAR);
+  assign op_bad = (op == 4'd0) | (op > OP_SQUELCH);
   assign length_bad = (op == OP_MAP_WRITE) ? (extra != 2'd2) : (extra != 2'd0);
   assign index_bad = (op == OP_MAP_WRITE) ? (index > 8'd11) : (((op == OP_COUNT_READ) | (op == OP_STATUS_READ)) & (index > 8'd191));
   assign busy = ((op == OP_MAP_WRITE) | (op == OP_SWAP)) & swap_pending;
@@ -215,6 +218,14 @@ module hpp_cfg_control (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      squelch <= 1'b0;
+    end else if (command_ok & (op == OP_SQUELCH)) begin
+      squelch <= index[0];
+    end
+  end
+
   assign map_position = index[3:0];
   assign status_slot = index;
   assign count_slot = index;
@@ -252,7 +263,7 @@ module hpp_cfg_control (
     end
   end
 
-  assign flags_word = {pass_last, pass_max, 5'd0, active_page, aligned, swap_pending, 2'd0, ais, lop, 1'b0, abort, drop, loa};
+  assign flags_word = {pass_last, pass_max, 4'd0, squelch, active_page, aligned, swap_pending, 2'd0, ais, lop, 1'b0, abort, drop, loa};
 
   // RESPONSE
 

@@ -9,6 +9,7 @@ module hpp_crossbar (
   input  logic         out_valid,
   input  logic         out_frame,
   input  logic         out_row,
+  input  logic         squelch,        // map_spe and map_j1 held at 0
   output logic         map_valid,
   output logic [127:0] map_data,
   output logic [15:0]  map_spe,
@@ -55,8 +56,8 @@ module hpp_crossbar (
     end else begin
       map_valid <= out_valid;
       map_data <= out_valid ? cross_data : '0;
-      map_spe <= out_valid ? cross_spe : '0;
-      map_j1 <= out_valid ? cross_j1 : '0;
+      map_spe <= out_valid ? cross_spe & ~{16{squelch}} : '0;
+      map_j1 <= out_valid ? cross_j1 & ~{16{squelch}} : '0;
       map_frame <= out_frame;
       map_row <= out_row;
     end

@@ -105,6 +105,7 @@ module marietta_hpp #(
   logic [7:0]    pass_last;
   logic [7:0]    pass_max;
   logic          pass_max_clear;
+  logic          squelch;
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;
@@ -269,6 +270,7 @@ module marietta_hpp #(
     .out_valid   (out_valid),
     .out_frame   (out_frame),
     .out_row     (out_row),
+    .squelch     (squelch),
     .map_valid   (map_valid),
     .map_data    (map_data),
     .map_spe     (map_spe),
@@ -329,7 +331,8 @@ module marietta_hpp #(
     .pass_ais        (pass_ais),
     .pass_last       (pass_last),
     .pass_max        (pass_max),
-    .pass_max_clear  (pass_max_clear)
+    .pass_max_clear  (pass_max_clear),
+    .squelch         (squelch)
   );
 
   hpp_cfg_response u_cfg_response (

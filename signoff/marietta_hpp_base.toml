@@ -27,3 +27,24 @@ fails = "bench"
 name = "ais_c_missing"
 patch = "tests/faults/ais_c_missing.patch"
 fails = "bench"
+
+# Each rule of the squelch has a fault of its own.
+[[fault]]
+name = "lane_ungated"
+patch = "tests/faults/lane_ungated.patch"
+fails = "bench"
+
+[[fault]]
+name = "j1_ungated"
+patch = "tests/faults/j1_ungated.patch"
+fails = "bench"
+
+[[fault]]
+name = "squelch_not_reset"
+patch = "tests/faults/squelch_not_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "flags_bit12"
+patch = "tests/faults/flags_bit12.patch"
+fails = "bench"

@@ -1,9 +1,9 @@
 # Marietta-HPP sign-off: what every level shares. The release layout is
-# signed off as marietta_hpp (140 MHz) and marietta_hpp_155 (155.52 MHz),
-# and its metal-only ECO as marietta_hpp_eco and marietta_hpp_eco_155. Each
-# level's file includes its grade's limits, this file, and the files and
+# signed off as marietta_hpp (140 MHz) and marietta_hpp_155 (155.52 MHz).
+# Each level's file includes its grade's limits, this file, and the files and
 # faults of its layout, and names its design file and its modes with the
-# system period.
+# system period. A metal-only ECO adds levels of its own that include this
+# file beside a [frozen] table.
 patience = 3
 
 [vars]

@@ -33,7 +33,7 @@ step model python3 -m unittest discover -s model -p "test_*.py"
 cases_check() {
     rm -rf "$LOGS/cases"
     python3 model/make_cases.py --out "$LOGS/cases" &&
-        diff -r -x floorplan_bad -x spares_bad -x frozen_bad -x checks_bad -x equivalence_bad "$LOGS/cases" tests/cases
+        diff -r -x floorplan_bad -x spares_bad -x checks_bad -x equivalence_bad "$LOGS/cases" tests/cases
 }
 step cases cases_check
 
@@ -45,21 +45,6 @@ step function signoff run signoff/marietta_hpp.toml --only lock,design,bench,cov
 step design_155 python3 signoff/make_design_155.py --check
 step function_155 signoff run signoff/marietta_hpp_155.toml --only lock,design,bench -j "$NUM_CORES" \
     --out "$BUILD_DIR/signoff/ci_function_155"
-
-# RELEASE 2.3 ECO SOURCES
-# The patches apply to a copy, whose model passes its tests and writes the
-# cases again. Those differ from the release's only where op 7 matters.
-step eco_source make eco-source BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
-step eco_model bash -c "cd '$BUILD_DIR/eco/source' && python3 -m unittest discover -s model -p 'test_*.py'"
-eco_cases_check() {
-    local copy=$BUILD_DIR/eco/source/tests/cases
-    diff -rq -x floorplan_bad -x spares_bad -x frozen_bad -x checks_bad -x equivalence_bad tests/cases "$copy" |
-        sed -e "s#^Only in $copy: #new #" -e "s#^Files tests/cases/\([^ ]*\) and .* differ#changed \1#" |
-        diff eco/cases_changed.txt -
-}
-step eco_cases eco_cases_check
-step eco_function_155 signoff run signoff/marietta_hpp_eco_155.toml --only lock,design,bench,coverage,mutants \
-    -j "$NUM_CORES" --out "$BUILD_DIR/signoff/ci_eco_function_155"
 
 # FLOW THROUGH PLACEMENT AND EQUIVALENCE
 step flow make place BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"

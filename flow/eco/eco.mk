@@ -5,7 +5,8 @@
 # read. The cases are generated again from the patched model, and the copy is
 # synthesized on its own. The ECO stage then makes the change from the
 # release's spare cells, following a hand-written edit list. Release 1.1 was
-# a functional ECO with new cells; release 2.3 is the first made from spares.
+# a functional ECO with new cells, and release 2.3 was made from spares
+# (its patches and edit list stand at that release's commit).
 ECO_PATCH_DIR ?= eco
 ECO_DIR = $(BUILD)/eco
 ECO_SOURCE = $(ECO_DIR)/source
@@ -75,7 +76,7 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sum $(STAMPS)/eco_source.done $(ST
 # as a variant of the flow beside the release. The changed registers are
 # found by comparing the two syntheses, as a check of the list.
 ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
-ECO_EDITS = eco/squelch.edits
+ECO_EDITS ?= $(ECO_PATCH_DIR)/spares.edits
 ECO_LAYOUT_INPUTS = $(ECO_EDITS) flow/eco/cone_patch.py flow/eco/spare_eco.tcl flow/spares/spares.tcl \
 	flow/scan/scan_common.tcl checks/netlist.py tools/eco_route.tcl \
 	$(STAMPS)/final.sum $(STAMPS)/eco_synth.sum

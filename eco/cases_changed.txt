@@ -1,3 +1,0 @@
-changed config/cfg.txt
-new squelch
-new squelch_resets
