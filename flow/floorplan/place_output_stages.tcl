@@ -139,7 +139,7 @@ proc output_reach_within { register allowed } {
 proc output_load_cells { register } {
   set cells [dict create]
   set nets [lmap pin [output_signal_pins $register output] { $pin getNet }]
-  for { set depth 0 } { $depth < 4 && [llength $nets] } { incr depth } {
+  for { set depth 0 } { $depth < 8 && [llength $nets] } { incr depth } {
     set next {}
     foreach net $nets {
       if { $net eq "NULL" } {
