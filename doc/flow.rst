@@ -331,7 +331,8 @@ them on the metal and via layers alone, as release 2.3 did (run s14). These are 
   final layout's spares against the placed ones. Scripts that walk every register skip the idle spares
   (``spare_is_idle`` in ``flow/spares/spares.tcl``) and print how many.
 - The change. Patch the sources in ``eco/`` as for a functional ECO, and write an edit list against the
-  release's final netlist in the spare mix's cell types (``eco/squelch.edits`` is the example). Name release
+  release's final netlist in the spare mix's cell types (release 2.3's ``eco/squelch.edits``, at commit 05bbe62,
+  is the example). Name release
   nets by a pin of a register or a cell that drives or reads them, since synthesis and repair name the
   nets. The stage checks that the list moves exactly the register inputs that synthesis of the patched
   sources changed.
@@ -345,7 +346,8 @@ them on the metal and via layers alone, as release 2.3 did (run s14). These are 
 - Sign-off. A level for each grade includes its locked limits, reads the patched copy and the resynthesized
   netlist, and holds the layout to the release's with a ``[frozen]`` table: ``base_layers``, ``pins``,
   ``pin_order``, ``outline`` and ``ports`` kept, the supply grid's layers held by ``layers``, and goals of
-  zero cells added, removed, moved and resized. ``tests/cases/frozen_bad`` shows the table failing.
+  zero cells added, removed, moved and resized. Release 2.3's planted case
+  ``tests/cases/frozen_bad`` (commit 05bbe62) showed the table failing.
 
 Two grades from one layout
 --------------------------

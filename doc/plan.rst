@@ -486,7 +486,7 @@ layout: a hand-written edit list of 59 gates in the spare mix's types (19 in the
 response, 8 buffers and 32 gates along the south band), each taken from the nearest free spare, with no cell
 added, removed, moved or resized. The squelch reaches the sixteen lanes over about 3.5 mm through a spare
 buffer for every two lanes. The RTL, model and bench changes are patches in ``eco/``, so release 2.2 still
-rebuilds from the sources. The run record of release 2.3 gives the edit list's figures and the timing of
+rebuilds from the sources at its commit. Release 3.0 takes them into the sources. The run record of release 2.3 gives the edit list's figures and the timing of
 the squelch paths at both grades.
 
 Figures the testbench reports

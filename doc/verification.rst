@@ -353,7 +353,7 @@ Release 2.3: SQUELCH
 --------------------
 
 Release 2.3 adds SQUELCH (op 7) and bit 11 of FLAGS_READ. As for release 1.1, the change is verified on a
-patched copy of the sources (``eco/``): the model and bench patches were written from the changed
+patched copy of the sources (``eco/`` at commit 05bbe62, taken into the sources by release 3.0): the model and bench patches were written from the changed
 specification by an engineer who did not write the RTL patch. The patched model regenerates every case.
 The ten release cases come out unchanged but ``config``, whose example of op 7 as BAD_OP became a two-word
 SQUELCH that must answer BAD_LENGTH; CI compares the regenerated cases with the committed ones against
@@ -403,7 +403,7 @@ release's draw, listed under Coverage and mutants above, and none in the new lin
 RTL, and sign-off's equiv and rtl checks compare the ECO's final netlist with the resynthesized netlist and
 the patched RTL; the used spare flop stands where synthesis has ``u_cfg_control.squelch``. The scan shift
 check simulates every chain of the ECO layout, the squelch flop's chain included. The planted frozen case
-(``tests/cases/frozen_bad``), run by ``make signoff``, moves a cell of the ECO's layout by one site and
+(``tests/cases/frozen_bad``), run by ``make signoff`` at that commit, moves a cell of the ECO's layout by one site and
 shortens a TopMetal1 stripe by 10 um; sign-off's frozen check must fail exactly ``base_layers`` and
 ``layer/TopMetal1``.
 

@@ -4,8 +4,7 @@ Marietta-HPP is the STS-192 receive path processor of our 10G multi-service SONE
 descrambled STS-192 from the line-overhead block as a 128-bit byte-interleaved bus at 77.76 MHz, interprets
 the pointers of all 192 STS-1 slots with arbitrary STS-Nc concatenation, and hands every byte to the mapper
 with SPE-valid and J1 flags, reordered by a programmable slot map. A 32-bit request and response stream
-writes the maps, reads status and justification counts, and from release 2.3 squelches the mapper's path
-flags. It is one flat block, `marietta_hpp`, in IHP SG13G2, with about 41,000 logic cells, 141 islands of
+writes the maps, reads status and justification counts, and squelches the mapper's path flags. It is one flat block, `marietta_hpp`, in IHP SG13G2, with about 41,000 logic cells, 141 islands of
 spare cells and ten SRAM macros. One layout is signed off at two grades of the system clock: 140 MHz, and
 155.52 MHz (twice the line rate, for a chip that derives its system clock from the line reference).
 
@@ -18,6 +17,11 @@ mapper port registers fenced under their pins (orange), the two clock trunks wit
 the 59 spare cells that release 2.3's SQUELCH uses (magenta).
 
 ## Status
+
+Release 3.0 is in progress on this branch. Its sources are release 2.3's function with SQUELCH rolled in:
+the RTL, model, bench and cases that release 2.3's patches made, equal to the locked bench and cases. Its
+power recovery follows, and nothing of release 3.0 is signed off yet. The figures below are those of the
+last signed-off releases.
 
 Releases 2.2 and 2.3 are signed off at both grades. `make signoff` from an empty build folder on a clean clone
 at commit 05bbe62 (run s14) builds release 2.2, makes release 2.3 on its final database as a metal-only ECO,
@@ -71,10 +75,11 @@ Release 2.3 is release 2.2's layout with the SQUELCH command: op 7 of the config
 specification gives the timing). It is a metal-only ECO, signed off on run s14 at commit 05bbe62 as
 `marietta_hpp_eco_155` and `marietta_hpp_eco`; its record is `runs/s14_release_2_3.rst`.
 
-- The RTL, model, bench and case changes are patches in `eco/`, applied by make to a copy, so release 2.2
-  rebuilds from the sources. The patched bench adds the runs `squelch` and `squelch_resets`, and four
-  planted faults of the squelch are faults of both ECO levels.
-- A hand-written edit list of 59 gates (`eco/squelch.edits`) takes each gate from the nearest idle spare
+- At 05bbe62 the RTL, model, bench and case changes are patches in `eco/`, applied by make to a copy, so
+  release 2.2 rebuilds from the sources. The patched bench adds the runs `squelch` and `squelch_resets`,
+  and four planted faults of the squelch are faults of both ECO levels. Release 3.0 takes these changes
+  into its sources, and its four squelch faults are faults of both levels.
+- A hand-written edit list of 59 gates (`eco/squelch.edits` at 05bbe62) takes each gate from the nearest idle spare
   of its type: 19 in the configuration control and response, and 8 buffers and 32 and2 along the south
   band. The squelch flop takes its clock, reset and scan enable from leaves with room and joins a system
   chain. Only the changed nets are routed again, with every cell held.
@@ -107,9 +112,11 @@ Releases, each rebuilt from a clean checkout of its commit with an empty `build/
 | 1.1 | 65e3400 | s10 | `make signoff`, which builds release 1.0 and the ECO on its database and signs off both |
 | 1.0 | 600b5ce | s9 | `make signoff`, then `make handoff` |
 
-The commits after 05bbe62 change the hand-off's Makefile rules (5b7cfae: the views of either release), CI
-and its planted cases, the tools' notes, documents, run records and the record of figures; none touches
-the sources, constraints, flow or ECO stage, so a build at a later commit gives the same layouts.
+The commits from 05bbe62 to 50a0d44 change the hand-off's Makefile rules (5b7cfae: the views of either
+release), CI and its planted cases, the tools' notes, documents, run records and the record of figures;
+none touches the sources, constraints, flow or ECO stage, so a build at any of them gives the same layouts.
+The commits after 50a0d44 hold release 3.0, whose sources include the squelch, so releases 2.2 and 2.3 are
+rebuilt at 05bbe62 only.
 
 The pending row:
 
@@ -126,9 +133,8 @@ attempt to hold those layers failed and no other was made.
 The design needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the tools that
 `tools/README.rst` lists: synthesis, the router, the simulator and the equivalence checker, with Verilator,
 Yosys, OpenROAD, KLayout and ImageMagick. Sign-off is the installed `signoff` command, configured in
-`signoff/` for four levels: `marietta_hpp` (140 MHz) and `marietta_hpp_155` (155.52 MHz) for the release
-layout, and `marietta_hpp_eco` and `marietta_hpp_eco_155` for its metal-only ECO, which share
-`signoff/marietta_hpp_common.toml`; only its SIGNOFF PASS counts as signed off.
+`signoff/` for two levels of one layout, `marietta_hpp` (140 MHz) and `marietta_hpp_155` (155.52 MHz), which
+share `signoff/marietta_hpp_common.toml`; only its SIGNOFF PASS counts as signed off.
 
 The test command is
 
@@ -136,10 +142,7 @@ The test command is
 
 which runs the model's own checks, regenerates the test cases and compares them with the committed ones, runs
 sign-off's lock, design, bench, coverage and mutant checks at 140 MHz, checks that the 155.52 MHz design file
-is what its generator writes and runs that level's lock, design and bench checks, applies the ECO's patches
-to a copy, runs the patched model's checks, compares the copy's cases with the committed ones (only the
-cases that op 7 changes may differ) and runs the ECO level's lock, design, bench, coverage and mutant checks
-at 155.52 MHz, runs the flow through placement at 6.430 ns, proves the placed netlist equal to the RTL and
+is what its generator writes and runs that level's lock, design and bench checks, runs the flow through placement at 6.430 ns, proves the placed netlist equal to the RTL and
 shows that proof failing on a netlist with one gate changed, runs sign-off's early check on the placed DEF at
 both grades, and holds the placed design to the floorplan, spare, scan and output-driver targets (and shows
 that check failing on a deliberately bad layout and on planted spare faults). It prints a line for each
@@ -154,11 +157,9 @@ step and the totals.
 | `make cts`, `make grt`, `make route` | clock trees, global and detailed routing |
 | `make eco` | the ECO stage: repair on extracted wires, with its own database and report |
 | `make final` | fill, final DEF, netlist, GDS, stage timing reports, the overview picture, the spare check of the final layout, and the mapper, scan-enable, reset tree and output driver reports |
-| `make eco-source`, `make eco-synth` | the sources patched by `eco/` in a copy, and its synthesis |
-| `make eco-layout` | release 2.3: the edit list `eco/squelch.edits` made from release 2.2's spares on its final database, its report, timing reports and pictures |
-| `make eco-equivalence` | the proof that the ECO's routed netlist equals the patched RTL |
-| `make signoff` | both layouts to GDS, the sign-off command at both grades on each, the own checks in `checks/` on each layout's 155.52 MHz level, and the planted frozen case |
-| `make handoff` | release 2.3's GDS, LEF, netlist, SPEF, and for `func` at each grade and `shift`: SDC, Liberty for each corner and the top's constraints, each checked against its source and its grade's periods, the abstract against release 1.1's, and every output's driver; `HANDOFF_VARIANT=base` gives release 2.2's |
+| `make eco-source`, `make eco-synth`, `make eco-layout`, `make eco-equivalence` | a later metal-only ECO: the sources patched by `eco/` in a copy and its synthesis, the edit list made from the release's spares on its final database, and the proof that the ECO's routed netlist equals the patched RTL (`flow/eco/eco.mk`; no change is pending) |
+| `make signoff` | the layout to GDS, the sign-off command at both grades, and the own checks in `checks/` on its 155.52 MHz level |
+| `make handoff` | the release's GDS, LEF, netlist, SPEF, and for `func` at each grade and `shift`: SDC, Liberty for each corner and the top's constraints, each checked against its source and its grade's periods, the abstract against release 1.1's, and every output's driver; `HANDOFF_VARIANT=eco` gives a metal-only ECO's |
 | `make handoff-faults` | the hand-off checks on planted bad views |
 | `make equivalence` | proofs that the placed and the synthesized netlists equal the RTL |
 
@@ -169,13 +170,12 @@ step and the totals.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/`, `tests/` | top-level testbench, its generated stimulus and expected files, the planted faults of the path alarm flags, and the planted bad inputs of the checks |
+| `tb/`, `tests/` | top-level testbench, its generated stimulus and expected files, the planted faults of the path alarm flags and the squelch, and the planted bad inputs of the checks |
 | `model/` | reference model and the generator of the test cases |
-| `eco/` | release 2.3: the patches of the RTL, the model and the bench, the planted faults of the squelch, the edit list, and the list of cases that the patches change |
 | `constraints/` | timing constraints for the flow and the `func` and `shift` modes, at either grade |
 | `flow/` | technology set-up, floorplan, spare islands, power grid, scan and reset trees, stage settings, ECO stages and hand-off |
 | `tools/` | the tool-specific scripts and their versions |
-| `signoff/` | sign-off configuration of the four levels, the specification's locked limits, the generator of the 155.52 MHz design files, and the pending list |
+| `signoff/` | sign-off configuration of the two levels, the specification's locked limits, the generator of the 155.52 MHz design files, and the pending list |
 | `checks/` | the project's own sign-off checks: scan shift, four-state reset, clock tree, cell lists, utilization, current density, RC and stage-margin correlation |
 | `doc/` | plan, interface specification, design review, verification, integration notes, flow notes for later blocks |
 | `runs/` | the table of runs and a record of each run that decided something |
