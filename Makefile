@@ -236,12 +236,17 @@ $(REPORTS_DIR)/final_timing_%.txt: $(STAMPS)/final.done flow/scripts/stage_timin
 	$(call stage_timing,final,$*)
 
 # Spares of the finished layout: each one placed is still there, fixed and
-# unmoved, and the islands keep their mix, ties and reach.
-$(REPORTS_DIR)/final_spares.txt: $(STAMPS)/final.done flow/check_floorplan.py flow/spares/island.tsv
+# unmoved, the islands keep their mix, ties and reach, and each has a clock
+# leaf with a free load. The planted case shows the leaf rule failing.
+$(REPORTS_DIR)/final_spares.txt: $(STAMPS)/final.done flow/check_floorplan.py flow/spares/island.tsv \
+		$(wildcard tests/cases/spare_clock_bad/*)
 	$(FLOW_MAKE) vars > /dev/null
-	$(PYTHON) flow/check_floorplan.py --def $(RESULTS_DIR)/6_final.def --final $(RESULTS_DIR)/3_place.def \
+	$(PYTHON) flow/check_floorplan.py --def $(RESULTS_DIR)/6_final.def --final $(RESULTS_DIR)/3_place.def --spare-clock \
 		--settings $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN_NAME)/base/vars.sh > $@.log 2>&1 \
 		|| { cat $@.log; exit 1; }
+	$(MAKE) --no-print-directory -C tests/cases/spare_clock_bad check BUILD=$(BUILD)/spare_clock_bad \
+		RESULTS=$(RESULTS_DIR) SETTINGS=$(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN_NAME)/base/vars.sh >> $@.log 2>&1 \
+		|| { tail -n 20 $@.log; exit 1; }
 	mv $@.log $@
 	cat $@
 

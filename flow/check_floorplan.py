@@ -55,6 +55,12 @@ SPARE_PORT_REACH = 100.0
 SPARE_RASTER = 10.0
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 TIE_FANOUT = 8
+# A spare flop takes its clock from a leaf of SPARE_CLOCK_PORT that no clock gate is
+# above and that drives only flops, below the fanout limit, with a pin of that leaf
+# within SPARE_CLOCK_REACH of the island's centre (Manhattan, um).
+SPARE_CLOCK_PORT = "sys_clk"
+SPARE_CLOCK_REACH = 150.0
+CLOCK_FANOUT = 8
 SEQUENTIAL = ("flop", "scan_flop", "latch", "clock_gate")
 
 # Expected edge of each port, by name
@@ -401,12 +407,14 @@ class Netlist:
         return None
 
     def idle_spare(self, inst):
-        """A spare whose every input a tie cell holds."""
+        """A spare whose every input but a flop's clock a tie cell holds."""
         if not inst.startswith(SPARE_PREFIX):
             return False
         if TIE.match(self.design["components"][inst]["master"]):
             return True
         for pin in self.signal_inputs(inst):
+            if pin == "CLK":
+                continue
             driver = self.net_driver.get(self.pin_net.get((inst, pin)))
             if driver is None or driver[0] != "inst" or not TIE.match(self.design["components"][driver[1]]["master"]):
                 return False
@@ -1088,11 +1096,9 @@ def read_spare_mix():
     return mix
 
 
-def check_spares(design, masters, netlist, plan, report, placed_design=None):
-    mix = read_spare_mix()
-    components = design["components"]
+def spare_islands(design, report):
     islands = defaultdict(list)
-    for name in components:
+    for name in design["components"]:
         if not name.startswith(SPARE_PREFIX):
             continue
         match = SPARE_ISLAND.match(name)
@@ -1100,6 +1106,74 @@ def check_spares(design, masters, netlist, plan, report, placed_design=None):
             report.fail("spare names", f"{name} carries no island number")
             continue
         islands[int(match.group(1))].append(name)
+    return islands
+
+
+def island_centres(design, masters, islands):
+    components = design["components"]
+    centres = {}
+    for island, names in sorted(islands.items()):
+        boxes = [placed_box(components[n], masters[components[n]["master"]])[0] for n in names
+                 if components[n]["x"] is not None]
+        if boxes:
+            centres[island] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                               (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    return centres
+
+
+def check_spare_clock(design, masters, kinds, netlist, report):
+    components = design["components"]
+
+    def centre(inst):
+        box = placed_box(components[inst], masters[components[inst]["master"]])[0]
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    def ungated_root(net):
+        for _ in range(64):
+            driver = netlist.net_driver.get(net)
+            if driver is None:
+                return None
+            kind, name = driver
+            if kind == "port":
+                return name
+            inputs = netlist.signal_inputs(name)
+            if len(inputs) != 1 or "GCLK" in masters[components[name]["master"]]["pins"]:
+                return None
+            net = netlist.pin_net.get((name, inputs[0]))
+        return None
+
+    # LEAVES WITH ROOM
+    leaves = []
+    for net, (kind, driver) in netlist.net_driver.items():
+        loads = netlist.net_loads[net]
+        if kind != "inst" or not loads or len(loads) >= CLOCK_FANOUT:
+            continue
+        if not all(kinds.get(components[inst]["master"]) in ("flop", "scan_flop") and pin == "CLK"
+                   for inst, pin in loads):
+            continue
+        if ungated_root(net) != SPARE_CLOCK_PORT:
+            continue
+        leaves.append((net, [centre(driver)] + [centre(inst) for inst, _ in loads]))
+
+    islands = spare_islands(design, report)
+    centres = island_centres(design, masters, islands)
+    farthest = 0.0
+    for island, (x, y) in sorted(centres.items()):
+        distance = min((abs(px - x) + abs(py - y) for _, points in leaves for px, py in points), default=None)
+        if distance is None or distance > SPARE_CLOCK_REACH + 1e-3:
+            shown = "none" if distance is None else f"the nearest at {distance:.0f} um"
+            report.fail("spare clock", f"island {island} has no ungated flop-only {SPARE_CLOCK_PORT} leaf with a "
+                                       f"free load within {SPARE_CLOCK_REACH:.0f} um ({shown})")
+        else:
+            farthest = max(farthest, distance)
+    report.note(f"{len(leaves)} ungated flop-only {SPARE_CLOCK_PORT} leaves with a free load; every island within "
+                f"{farthest:.0f} um of one where it has one")
+
+
+def check_spares(design, masters, netlist, plan, report, placed_design=None):
+    mix = read_spare_mix()
+    components = design["components"]
+    islands = spare_islands(design, report)
     spares = [name for names in islands.values() for name in names]
     if not spares:
         report.fail("spare count", "the layout has no spare cells")
@@ -1134,13 +1208,7 @@ def check_spares(design, masters, netlist, plan, report, placed_design=None):
                 report.fail("spare outputs", f"idle spare {name} drives {net}")
 
     # REACH
-    centres = []
-    for island, names in sorted(islands.items()):
-        boxes = [placed_box(components[n], masters[components[n]["master"]])[0] for n in names
-                 if components[n]["x"] is not None]
-        if boxes:
-            centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
-                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    centres = list(island_centres(design, masters, islands).values())
 
     def nearest(x, y):
         return min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
@@ -1237,6 +1305,8 @@ def main():
                         help="allowed distance of the utilization from its target")
     parser.add_argument("--final", metavar="PLACED_DEF",
                         help="check only the spares of a finished layout, against those of the placed DEF")
+    parser.add_argument("--spare-clock", action="store_true",
+                        help="with --final, also the clock leaves that the spare flops can take")
     args = parser.parse_args()
 
     report = Report()
@@ -1261,7 +1331,10 @@ def main():
             die(f"no LEF for {component['master']} ({name})")
 
     if args.final:
-        check_spares(design, masters, Netlist(design, masters), plan, report, read_def(args.final))
+        netlist = Netlist(design, masters)
+        check_spares(design, masters, netlist, plan, report, read_def(args.final))
+        if args.spare_clock:
+            check_spare_clock(design, masters, kinds, netlist, report)
         sys.exit(report.finish())
 
     check_layers(design, layers, report)

@@ -1,7 +1,12 @@
+# SPARE CLOCK LEAVES
+source [file join [file dirname [info script]] .. spares spares.tcl]
+source [file join [file dirname [info script]] spare_clock.tcl]
+
 # TAPS
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # CONSTRAINTS AFTER THE TREE
 # The SDC measures the mean register arrival for the port budgets once the

@@ -80,6 +80,21 @@ proc trunk::has_taps {level index} {
   return 0
 }
 
+# Nets behind clock gates below a net, at every depth, each with its depth
+proc trunk::gated_below {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![passes_clock [$iterm getInst]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found [list [[$output getNet] getName] $depth]
+        lappend found {*}[gated_below [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 # A branch node: a buffer at the middle of its span of slices, which drives
 # the two halves below it, so that every tap sits behind the same number of
 # buffers and about the same length of wire. The last level is the tap
@@ -120,24 +135,17 @@ proc trunk::build {clock} {
 
   # SINKS BY SLICE
   # Every load of the clock port is a sink of the trunk. The nets behind clock
-  # gates go to the tree builder as well, which leaves them without a tree
-  # otherwise.
+  # gates go to the tree builder as well, at every depth, since it leaves an
+  # unlisted net without a tree.
   set by_region [dict create]
-  set gated {}
   foreach iterm [$root getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
     lassign [location $inst] x y
     set region [expr {min($region_count - 1, max(0, int(($x - $core_left) / $core_width * $region_count)))}]
     dict lappend by_region $region [list $iterm $x $y]
-    if {[passes_clock $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend gated [[$output getNet] getName]
-        }
-      }
-    }
   }
+  set gated [gated_below $root 1]
   if {![dict size $by_region]} {
     error "trunk: $name has no sinks"
   }
@@ -201,6 +209,7 @@ foreach clock [all_clocks] {
   lappend tap_nets {*}$taps
   lappend gated_nets {*}$gated
 }
+set gated_depths [lsort -integer -decreasing -unique [lmap entry $gated_nets { lindex $entry 1 }]]
 
 # LEGALIZE
 # Trunk buffers that land on a macro or its halo move to the nearest free
@@ -210,15 +219,20 @@ detailed_placement
 foreach inst $trunk::cells {
   set_dont_touch [get_cells [$inst getName]]
 }
-puts "trunk: [llength $trunk::cells] trunk buffers, [llength $tap_nets] taps, [llength $gated_nets] gated nets"
+puts "trunk: [llength $trunk::cells] trunk buffers, [llength $tap_nets] taps, [llength $gated_nets] gated nets at depths [lsort -integer $gated_depths]"
 
 # GATED TREES
 # The tree builder's root buffers keep to the fanout limit only when the
-# design states it. The trees behind the clock gates are built first, so that
-# the builder knows the time behind each gate when it balances the taps'
-# trees. Built in one call, the gated sinks came 0.6 ns after the others.
+# design states it. The trees behind the clock gates are built first, the
+# deepest first, so that the builder knows the time behind each gate when it
+# balances the trees above it. Built in one call, the gated sinks came 0.6 ns
+# after the others.
 set_max_fanout 8 [current_design]
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+foreach depth $gated_depths {
+  set nets [lmap entry $gated_nets { expr {[lindex $entry 1] == $depth ? [lindex $entry 0] : [continue]} }]
+  puts "trunk: building [llength $nets] gated nets at depth $depth"
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $nets
+}
 
 # The flow's own call then builds the taps' trees alone.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tap_nets]]

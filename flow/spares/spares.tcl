@@ -1,7 +1,9 @@
 # SPARE CELLS
 # Every spare's instance name starts with the prefix. A spare is idle while
-# each of its inputs is held by a tie cell. An idle spare is no register,
-# sink or endpoint of the design; a spare in use is judged like any other cell.
+# each of its inputs but a flop's clock is held by a tie cell. An idle spare
+# is no register or endpoint of the design; a spare in use is judged like any
+# other cell. An idle spare flop may hang on a clock leaf, where an island has
+# no other leaf with room in reach.
 set ::spare_prefix spare_
 set ::spare_tie_pattern {^sg13g2_tie(hi|lo)$}
 set ::spare_tie_fanout 8
@@ -54,6 +56,9 @@ proc spare_is_idle { inst } {
     return 1
   }
   foreach iterm [spare_signal_inputs $inst] {
+    if { [[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential] } {
+      continue
+    }
     if { ![spare_is_tie_net [$iterm getNet]] } {
       return 0
     }
