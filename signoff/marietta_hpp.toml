@@ -15,3 +15,11 @@ vars = { SYS_PERIOD_NS = "7.142" }
 name = "shift"
 sdc = ["constraints/marietta_hpp.sdc"]
 vars = { SYS_PERIOD_NS = "7.142" }
+
+# GOALS
+# Release 3.0's workload power, 10% below release 2.3's 63.05 mW at this grade
+# (run s14). A saving in the clock network is about 0.9 times as large here as
+# at 155.52 MHz, so this goal binds for such savings.
+[[goal]]
+figure = "power_mw"
+max = 56.74

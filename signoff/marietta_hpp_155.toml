@@ -15,3 +15,10 @@ vars = { SYS_PERIOD_NS = "6.430" }
 name = "shift"
 sdc = ["constraints/marietta_hpp.sdc"]
 vars = { SYS_PERIOD_NS = "6.430" }
+
+# GOALS
+# Release 3.0's workload power, 10% below release 2.3's 66.66 mW at this grade
+# (run s14)
+[[goal]]
+figure = "power_mw"
+max = 59.99
