@@ -552,6 +552,8 @@ class Run:
         self.power = {}          # instance: {group: W}
         for name, (master, internal, switching, leakage) in self.instances.items():
             shares = {"leakage": leakage}
+            if master not in self.cells and (internal or switching or leakage):
+                raise BudgetError(f"{self.label}: {name} draws power and its cell {master} is in no Liberty file")
             kind = self.cells[master].kind if master in self.cells else "logic"
             if name in self.tree:
                 shares["clock network"] = internal + switching
@@ -721,7 +723,7 @@ def run_columns(runs, names, compare):
     return columns
 
 
-def run_values(runs, values, compare, formats):
+def run_values(values, compare, formats):
     """values: one list per run, in the order of formats."""
     cells = []
     for index, form in enumerate(formats):
@@ -911,7 +913,7 @@ def write_budget(runs, out, compare):
     for group in order:
         values = [[rows[label].get(group, 0.0), rows[label].get(group, 0.0) / rows[label]["total"]] for label in labels]
         table.append([group.strip() if not group.startswith("  ") else f"- {group.strip()}"]
-                     + run_values(runs, values, compare, [mw, lambda value: f"{value * 100:.2f}"]))
+                     + run_values(values, compare, [mw, lambda value: f"{value * 100:.2f}"]))
     write_table(out / "groups.tsv", header, table)
     summary.append("Power by group (mW)")
     summary.append(format_rows(["group"] + labels + (["change"] if compare else []),
@@ -928,7 +930,7 @@ def write_budget(runs, out, compare):
     for unit in units:
         values = [[rows[label][unit].get(group, 0.0) for group in GROUPS]
                   + [unit_total(rows[label][unit]), rows[label][unit].get("tree share", 0.0)] for label in labels]
-        table.append([unit] + run_values(runs, values, compare, [mw] * (len(GROUPS) + 2)))
+        table.append([unit] + run_values(values, compare, [mw] * (len(GROUPS) + 2)))
     write_table(out / "units.tsv", header, table)
     last = labels[-1]
     if compare:
@@ -950,7 +952,7 @@ def write_budget(runs, out, compare):
     rows = top_table(runs)
     classes = sorted({name for label in labels for name in rows[label]}, key=lambda name: -rows[labels[-1]][name][1])
     header = ["cells"] + run_columns(runs, ["count", "dynamic_mw", "leakage_mw"], compare)
-    table = [[name] + run_values(runs, [rows[label][name] for label in labels], compare, [str, mw, mw])
+    table = [[name] + run_values([rows[label][name] for label in labels], compare, [str, mw, mw])
              for name in classes]
     write_table(out / "top_cells.tsv", header, table)
 
@@ -967,7 +969,7 @@ def write_budget(runs, out, compare):
                 values.append([entry["cells"], entry["internal"], entry["switching"],
                                entry["internal"] + entry["switching"], entry["nets"], entry["wire_pf"],
                                entry["wire_um"] * 1e-3, entry["pin_pf"]])
-            table.append([clock, part] + run_values(runs, values, compare, [str, mw, mw, mw, str, pf, mm, pf]))
+            table.append([clock, part] + run_values(values, compare, [str, mw, mw, mw, str, pf, mm, pf]))
     write_table(out / "clock_parts.tsv", header, table)
     summary.append("Clock trees by part: cells and dynamic power (mW)" + (", wire of the last run" if compare else ""))
     part_rows = []
@@ -1049,7 +1051,9 @@ def write_budget(runs, out, compare):
                        f"{run.recorded_mw:.4f} mW. The tree cells draw {mw(tree)} mW, and sign-off's clock group "
                        f"{run.recorded_clock_mw:.4f} mW. The clock-pin run gives each of the "
                        f"{len(run.clock_pins)} cells with a clock pin the power that sign-off gives it, and "
-                       f"{idle_check(run)}.")
+                       f"{idle_check(run)}. In the workload "
+                       + " and ".join(f"{clock} runs {share * 100:.1f}% of the time" for clock, share in
+                                      run.running.items()) + ".")
         if run.stray:
             summary.append(f"- {run.label}: {len(run.stray)} clock net loads are neither tree cells nor sinks, "
                            f"{run.stray[0][1]} ({run.stray[0][3]}) first; they count as logic")
@@ -1101,6 +1105,12 @@ def clock_changes(before, after, out):
                  ", ".join(f"{count} {name}" for name, count in by_group.most_common(4))])
     rows.append(["sinks removed", str(len(gone_sinks)),
                  mw(-sum(before.sink_pin_power(inst) for inst in gone_sinks)), "", ""])
+    for run in (before, after):
+        idle = [inst for inst, (master, _, _, _) in run.instances.items()
+                if master in run.cells and run.cells[master].kind == "register" and inst not in run.sinks]
+        names = Counter(register_group(inst) for inst in idle)
+        rows.append([f"registers off the trees, {run.label}", str(len(idle)), "", "",
+                     ", ".join(f"{count} {name}" for name, count in names.most_common(3))])
     kept = set(after.sinks) & set(before.sinks)
     rows.append(["pins of kept sinks", str(len(kept)),
                  mw(sum(after.sink_pin_power(inst) - before.sink_pin_power(inst) for inst in kept)), "", ""])
@@ -1183,13 +1193,17 @@ def clock_changes(before, after, out):
         ends = []
         for run in (before, after):
             driver = run.leaf_driver[inst]
-            ends.append("none" if driver is None else "clock gate" if run.tree[driver][1] == "clock gates"
-                        else run.module.instances[driver].cell)
+            if driver is None:
+                ends.append("port")
+            elif run.tree[driver][1] == "clock gates":
+                ends.append("clock gate")
+            else:
+                gated = "gated " if run.tree[driver][1] == "gated leaf buffers" else ""
+                ends.append(gated + re.sub(r"^sg13g2_", "", run.module.instances[driver].cell))
         moves[tuple(ends)] += 1
     lines.append(f"Sinks of both layouts by the cell that drives their clock pin ({before.label} to {after.label})")
     lines.append(format_rows(["driver", "sinks"], [[f"{first} to {second}", str(count)]
-                                                   for (first, second), count in sorted(moves.items())
-                                                   if first != second or count > 0]))
+                                                   for (first, second), count in sorted(moves.items())]))
 
     # CELLS OF THE TREES
     cells = []
