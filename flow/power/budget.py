@@ -412,7 +412,9 @@ class Run:
         if "power_mw" not in figures:
             raise BudgetError(f"{report} has no power_mw")
         self.recorded_mw = figures["power_mw"]
-        self.recorded_clock_mw = figures.get("clock_power_mw", float("nan"))
+        if "clock_power_mw" not in figures:
+            raise BudgetError(f"{report} has no clock_power_mw")
+        self.recorded_clock_mw = figures["clock_power_mw"]
         self.instances = read_instances(self.folder / "power" / "instances.tsv")
         self.activity = read_activity(self.folder / "activity" / "activity.tcl")
         self.clock_pins = read_clock_pins(clock_pins)
@@ -579,6 +581,13 @@ class Run:
             raise BudgetError(f"{self.label}: groups {total * 1e3:.9f} mW, table {table * 1e3:.9f} mW, "
                               f"sign-off {self.recorded_mw:.9f} mW")
         self.total_w = table
+
+        # Sign-off's clock group holds the same cells, leakage included
+        self.tree_total_w = sum(internal + switching + leakage for inst, (_, internal, switching, leakage)
+                                in self.instances.items() if inst in self.tree)
+        if abs(self.tree_total_w * 1e3 - self.recorded_clock_mw) > 1e-6 * max(1.0, self.recorded_clock_mw):
+            raise BudgetError(f"{self.label}: the clock trees hold {self.tree_total_w * 1e3:.6f} mW and sign-off's "
+                              f"clock group {self.recorded_clock_mw:.6f} mW, so the tracing missed or added cells")
 
     # TREE SHARES
     # Each tree buffer's dynamic power spread evenly over the sinks below it,
@@ -923,7 +932,7 @@ def write_budget(runs, out, compare):
     # BY UNIT
     rows = units_table(runs)
     units = sorted({unit for label in labels for unit in rows[label]},
-                   key=lambda unit: -unit_total(rows[labels[-1]][unit]))
+                   key=lambda unit: -unit_total(rows[labels[0]][unit]))
     header = ["unit"] + run_columns(runs, [group.replace(" ", "_") + "_mw" for group in GROUPS]
                                     + ["total_mw", "tree_share_mw"], compare)
     table = []
@@ -942,12 +951,14 @@ def write_budget(runs, out, compare):
                                      mw(rows[last][unit].get("clock network", 0.0)
                                         - rows[first][unit].get("clock network", 0.0))] for unit in units]))
     else:
-        summary.append(f"Power by unit, {last} (mW). The tree share is the part of the clock tree row that "
-                       "serves the unit's sinks, and is not in its total.")
-        summary.append(format_rows(["unit"] + list(GROUPS) + ["total", "tree share"],
-                                   [[unit] + [mw(rows[last][unit].get(group, 0.0)) for group in GROUPS]
-                                    + [mw(unit_total(rows[last][unit])), mw(rows[last][unit].get("tree share", 0.0))]
-                                    for unit in units]))
+        first = labels[0]
+        summary.append(f"Power by unit (mW), groups at {first}. The tree share is the part of the clock tree row "
+                       "that serves the unit's sinks, and is not in its total.")
+        summary.append(format_rows(["unit"] + list(GROUPS) + [f"total {label}" for label in labels]
+                                   + [f"tree share {first}"],
+                                   [[unit] + [mw(rows[first][unit].get(group, 0.0)) for group in GROUPS]
+                                    + [mw(unit_total(rows[label][unit])) for label in labels]
+                                    + [mw(rows[first][unit].get("tree share", 0.0))] for unit in units]))
 
     rows = top_table(runs)
     classes = sorted({name for label in labels for name in rows[label]}, key=lambda name: -rows[labels[-1]][name][1])
@@ -1046,10 +1057,9 @@ def write_budget(runs, out, compare):
     # CHECKS
     summary.append("Checks")
     for run in runs:
-        tree = sum(run.dynamic(inst) for inst in run.tree)
         summary.append(f"- {run.label}: the groups sum to {run.total_w * 1e3:.4f} mW and sign-off records "
-                       f"{run.recorded_mw:.4f} mW. The tree cells draw {mw(tree)} mW, and sign-off's clock group "
-                       f"{run.recorded_clock_mw:.4f} mW. The clock-pin run gives each of the "
+                       f"{run.recorded_mw:.4f} mW. The tree cells draw {mw(run.tree_total_w)} mW with their "
+                       f"leakage, as does sign-off's clock group. The clock-pin run gives each of the "
                        f"{len(run.clock_pins)} cells with a clock pin the power that sign-off gives it, and "
                        f"{idle_check(run)}. In the workload "
                        + " and ".join(f"{clock} runs {share * 100:.1f}% of the time" for clock, share in
