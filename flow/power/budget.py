@@ -25,6 +25,9 @@ CLOCK_PIN_COLUMNS = ["instance", "cell", "clock_pins", "clock_toggles", "interna
 # agree with the instance table to the printed digits.
 MATCH_RELATIVE = 1e-6
 MATCH_ABSOLUTE_W = 1e-15
+# The memory views' tables weighed by the printed duties reproduce sign-off's
+# memory clock pins to about 1e-4
+MEMORY_MATCH_RELATIVE = 1e-3
 # The workload may stop a clock for a while (line_clk runs 98.7% of the time
 # at either grade), so a clock port may toggle somewhat less than its period
 # gives, and never more.
@@ -218,6 +221,8 @@ def condition_probability(when, chances):
         return 1.0
     expression = re.sub(r"!", " not ", when.replace("&", " and ").replace("*", " and ").replace("|", " or ")
                         .replace("+", " or "))
+    if not re.fullmatch(r"[\w\s()]*", expression):
+        raise BudgetError(f"cannot read the condition '{when}'")
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)) - {"not", "and", "or"})
     signals, pins = chances(names)
     probability = 0.0
@@ -367,7 +372,7 @@ def route_length(text):
 
 
 def read_def(path, wanted):
-    """Component locations in um and the routed length in um of the wanted nets."""
+    """Routed length in um of the wanted nets."""
     path = Path(path)
     if not path.is_file():
         raise BudgetError(f"no layout {path}")
@@ -376,24 +381,19 @@ def read_def(path, wanted):
     if not units:
         raise BudgetError(f"{path}: no UNITS DISTANCE")
     scale = 1.0 / int(units.group(1))
-    section = re.search(r"^COMPONENTS (\d+) ;$(.*?)^END COMPONENTS$", text, re.M | re.S)
-    if not section:
-        raise BudgetError(f"{path}: no COMPONENTS section")
-    locations = {}
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                             section.group(2), re.M):
-        locations[match.group(1).replace("\\", "")] = (int(match.group(2)) * scale, int(match.group(3)) * scale)
-    if len(locations) != int(section.group(1)):
-        raise BudgetError(f"{path}: {section.group(1)} components, {len(locations)} with a location")
     section = re.search(r"^NETS (\d+) ;$(.*?)^END NETS$", text, re.M | re.S)
     if not section:
         raise BudgetError(f"{path}: no NETS section")
     lengths = {}
+    count = 0
     for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(2), re.M | re.S):
+        count += 1
         name = match.group(1).replace("\\", "")
         if name in wanted:
             lengths[name] = route_length(match.group(2)) * scale
-    return locations, lengths
+    if count != int(section.group(1)):
+        raise BudgetError(f"{path}: {section.group(1)} nets declared, {count} read")
+    return lengths
 
 
 class Run:
@@ -443,7 +443,7 @@ class Run:
         missing = sorted(net for net in self.tree_nets if net not in self.wire_pf)
         if missing:
             raise BudgetError(f"{spefs[0]}: no parasitics for {len(missing)} clock nets, {missing[:3]} first")
-        self.locations, self.wire_um = read_def(self.folder / "layout" / "final.def", self.tree_nets)
+        self.wire_um = read_def(self.folder / "layout" / "final.def", self.tree_nets)
         missing = sorted(net for net in self.tree_nets if net not in self.wire_um)
         if missing:
             raise BudgetError(f"final.def: no routes for {len(missing)} clock nets, {missing[:3]} first")
@@ -877,7 +877,7 @@ def memories_table(run):
             for control in MEMORY_CONTROLS:
                 row[f"{port}_{control}"] = run.duty(f"{inst}.{port}_{control}")
         by_pin = run.memory_pin_power(inst, False)
-        if abs(by_pin - run.sink_pin_power(inst)) > 1e-3 * run.sink_pin_power(inst) + MATCH_ABSOLUTE_W:
+        if abs(by_pin - run.sink_pin_power(inst)) > MEMORY_MATCH_RELATIVE * run.sink_pin_power(inst) + MATCH_ABSOLUTE_W:
             raise BudgetError(f"{run.label}: the memory view gives {by_pin:.6g} W for the clock pins of {inst}, "
                               f"sign-off {run.sink_pin_power(inst):.6g} W")
         row["pins_w"] = run.sink_pin_power(inst)
@@ -953,7 +953,9 @@ def write_budget(runs, out, compare):
     else:
         first = labels[0]
         summary.append(f"Power by unit (mW), groups at {first}. The tree share is the part of the clock tree row "
-                       "that serves the unit's sinks, and is not in its total.")
+                       "that serves the unit's sinks, and is not in its total. The shares add up to "
+                       f"{mw(sum(runs[0].tree_share.values()))} mW, and tree cells without a sink below them draw "
+                       f"{mw(runs[0].unshared_w)} mW.")
         summary.append(format_rows(["unit"] + list(GROUPS) + [f"total {label}" for label in labels]
                                    + [f"tree share {first}"],
                                    [[unit] + [mw(rows[first][unit].get(group, 0.0)) for group in GROUPS]
