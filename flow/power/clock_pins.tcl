@@ -81,7 +81,8 @@ foreach sink $sinks {
 }
 
 set table [open $::env(CLOCK_PIN_POWER) w]
-puts $table [join {instance cell clock_pins clock_toggles internal_w switching_w leakage_w clock_internal_w clock_switching_w clock_leakage_w} \t]
+set columns {instance cell clock_pins clock_toggles internal_w switching_w leakage_w}
+puts $table [join [concat $columns clock_internal_w clock_switching_w clock_leakage_w] \t]
 foreach sink $sinks power $workload {
   lassign $sink inst clocks
   set names [lmap pin $clocks { get_property $pin lib_pin_name }]
