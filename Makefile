@@ -430,5 +430,8 @@ FORCE:
 ci:
 	bash tests/ci.sh
 
+# WORKLOAD POWER
+include flow/power/power.mk
+
 # LATE CHANGES
 include flow/eco/eco.mk
