@@ -91,21 +91,27 @@ module hpp_cfg_control (
   logic        high_clk;
   logic        low_clk;
   logic        counts_clk;
+  logic        fields_clk;
 
   // REQUEST PARSING
 
   assign head_pop = head_valid & ((state == HEAD) | (state == BODY));
 
   // Packet fields are loaded by the header before any use
-  always_ff @(posedge clk) begin
-    if (head_pop) begin
-      if (state == HEAD) begin
-        op <= head_data[31:28];
-        index <= head_data[7:0];
-        extra <= '0;
-      end else if (extra != 2'd3) begin
-        extra <= extra + 2'd1;
-      end
+  hpp_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (head_pop),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    if (state == HEAD) begin
+      op <= head_data[31:28];
+      index <= head_data[7:0];
+      extra <= '0;
+    end else if (extra != 2'd3) begin
+      extra <= extra + 2'd1;
     end
   end
 
