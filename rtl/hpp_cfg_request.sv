@@ -18,6 +18,7 @@ module hpp_cfg_request (
   logic [31:0]       pin_data;
   logic              pin_last;
   logic              pin_ready;
+  logic              pin_clk;
   logic              take;
   logic [1:0][32:0]  entry;
   logic              write_slot;
@@ -29,6 +30,18 @@ module hpp_cfg_request (
 
   always_ff @(posedge clk) begin
     pin_valid <= cfg_req_valid;
+  end
+
+  // The word is used only with its valid, so the valid pin itself opens the
+  // gate. This puts an input path on the gate enable.
+  hpp_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (cfg_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_data <= cfg_req_data;
     pin_last <= cfg_req_last;
   end
