@@ -21,6 +21,7 @@ module hpp_cfg_response (
   logic [34:0] taken_state;
   logic [34:0] held_state;
   logic        skid_clk;
+  logic        port_clk;
 
   assign push_ready = ~skid_valid;
 
@@ -53,7 +54,18 @@ module hpp_cfg_response (
   assign taken_state = {1'b0, skid_valid | push, next_data, next_last};
   assign held_state = cfg_rsp_valid ? {skid_valid | push, 1'b1, cfg_rsp_data, cfg_rsp_last} : taken_state;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With no word held, offered or shown the port registers load only zeros,
+  // which they already hold. The gate also opens in reset, so that a
+  // simulation whose reset starts low, with no falling edge, still clears
+  // the port.
+  hpp_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (skid_valid | cfg_rsp_valid | push | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
       cfg_rsp_valid <= 1'b0;
