@@ -47,6 +47,8 @@ module hpp_slot_map (
   logic [3:0]        tag3_position;
   logic              tag3_last;
   logic [63:0]       copy_data;
+  logic              ram_clk;
+  logic              copy_clk;
   logic [11:0][63:0] select_table;
   logic [63:0]       select_next;
 
@@ -84,8 +86,18 @@ module hpp_slot_map (
   assign memory_address = init_write ? {1'b0, init_count} : {1'b0, ~active_page, map_write ? map_position : copy_count};
   assign memory_data = init_write ? IDENTITY : map_word;
 
+  // The macro draws clock power with its chip enable low too, so the memory
+  // and its read register are clocked only for an access and for the read
+  // data that follows it.
+  hpp_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (memory_enable | tag1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   hpp_sram_1p_64x64 u_ram (
-    .clk        (clk),
+    .clk        (ram_clk),
     .enable     (memory_enable),
     .write      (memory_write),
     .addr       (memory_address),
@@ -178,9 +190,19 @@ module hpp_slot_map (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ram_clk) begin
     tag1_position <= copy_count;
     tag2_position <= tag1_position;
+  end
+
+  hpp_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (tag2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     tag3_position <= tag2_position;
     copy_data <= read_data;
   end
