@@ -2,6 +2,7 @@
 module hpp_delay_line (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         live_valid,
   input  logic [127:0] live_data,
   input  logic [3:0]   live_row,
@@ -10,13 +11,16 @@ module hpp_delay_line (
   input  logic         aligned,
   input  logic         realign,
   output logic         load_active,
-  output logic [3:0]   entry_position,   // table read stage
-  output logic [127:0] delayed_data,     // tracker stage
+  output logic         entry_valid,      // table read stage
+  output logic [3:0]   entry_position,
+  output logic         tracker_valid,    // tracker stage
+  output logic [127:0] delayed_data,
   output logic         payload,
   output logic         h3,
   output logic         first_byte,
   output logic [9:0]   offset,
-  output logic [3:0]   select_position,  // crossbar input stage
+  output logic         select_valid,     // crossbar input stage
+  output logic [3:0]   select_position,
   output logic         out_valid,        // crossbar stage
   output logic         out_frame,
   output logic         out_row,
@@ -47,6 +51,9 @@ module hpp_delay_line (
   logic        t_frame;
   logic        t_row;
   logic        t_copy;
+  logic        count_clk;
+  logic        d1_clk;
+  logic        d2_clk;
 
   // WRITE AND READ
 
@@ -56,7 +63,17 @@ module hpp_delay_line (
 
   // The aligning word itself counts as the first word of the new fill, and
   // the words of the old alignment still in the memory are never read.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counters move only with a word or while not aligned. Their gate
+  // also opens in reset, so that a simulation whose reset starts low, with
+  // no falling edge, still clears the fill.
+  hpp_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (live_valid | ~aligned | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
       write_address <= '0;
@@ -77,11 +94,13 @@ module hpp_delay_line (
   for (genvar i = 0; i < 4; i++) begin : g_ram
     hpp_sram_2p_256x32 u_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .write_enable (live_valid),
       .write_addr   (write_address),
       .write_data   (live_data[(3-i)*32 +: 32]),
       .read_enable  (issue),
       .read_addr    (read_address),
+      .read_pending (d1_valid),
       .read_data    (delayed_data[(3-i)*32 +: 32])
     );
   end
@@ -112,8 +131,15 @@ module hpp_delay_line (
   end
 
   // Position and offset registers carry no reset, as every use is
-  // qualified by the valid beside them.
-  always_ff @(posedge clk) begin
+  // qualified by the valid beside them. Each stage loads only with a word.
+  hpp_clock_gate u_d1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (d1_clk)
+  );
+
+  always_ff @(posedge d1_clk) begin
     d1_row <= row_delayed;
     d1_column <= column_delayed;
     entry_position <= live_position;
@@ -150,7 +176,14 @@ module hpp_delay_line (
     end
   end
 
-  always_ff @(posedge clk) begin
+  hpp_clock_gate u_d2_gate (
+    .clk         (clk),
+    .enable      (d1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (d2_clk)
+  );
+
+  always_ff @(posedge d2_clk) begin
     d2_position <= entry_position;
     payload <= (d1_column >= 7'd3);
     h3 <= (d1_row == 4'd4) & (d1_column == 7'd2);
@@ -186,6 +219,11 @@ module hpp_delay_line (
     select_position <= d2_position;
     copy_position <= select_position;
   end
+
+  // Stage valids for the gates of the trackers and the crossbar
+  assign entry_valid = d1_valid;
+  assign tracker_valid = d2_valid;
+  assign select_valid = t_valid;
 
   // No word can reach the select registers for at least 64 words
   assign stream_quiet = ~fill[7] & ~d1_valid & ~d2_valid & ~t_valid;

@@ -53,12 +53,15 @@ module marietta_hpp #(
   logic          realign;
 
   logic          load_active;
+  logic          entry_valid;
   logic [3:0]    entry_position;
+  logic          tracker_valid;
   logic [127:0]  delayed_data;
   logic          payload;
   logic          h3;
   logic          first_byte;
   logic [9:0]    offset;
+  logic          select_valid;
   logic [3:0]    select_position;
   logic          out_valid;
   logic          out_frame;
@@ -167,6 +170,7 @@ module marietta_hpp #(
   hpp_delay_line u_delay_line (
     .clk             (sys_clk),
     .rst_n           (sys_flush_rst_n),
+    .scan_en         (scan_en),
     .live_valid      (live_valid),
     .live_data       (live_data),
     .live_row        (live_row),
@@ -175,12 +179,15 @@ module marietta_hpp #(
     .aligned         (aligned),
     .realign         (realign),
     .load_active     (load_active),
+    .entry_valid     (entry_valid),
     .entry_position  (entry_position),
+    .tracker_valid   (tracker_valid),
     .delayed_data    (delayed_data),
     .payload         (payload),
     .h3              (h3),
     .first_byte      (first_byte),
     .offset          (offset),
+    .select_valid    (select_valid),
     .select_position (select_position),
     .out_valid       (out_valid),
     .out_frame       (out_frame),
