@@ -2,6 +2,7 @@
 module hpp_position (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         word_valid,
   input  logic [129:0] word,            // {frame, row, data}
   output logic         live_valid,
@@ -25,6 +26,8 @@ module hpp_position (
   logic start;                          // align, or realign at a frame marker out of place
   logic lost;                           // row marker out of place
   logic advance;
+  logic accept;                         // the word enters the live stage
+  logic live_clk;
 
   assign word_frame = word[129];
   assign word_row = word[128];
@@ -35,13 +38,25 @@ module hpp_position (
   assign row_end = column_end & last_column;
   assign frame_end = row_end & last_row;
 
-  always_ff @(posedge clk) begin
-    live_data <= word[127:0];
-  end
-
   assign start = word_valid & word_frame & (~aligned | ~frame_end);
   assign lost = word_valid & aligned & word_row & ~row_end;
   assign advance = word_valid & aligned & ~start & ~lost;
+  assign accept = start | advance;
+
+  // LIVE STAGE
+
+  // The live word and its position load only with a word that is taken,
+  // which also holds the delay-line write data while nothing is written.
+  hpp_clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    live_data <= word[127:0];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,7 +64,7 @@ module hpp_position (
       live_valid <= 1'b0;
       realign <= 1'b0;
     end else begin
-      live_valid <= start | advance;
+      live_valid <= accept;
       realign <= (start & aligned) | lost;
       if (start) begin
         aligned <= 1'b1;
@@ -60,7 +75,7 @@ module hpp_position (
   end
 
   // The position is loaded by the aligning word, so it needs no reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge live_clk) begin
     if (start) begin
       live_row <= 4'd1;
       live_index <= '0;
@@ -69,7 +84,7 @@ module hpp_position (
       last_position <= 1'b0;
       last_column <= 1'b0;
       last_row <= 1'b0;
-    end else if (advance) begin
+    end else begin
       live_index <= row_end ? 11'd0 : live_index + 11'd1;
       live_position <= column_end ? 4'd0 : live_position + 4'd1;
       last_position <= (live_position == 4'd10);

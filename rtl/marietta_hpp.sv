@@ -155,6 +155,7 @@ module marietta_hpp #(
   hpp_position u_position (
     .clk           (sys_clk),
     .rst_n         (sys_flush_rst_n),
+    .scan_en       (scan_en),
     .word_valid    (fifo_valid),
     .word          (fifo_word),
     .live_valid    (live_valid),
