@@ -14,8 +14,8 @@ module hpp_spe_tracker (
 );
 
   logic [15:0] entry_selected;
-  logic [15:0] entry;
-  logic [2:0]  state;
+  logic [13:0] entry;                    // {NORM, valid, increment, decrement, pointer}
+  logic        norm;
   logic        valid;
   logic        increment;
   logic        decrement;
@@ -34,13 +34,15 @@ module hpp_spe_tracker (
     end
   end
 
+  // Marking needs only whether the state is NORM, so the state is decoded
+  // before the register.
   always_ff @(posedge clk) begin
-    entry <= entry_selected;
+    entry <= {entry_selected[15:13] == 3'd0, entry_selected[12:0]};
   end
 
   // MARKING
 
-  assign state = entry[15:13];
+  assign norm = entry[13];
   assign valid = entry[12];
   assign increment = entry[11];
   assign decrement = entry[10];
@@ -50,7 +52,7 @@ module hpp_spe_tracker (
   // decrement. J1 can only fall on an SPE-valid byte of a head, which also
   // covers the increment from 782 (pointer 0, no J1 in this region).
   assign spe_next = valid & ((payload & ~(first_byte & increment)) | (h3 & decrement));
-  assign j1_next = spe_next & (state == 3'd0) & ((payload & (offset == pointer)) | (h3 & (pointer == 10'd782)));
+  assign j1_next = spe_next & norm & ((payload & (offset == pointer)) | (h3 & (pointer == 10'd782)));
 
   always_ff @(posedge clk) begin
     byte_out <= byte_in;
