@@ -1,8 +1,11 @@
 // SPE-valid and J1 marking of one byte lane.
 module hpp_spe_tracker (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic [191:0] entries,          // active entries of the lane, word position w at [w*16 +: 16]
+  input  logic         entry_valid,
   input  logic [3:0]   entry_position,
+  input  logic         tracker_valid,
   input  logic [7:0]   byte_in,
   input  logic         payload,
   input  logic         h3,
@@ -22,6 +25,8 @@ module hpp_spe_tracker (
   logic [9:0]  pointer;
   logic        spe_next;
   logic        j1_next;
+  logic        entry_clk;
+  logic        mark_clk;
 
   // TABLE READ
 
@@ -34,9 +39,16 @@ module hpp_spe_tracker (
     end
   end
 
+  hpp_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
   // Marking needs only whether the state is NORM, so the state is decoded
   // before the register.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     entry <= {entry_selected[15:13] == 3'd0, entry_selected[12:0]};
   end
 
@@ -54,7 +66,14 @@ module hpp_spe_tracker (
   assign spe_next = valid & ((payload & ~(first_byte & increment)) | (h3 & decrement));
   assign j1_next = spe_next & norm & ((payload & (offset == pointer)) | (h3 & (pointer == 10'd782)));
 
-  always_ff @(posedge clk) begin
+  hpp_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (tracker_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
     byte_out <= byte_in;
     spe <= spe_next;
     j1 <= j1_next;

@@ -235,8 +235,11 @@ module marietta_hpp #(
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     hpp_spe_tracker u_tracker (
       .clk            (sys_clk),
+      .scan_en        (scan_en),
       .entries        (active_table[lane*192 +: 192]),
+      .entry_valid    (entry_valid),
       .entry_position (entry_position),
+      .tracker_valid  (tracker_valid),
       .byte_in        (delayed_data[(15-lane)*8 +: 8]),
       .payload        (payload),
       .h3             (h3),
