@@ -2,6 +2,8 @@
 module hpp_crossbar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         select_valid,   // the trackers' outputs hold a word
   input  logic [127:0] lane_data,      // from the trackers, lane 0 in [127:120]
   input  logic [15:0]  lane_spe,       // lane 0 in bit 15
   input  logic [15:0]  lane_j1,
@@ -25,12 +27,33 @@ module hpp_crossbar (
   logic [15:0]  cross_spe;
   logic [15:0]  cross_j1;
 
+  // GATHER REGISTERS
+
   // The gathered bus runs the length of the strip, so it starts from a
-  // register of its own.
-  always_ff @(posedge clk) begin
-    gather_data <= lane_data;
-    gather_spe <= lane_spe;
-    gather_j1 <= lane_j1;
+  // register of its own. It loads only with a word, through one gate for
+  // each quarter's four lanes.
+  for (genvar q = 0; q < 4; q++) begin : g_gather
+    logic        gather_clk;
+    logic [31:0] data;
+    logic [3:0]  spe;
+    logic [3:0]  j1;
+
+    hpp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (select_valid),
+      .test_enable (scan_en),
+      .gated_clk   (gather_clk)
+    );
+
+    always_ff @(posedge gather_clk) begin
+      data <= lane_data[(3-q)*32 +: 32];
+      spe <= lane_spe[(3-q)*4 +: 4];
+      j1 <= lane_j1[(3-q)*4 +: 4];
+    end
+
+    assign gather_data[(3-q)*32 +: 32] = data;
+    assign gather_spe[(3-q)*4 +: 4] = spe;
+    assign gather_j1[(3-q)*4 +: 4] = j1;
   end
 
   // CROSSBAR
@@ -44,6 +67,10 @@ module hpp_crossbar (
   end
 
   // OUTPUT REGISTERS
+
+  // The port registers stay on the free clock. With a word in every other
+  // cycle they load either a word or the zeros of an idle cycle in nearly
+  // every cycle, so a gate would stay open.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

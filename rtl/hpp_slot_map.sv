@@ -10,6 +10,7 @@ module hpp_slot_map (
   input  logic        swap_request,
   output logic        swap_pending,
   output logic        active_page,
+  input  logic        select_valid,
   input  logic [3:0]  select_position,
   input  logic        copy_word,
   input  logic [3:0]  copy_position,
@@ -49,6 +50,7 @@ module hpp_slot_map (
   logic [63:0]       copy_data;
   logic              ram_clk;
   logic              copy_clk;
+  logic              lane_clk;
   logic [11:0][63:0] select_table;
   logic [63:0]       select_next;
 
@@ -227,7 +229,8 @@ module hpp_slot_map (
     assign select_table[w] = select_word;
   end
 
-  // Selects of the next word, one register ahead of the crossbar
+  // Selects of the next word, one register ahead of the crossbar. They load
+  // with the word, so a copy between words leaves the crossbar still.
   always_comb begin
     select_next = '0;
     for (int w = 0; w < 12; w++) begin
@@ -237,7 +240,14 @@ module hpp_slot_map (
     end
   end
 
-  always_ff @(posedge clk) begin
+  hpp_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     lane_select <= select_next;
   end
 

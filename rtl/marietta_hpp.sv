@@ -264,6 +264,7 @@ module marietta_hpp #(
     .swap_request    (swap_request),
     .swap_pending    (swap_pending),
     .active_page     (active_page),
+    .select_valid    (select_valid),
     .select_position (select_position),
     .copy_word       (copy_word),
     .copy_position   (copy_position),
@@ -272,22 +273,24 @@ module marietta_hpp #(
   );
 
   hpp_crossbar u_crossbar (
-    .clk         (sys_clk),
-    .rst_n       (sys_flush_rst_n),
-    .lane_data   (lane_data),
-    .lane_spe    (lane_spe),
-    .lane_j1     (lane_j1),
-    .lane_select (lane_select),
-    .out_valid   (out_valid),
-    .out_frame   (out_frame),
-    .out_row     (out_row),
-    .squelch     (squelch),
-    .map_valid   (map_valid),
-    .map_data    (map_data),
-    .map_spe     (map_spe),
-    .map_j1      (map_j1),
-    .map_frame   (map_frame),
-    .map_row     (map_row)
+    .clk          (sys_clk),
+    .rst_n        (sys_flush_rst_n),
+    .scan_en      (scan_en),
+    .select_valid (select_valid),
+    .lane_data    (lane_data),
+    .lane_spe     (lane_spe),
+    .lane_j1      (lane_j1),
+    .lane_select  (lane_select),
+    .out_valid    (out_valid),
+    .out_frame    (out_frame),
+    .out_row      (out_row),
+    .squelch      (squelch),
+    .map_valid    (map_valid),
+    .map_data     (map_data),
+    .map_spe      (map_spe),
+    .map_j1       (map_j1),
+    .map_frame    (map_frame),
+    .map_row      (map_row)
   );
 
   // CONFIGURATION
