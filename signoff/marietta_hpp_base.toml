@@ -48,3 +48,21 @@ fails = "bench"
 name = "flags_bit12"
 patch = "tests/faults/flags_bit12.patch"
 fails = "bench"
+
+# Each kind of clock gate added for power in release 3.0 has a fault that
+# closes it in a cycle where it must open: a data stage, a configuration
+# register and a memory.
+[[fault]]
+name = "gather_gate_late"
+patch = "tests/faults/gather_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "fields_gate_header_only"
+patch = "tests/faults/fields_gate_header_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "map_memory_read_edge"
+patch = "tests/faults/map_memory_read_edge.patch"
+fails = "bench"
