@@ -140,8 +140,8 @@ set clock_port_power 0.0
 foreach port [get_ports *] {
   set name [plain $port]
   if {[get_property $port direction] ne "input" || ![dict exists $recorded $name]} continue
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq ""} continue
+  set net [[[sta::get_port_pin $port] term] net]
+  if {$net eq "NULL"} continue
   set toggles [expr {[lindex [dict get $recorded $name] 0] * 1e9}]
   set power [expr {0.5 * [sta::Net_capacitance $net $scene max] * $volts * $volts * $toggles}]
   set port_power [expr {$port_power + $power}]
