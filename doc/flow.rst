@@ -178,6 +178,61 @@ level's timing. On run s13 the least margins were -0.04, -0.13 and -0.12 ns, eve
 With the select registers beside their logic and the 0.6 ns slew bound, the most optimistic endpoint at
 placement is +0.282 ns, against +1.175 ns on s11.
 
+Workload power before routing
+-----------------------------
+
+Sign-off computes the workload's power on the routed layout only. To judge a change by its power at
+placement and after the tree, ``make power-place`` and ``make power-cts`` repeat sign-off's method on the
+stage's own netlist and wires:
+
+- The netlist is written from the stage's database, with the clock tree and clock gates after the tree.
+  Fill and decap cells are left out.
+- The bench's ``workload`` run (about 70,700 ``sys_clk`` cycles, 454 us) runs on it in the simulator with
+  the kit's cell and memory models and no delays, at the grade's period (``POWER_PERIOD_NS``, 6.430 by
+  default, or 7.142). The step fails unless the bench prints ``BENCH PASS``.
+- The simulator records each net's transitions and time at 1. Without delays a pin switches with its net,
+  so each instance pin takes its net's toggles per second and duty, clock pins behind the gates included.
+- The router reads the stage's database with the typical Liberty (1.20 V, 25 C), the flow's SDC at the
+  same period (clocks propagated after the tree) and wires estimated from the placement, and gives every
+  pin its activity. A run fails when more than 5% of the pins are left without it.
+
+The results go to ``reports/power/<stage>_<grade>`` in the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``instances.tsv``
+     - instance, cell, internal_w, switching_w, leakage_w, total_w, for every instance of the layout
+   * - ``pins.tsv``
+     - pin, toggles_per_second, duty: the activity that each pin's power was computed with
+   * - ``summary.txt``, ``groups.txt``
+     - total and parts, pins without activity, nets driven from input ports, and the power by group
+   * - ``activity.tsv``, ``simulation.log``
+     - the run's activity of every pin and port, and the bench's output
+
+``make power_layout LAYOUT_RESULTS=FOLDER LAYOUT_STAGE=place|cts|grt|final`` does the same on a saved
+layout, with the extracted wires of ``6_final.spef`` at the final stage.
+
+We compared the estimates with sign-off on release 2.2's layouts (run record c4, workload power before
+routing). Three things should be kept in mind when reading them:
+
+- The router's power engine gives the scan flops about 40% less internal power than OpenROAD's, which
+  sign-off uses, so its totals read about 16% low: 56.43 mW after the tree and 56.15 mW on the final
+  layout, against sign-off's 66.62 mW. The memories, the clock tree and the logic agree between the two
+  within 0.3 mW, but a change in the registers' own power, such as clock gating, shows about 40% smaller
+  in the router. Figures to set against sign-off's should come from ``POWER_ENGINE=openroad``, which
+  computes the power in OpenROAD on the stage's DEF and gives 66.31 mW after the tree. OpenROAD leaves the
+  1,202 pins on the memories' read data without activity (0.5%, about 0.4 mW).
+- Before the tree the clocks are ideal and the tree's buffers do not exist. The clock group was 0.70 mW at
+  placement and 20.5 mW after the tree, so clock gating is judged at placement by the registers alone and
+  the tree's share only after the tree. The switching power of the nets from the clock ports, which have
+  no driving cell, is given on a line of its own (2.6 mW at placement, pin loads only).
+- Clock pins outside the gated branches take the activity of their clock from the SDC. For ``sys_clk``
+  this equals the run's. ``line_clk`` stops at the end of the bench's line data, so the run gives its tree
+  1.3% fewer transitions than its period.
+
 Late changes
 ------------
 
