@@ -442,6 +442,16 @@ that depend on them are estimates.
      - 0
      - 1,399,225
      - s14: release 2.2; s14: release 2.3
+   * - c4
+     - s14's layouts of release 2.2, read with the stage power scripts
+     - workload power at placement, after the tree and final, against sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - c4: workload power before routing, against sign-off
 
 Sign-off's function checks, run on the RTL and the bench alone:
 
