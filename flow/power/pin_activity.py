@@ -134,13 +134,19 @@ class Netlist:
         self.at += 1
         return word
 
+    def number(self):
+        word = self.take()
+        if not word.isdigit():
+            fail(f"{self.path}:{self.words[self.at - 1][1]}: expected a number, found {word}")
+        return int(word)
+
     def declared(self):
         width = None
         if self.peek() == "[":
             self.take("[")
-            msb = int(self.take())
+            msb = self.number()
             self.take(":")
-            lsb = int(self.take())
+            lsb = self.number()
             self.take("]")
             width = (msb, lsb)
         names = [self.take()]
@@ -168,11 +174,11 @@ class Netlist:
             return ["'" + bit for bit in constant.group(2).replace("_", "").lower()]
         if self.peek() == "[":
             self.take("[")
-            msb = int(self.take())
+            msb = self.number()
             lsb = msb
             if self.peek() == ":":
                 self.take(":")
-                lsb = int(self.take())
+                lsb = self.number()
             self.take("]")
         elif name in self.vectors:
             msb, lsb = self.vectors[name]
