@@ -94,7 +94,10 @@ after the tree were made with ``POWER_ENGINE=openroad``, and the final one by th
 
 Leakage is 0.02 mW in every column. At 140 MHz (``POWER_PERIOD_NS=7.142``, 63,731 cycles) the router gives
 53.69 mW after the tree, with 11.11 mW in the memories, against sign-off's 63.01 mW and 11.11 mW for
-release 2.2 at that grade.
+release 2.2 at that grade. On the global routes (``power_layout`` with ``LAYOUT_STAGE=grt``) the router gives
+57.26 mW, with 17.46 mW of switching against 16.36 mW on the extracted wires.
+
+The runs used the bench and cases of commit 50a0d44, which are release 2.2's.
 
 Cause of the differences
 ------------------------
