@@ -97,7 +97,8 @@ Leakage is 0.02 mW in every column. At 140 MHz (``POWER_PERIOD_NS=7.142``, 63,73
 release 2.2 at that grade. On the global routes (``power_layout`` with ``LAYOUT_STAGE=grt``) the router gives
 57.26 mW, with 17.46 mW of switching against 16.36 mW on the extracted wires.
 
-The runs used the bench and cases of commit 50a0d44, which are release 2.2's.
+The runs used the bench and cases of commit 50a0d44, which are release 2.2's. The bench of commit c3fd817
+gives the same activity table on the placed netlist.
 
 Cause of the differences
 ------------------------
@@ -127,6 +128,63 @@ pins above), and the memory read registers lose 0.43 mW. With sign-off's edited 
 the clocks pass through the memories, the read data takes the clock's activity, and the total rises to
 72.39 mW. Sign-off avoids both by computing power without clocks.
 
+Release 3.0's sources
+---------------------
+
+We built commit c3fd817 (release 3.0's sources with the new clock gates) from an empty build folder to the
+tree (``make cts``, 4 cores, 137 s) and ran both targets on it. Against release 2.2 at the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placement, 2.2
+     - Placement, 3.0
+     - After the tree, 2.2
+     - After the tree, 3.0
+     - After the tree, 2.2, OpenROAD
+     - After the tree, 3.0, OpenROAD
+   * - sequential
+     - 16.85
+     - 14.30
+     - 16.66
+     - 14.17
+     - 26.81
+     - 22.88
+   * - combinational
+     - 8.46
+     - 7.60
+     - 9.02
+     - 8.08
+     - 9.04
+     - 8.07
+   * - clock
+     - 0.70
+     - 1.32
+     - 20.50
+     - 21.26
+     - 20.24
+     - 21.00
+   * - macro
+     - 10.26
+     - 10.19
+     - 10.26
+     - 10.19
+     - 10.23
+     - 10.16
+   * - total
+     - 36.27
+     - 33.41
+     - 56.43
+     - 53.70
+     - 66.31
+     - 62.10
+
+In OpenROAD release 3.0 is 4.21 mW (6.3%) under release 2.2 after the tree, 3.93 mW of it in the
+registers, where the router shows 2.49 mW. The tree grows by 0.76 mW with the 308 clock gates (258
+before). Against the goal of 59.99 mW at 155.52 MHz about 2 mW are still to be found, if sign-off lands as
+close to this estimate as it did on release 2.2 (0.5% above it).
+
 Run times
 ---------
 
@@ -140,13 +198,14 @@ On this machine, shared with other jobs (load 5 to 16 on 15 cores):
    * - netlist from the stage's database
      - under 2 s
    * - workload run, 4 threads
-     - 137 to 207 s; once 610 s under a load of 16
+     - 109 to 207 s; once 610 s under a load of 16
    * - pin table
      - 11 s
    * - power step in the router
-     - 11 to 19 s
+     - 8 to 19 s
    * - power step in OpenROAD
-     - 77 s at placement, 108 s after the tree, 122 to 218 s on the final DEF, most of it reading the DEF
+     - 77 s at placement, 94 to 108 s after the tree, 122 to 218 s on the final DEF, most of it reading the
+       DEF
 
 What was not checked
 --------------------
