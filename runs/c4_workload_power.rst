@@ -211,8 +211,8 @@ What was not checked
 --------------------
 
 - The 140 MHz grade was run after the tree only, in the router.
-- The targets were run on a copy of run s14's build folder, whose stage stamps were up to date, so no flow
-  stage was run again here.
+- For release 2.2 the targets ran on a copy of run s14's build folder, whose stage stamps were up to date,
+  so the layouts are s14's own. Release 3.0's layouts were not signed off.
 - Glitches are not counted here nor by sign-off, since both runs have no delays.
 - 128 memory outputs (port A of the four delay-line memories) are unknown for the whole run and count as
   never switching, in sign-off's run as in ours.
