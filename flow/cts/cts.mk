@@ -13,7 +13,10 @@ export SETUP_SLACK_MARGIN = 0.0
 # nets to build on.
 CLOCK_CELLS := $(shell grep -v '^\s*\#' $(FLOW_DIR)/platform/cells_clock.txt)
 export CTS_BUF_LIST = $(filter sg13g2_buf_%,$(CLOCK_CELLS))
-export CTS_ARGS = -sink_clustering_size 8 -buf_list {$(CTS_BUF_LIST)} -max_skew 0.15
+# The leaves drive the registers in every cycle and take most of the tree's
+# power: they are buf_4, which the builder had swapped for buf_8 on whole taps
+# (1.28 mW more on release 2.2), since skew and insertion delay leave room.
+export CTS_ARGS = -sink_clustering_size 8 -buf_list {$(CTS_BUF_LIST)} -sink_clustering_buffer sg13g2_buf_4 -max_skew 0.15
 export CLOCK_TRUNK_LEVELS = 3
 export PRE_CTS_TCL = $(CTS_DIR)/before_tree.tcl
 
