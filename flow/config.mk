@@ -74,6 +74,9 @@ include $(FLOW_DIR)/stage_margins.mk
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/before_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/after_detail_place.tcl
+# Cells on paths with slack are downsized inside repair at placement and after
+# the tree, before the stage reports: this share of the paths with slack.
+export POWER_RECOVERY_PERCENT = 100
 
 # LATER STAGES
 # Each stage after placement keeps its settings beside its scripts, so that a

@@ -55,5 +55,11 @@ puts "after_tree: $kept spare flops kept from repair"
 # Setup is repaired to the stage margin of the tree's estimate.
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_STAGE_MARGIN)
 repair_timing_helper
+
+# POWER RECOVERY
+# Downsizing to the tree's stage margin, before the stage report. Hold is
+# repaired again, since smaller cells can change the early paths.
+repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -setup_margin $::env(CTS_STAGE_MARGIN)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
