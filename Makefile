@@ -432,6 +432,7 @@ ci:
 
 # WORKLOAD POWER
 include flow/power/power.mk
+include flow/power/stage_power.mk
 
 # LATE CHANGES
 include flow/eco/eco.mk

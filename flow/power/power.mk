@@ -3,15 +3,15 @@
 # A session of sta first takes the clock pins of every register and memory
 # alone, then the budget splits the instance table by group, unit and clock
 # tree part. The comparison reads two layouts at one grade:
-#   make power-compare POWER_BEFORE=FOLDER POWER_AFTER=FOLDER [POWER_GRADE=140] [POWER_LABELS="s13 s14"]
+#   make power-compare POWER_BEFORE=FOLDER POWER_AFTER=FOLDER [POWER_COMPARE_GRADE=140] [POWER_LABELS="s13 s14"]
 POWER_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 POWER_SIGNOFF_155 ?= $(BUILD)/signoff/marietta_hpp_155
 POWER_SIGNOFF_140 ?= $(BUILD)/signoff/marietta_hpp
 POWER_PERIODS_155 = sys_clk=6.430,line_clk=12.860
 POWER_PERIODS_140 = sys_clk=7.142,line_clk=12.860
 POWER_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-POWER_OUT ?= $(REPORTS_DIR)/power
-POWER_GRADE ?= 155
+POWER_OUT ?= $(REPORTS_DIR)/power/budget
+POWER_COMPARE_GRADE ?= 155
 POWER_LABELS ?= before after
 STA ?= sta
 
@@ -44,8 +44,8 @@ power-compare:
 	$(PYTHON) -B $(POWER_DIR)/budget.py --liberty $(POWER_LIBERTY) --design $(DESIGN_NAME) --compare \
 		--out $(POWER_COMPARE_OUT) \
 		--run $(word 1,$(POWER_LABELS)) $(POWER_BEFORE) $(POWER_COMPARE_OUT)/clock_pins_before.tsv \
-		$(POWER_PERIODS_$(POWER_GRADE)) \
+		$(POWER_PERIODS_$(POWER_COMPARE_GRADE)) \
 		--run $(word 2,$(POWER_LABELS)) $(POWER_AFTER) $(POWER_COMPARE_OUT)/clock_pins_after.tsv \
-		$(POWER_PERIODS_$(POWER_GRADE)) \
+		$(POWER_PERIODS_$(POWER_COMPARE_GRADE)) \
 		> $(POWER_COMPARE_OUT)/budget.log 2>&1 || { tail -n 20 $(POWER_COMPARE_OUT)/budget.log; exit 1; }
 	cat $(POWER_COMPARE_OUT)/summary.txt

@@ -1,14 +1,14 @@
 # STAGE POWER
 # The workload's power at placement and after the tree, from the bench's
 # workload run on the stage's own netlist. The router's power engine gives
-# the registers less internal power than sign-off's, so POWER_ENGINE=openroad
-# computes it in OpenROAD on the stage's DEF for figures to set against
-# sign-off.
+# the registers less internal power than sign-off's, so the power is computed
+# in OpenROAD on the stage's DEF, which came within 0.5% of sign-off after the
+# tree; POWER_ENGINE=router gives the router's own figure.
 POWER_PERIOD_NS ?= 6.430
 STAGE_POWER_GRADE_6.430 = 155
 STAGE_POWER_GRADE_7.142 = 140
 STAGE_POWER_GRADE = $(or $(STAGE_POWER_GRADE_$(POWER_PERIOD_NS)),$(error POWER_PERIOD_NS must be 6.430 or 7.142))
-POWER_ENGINE ?= router
+POWER_ENGINE ?= openroad
 STAGE_POWER_SCRIPTS = flow/power/stage_power.mk flow/power/stage_netlist.tcl flow/power/workload_activity.sh \
 	flow/power/pin_activity.py flow/power/stage_power.tcl tools/activity_sim.sh tb/marietta_hpp_tb.sv \
 	$(wildcard tests/cases/workload/*)
