@@ -2,6 +2,7 @@
 module hpp_just_counters (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         init_write,
   input  logic [5:0]   init_address,
   input  logic         sweep_start,
@@ -133,6 +134,7 @@ module hpp_just_counters (
 
   hpp_sram_1p_64x64 u_memory (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .addr       (memory_address),

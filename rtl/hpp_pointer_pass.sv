@@ -183,6 +183,7 @@ module hpp_pointer_pass #(
   ) u_walk (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .walk_start     (pass_start),
     .walk_stop      (realign_seen | ~flush_sync_n),
     .init_write     (init_write),
@@ -233,6 +234,7 @@ module hpp_pointer_pass #(
   hpp_just_counters u_counters (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .init_write   (init_write),
     .init_address (init_address),
     .sweep_start  (pass_end),

@@ -1,6 +1,7 @@
 // Single-port 64x64 SRAM macro with its read data registered at the pins.
 module hpp_sram_1p_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  addr,
@@ -9,14 +10,17 @@ module hpp_sram_1p_64x64 (
 );
 
   logic [63:0] macro_dout;
+  logic        read_done;     // a read was issued at the last edge
+  logic        read_clk;
 
-  // Read data is taken into a flop straight from the pins, because the macro's
-  // clock-to-data leaves no time for logic in the same cycle.
+  // MACRO
+  // Write and read enables stay low outside an access, because the macro's
+  // clock pin draws power on an idle edge while either of them is high.
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (~write),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
     .A_ADDR      (addr),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
@@ -32,7 +36,22 @@ module hpp_sram_1p_64x64 (
     .A_BIST_BM   (64'd0)
   );
 
+  // READ DATA
+  // Read data is taken into a flop straight from the pins, because the macro's
+  // clock-to-data leaves no time for logic in the same cycle. The macro output
+  // changes only after a read, so the flop is clocked only in the cycle after one.
   always_ff @(posedge clk) begin
+    read_done <= enable & ~write;
+  end
+
+  hpp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_dout;
   end
 

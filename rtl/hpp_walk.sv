@@ -4,6 +4,7 @@ module hpp_walk #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         walk_start,
   input  logic         walk_stop,
   input  logic         init_write,
@@ -91,6 +92,7 @@ module hpp_walk #(
 
     hpp_sram_1p_64x64 u_memory (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (context_enable),
       .write      (context_write),
       .addr       (context_address),
