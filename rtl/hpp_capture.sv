@@ -25,6 +25,7 @@ module hpp_capture (
   logic         live_capture;
   logic         live_h2;
   logic [127:0] word_data;
+  logic         word_clk;
 
   assign live_capture = live_valid & (live_row == 4'd4) & (live_index < 11'd24);
   assign live_h2      = live_index[4:0] >= 5'd12;
@@ -39,7 +40,17 @@ module hpp_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word registers load only with an H1 or H2 word, so they also hold the
+  // capture memories' write data still between writes. Every use of them is
+  // qualified by word_write.
+  hpp_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (live_capture),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_data     <= live_data;
     word_h2       <= live_h2;
     word_position <= live_h2 ? live_index[3:0] - 4'd12 : live_index[3:0];
