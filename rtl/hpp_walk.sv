@@ -69,7 +69,33 @@ module hpp_walk #(
 
   always_ff @(posedge clk) begin
     read_step_1 <= step;
+  end
+
+  // STAGE CLOCKS
+  // The engine inputs are taken only in the cycle after a context read and the
+  // results one cycle later. Nothing uses either of them in other cycles.
+  logic lanes_clk;
+  logic result_clk;
+
+  hpp_clock_gate u_lanes_gate (
+    .clk         (clk),
+    .enable      (read_valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (lanes_clk)
+  );
+
+  hpp_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (read_valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge lanes_clk) begin
     read_step_2 <= read_step_1;
+  end
+
+  always_ff @(posedge result_clk) begin
     result_step <= read_step_2;
   end
 
@@ -107,7 +133,7 @@ module hpp_walk #(
   // prefetch refill a half buffer one cycle sooner.
   logic [59:0] step_lanes;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lanes_clk) begin
     case (read_step_1[1:0])
       2'd0:    step_lanes <= half_lanes[59:0];
       2'd1:    step_lanes <= half_lanes[119:60];
@@ -139,7 +165,7 @@ module hpp_walk #(
       .entry       (entry)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge result_clk) begin
       result_context[e] <= context_out;
       result_entry[e]   <= entry;
     end
