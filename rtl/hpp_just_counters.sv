@@ -35,6 +35,7 @@ module hpp_just_counters (
   logic [5:0]  address_3;
   logic [5:0]  justify;
   logic [59:0] update;
+  logic        update_changed;  // the word read gets a new count
 
   assign sweep_read = sweep_active & sweep_slot;
 
@@ -64,23 +65,65 @@ module hpp_just_counters (
   // The flags of STS-3 s sit in lane s mod 16 of the pointer table. The STS-3 is
   // picked within each lane while the memory reads, and the lane a cycle later,
   // so that neither step crosses the whole strip and back in one cycle.
+  // Each stage is clocked only in the cycle that carries a sweep word into it,
+  // with one gate for the lane picks of each lane quarter.
   logic [5:0] lane_justify [16];
+  logic       justify_clk;
+  logic       update_clk;
 
-  for (genvar lane = 0; lane < 16; lane++) begin : g_lane_pick
-    always_ff @(posedge clk) begin
-      lane_justify[lane] <= head_flags[6 * {sweep_address[5:4], 4'(lane)} +: 6];
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    logic pick_clk;
+
+    hpp_clock_gate u_pick_gate (
+      .clk         (clk),
+      .enable      (sweep_read),
+      .test_enable (scan_en),
+      .gated_clk   (pick_clk)
+    );
+
+    for (genvar index = 0; index < 4; index++) begin : g_lane_pick
+      localparam int LANE = 4 * quarter + index;
+
+      logic [5:0] picked;
+
+      always_ff @(posedge pick_clk) begin
+        picked <= head_flags[6 * {sweep_address[5:4], 4'(LANE)} +: 6];
+      end
+
+      assign lane_justify[LANE] = picked;
     end
   end
 
+  hpp_clock_gate u_justify_gate (
+    .clk         (clk),
+    .enable      (stage_1),
+    .test_enable (scan_en),
+    .gated_clk   (justify_clk)
+  );
+
+  hpp_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (stage_2),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
   always_ff @(posedge clk) begin
     address_1 <= sweep_address;
+  end
+
+  always_ff @(posedge justify_clk) begin
     address_2 <= address_1;
-    address_3 <= address_2;
     justify   <= lane_justify[address_1[3:0]];
   end
 
+  always_ff @(posedge update_clk) begin
+    address_3      <= address_2;
+    update_changed <= |justify;
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_update
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
       update[20 * k +: 10]      <= read_data[20 * k +: 10] + {9'd0, justify[2 * k]};
       update[20 * k + 10 +: 10] <= read_data[20 * k + 10 +: 10] + {9'd0, justify[2 * k + 1]};
     end
@@ -107,11 +150,24 @@ module hpp_just_counters (
     end
   end
 
+  logic count_clk;
+
+  hpp_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_wait[1]),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (~count_held) begin
       count_word  <= 6'(count_slot / 8'd3);
       count_field <= 2'(count_slot % 8'd3);
     end
+  end
+
+  // The counts are read only with count_ack, so they load in the cycle before it
+  always_ff @(posedge count_clk) begin
     if (count_field[1]) begin
       {count_dec, count_inc} <= read_data[59:40];
     end else if (count_field[0]) begin
@@ -127,7 +183,10 @@ module hpp_just_counters (
   logic [5:0]  memory_address;
   logic [63:0] write_data;
 
-  assign memory_enable  = init_write | stage_3 | sweep_read | count_read;
+  // A write-back that adds nothing is left out. The sweep keeps its cycle all
+  // the same, so that a count read waits for it as it did when every word was
+  // written back.
+  assign memory_enable  = init_write | (stage_3 & update_changed) | sweep_read | count_read;
   assign memory_write   = init_write | stage_3;
   assign memory_address = init_write ? init_address : stage_3 ? address_3 : sweep_read ? sweep_address : count_word;
   assign write_data     = init_write ? 64'd0 : {4'd0, update};
