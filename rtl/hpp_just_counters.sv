@@ -5,6 +5,7 @@ module hpp_just_counters (
   input  logic         scan_en,
   input  logic         init_write,
   input  logic [5:0]   init_address,
+  input  logic         sweep_soon,     // sweep_start may follow at the next edge
   input  logic         sweep_start,
   input  logic [383:0] head_flags,     // STS-1 n: {dec, inc} at [2 n +: 2]
   input  logic         count_req,
@@ -26,18 +27,14 @@ module hpp_just_counters (
   logic        sweep_active;
   logic        sweep_slot;
   logic [5:0]  sweep_address;
+  logic [5:0]  next_address;
   logic        sweep_read;
   logic        stage_1;
   logic        stage_2;
   logic        stage_3;
-  logic [5:0]  address_1;
-  logic [5:0]  address_2;
-  logic [5:0]  address_3;
-  logic [5:0]  justify;
-  logic [59:0] update;
-  logic        update_changed;  // the word read gets a new count
 
-  assign sweep_read = sweep_active & sweep_slot;
+  assign sweep_read   = sweep_active & sweep_slot;
+  assign next_address = sweep_address + 6'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,26 +54,36 @@ module hpp_just_counters (
         sweep_address <= 6'd0;
       end else if (sweep_read) begin
         sweep_active  <= sweep_address != 6'd63;
-        sweep_address <= sweep_address + 6'd1;
+        sweep_address <= next_address;
       end
     end
   end
 
+  // FLAG PICK
   // The flags of STS-3 s sit in lane s mod 16 of the pointer table. The STS-3 is
-  // picked within each lane while the memory reads, and the lane a cycle later,
-  // so that neither step crosses the whole strip and back in one cycle.
-  // Each stage is clocked only in the cycle that carries a sweep word into it,
-  // with one gate for the lane picks of each lane quarter.
+  // picked within each lane, and the lane a cycle later, so that neither step
+  // crosses the whole strip and back in one cycle. The pick runs two cycles and
+  // the lane select one cycle ahead of the word's read, so that a word whose
+  // three slots add nothing is neither read nor written. The first word is
+  // picked in the cycle before sweep_start, when the head flags are final.
+  logic       pick;
+  logic [1:0] pick_group;
+  logic [3:0] select_lane;
   logic [5:0] lane_justify [16];
-  logic       justify_clk;
-  logic       update_clk;
+  logic [5:0] selected;
+  logic       word_flagged;     // the word read next has a flag to add
+
+  assign pick         = sweep_soon | sweep_read;
+  assign pick_group   = sweep_read ? next_address[5:4] : 2'd0;
+  assign select_lane  = sweep_start ? 4'd0 : sweep_address[3:0];
+  assign selected     = lane_justify[select_lane];
 
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
     logic pick_clk;
 
     hpp_clock_gate u_pick_gate (
       .clk         (clk),
-      .enable      (sweep_read),
+      .enable      (pick),
       .test_enable (scan_en),
       .gated_clk   (pick_clk)
     );
@@ -87,16 +94,30 @@ module hpp_just_counters (
       logic [5:0] picked;
 
       always_ff @(posedge pick_clk) begin
-        picked <= head_flags[6 * {sweep_address[5:4], 4'(LANE)} +: 6];
+        picked <= head_flags[6 * {pick_group, 4'(LANE)} +: 6];
       end
 
       assign lane_justify[LANE] = picked;
     end
   end
 
+  always_ff @(posedge clk) begin
+    word_flagged <= |selected;
+  end
+
+  // READ AND UPDATE
+  // Each stage is clocked only in the cycle that carries a sweep word into it.
+  logic [5:0]  justify;
+  logic [5:0]  read_address;
+  logic [5:0]  write_address;
+  logic [59:0] update;
+  logic        update_changed;  // the word read gets a new count
+  logic        justify_clk;
+  logic        update_clk;
+
   hpp_clock_gate u_justify_gate (
     .clk         (clk),
-    .enable      (stage_1),
+    .enable      (sweep_read),
     .test_enable (scan_en),
     .gated_clk   (justify_clk)
   );
@@ -108,17 +129,13 @@ module hpp_just_counters (
     .gated_clk   (update_clk)
   );
 
-  always_ff @(posedge clk) begin
-    address_1 <= sweep_address;
-  end
-
   always_ff @(posedge justify_clk) begin
-    address_2 <= address_1;
-    justify   <= lane_justify[address_1[3:0]];
+    read_address <= sweep_address;
+    justify      <= selected;
   end
 
   always_ff @(posedge update_clk) begin
-    address_3      <= address_2;
+    write_address  <= read_address;
     update_changed <= |justify;
   end
 
@@ -183,12 +200,12 @@ module hpp_just_counters (
   logic [5:0]  memory_address;
   logic [63:0] write_data;
 
-  // A write-back that adds nothing is left out. The sweep keeps its cycle all
-  // the same, so that a count read waits for it as it did when every word was
-  // written back.
-  assign memory_enable  = init_write | (stage_3 & update_changed) | sweep_read | count_read;
+  // A word that adds nothing is neither read nor written back. The sweep
+  // keeps its cycles all the same, so that a count read waits for it as it did
+  // when every word was read and written.
+  assign memory_enable  = init_write | (stage_3 & update_changed) | (sweep_read & word_flagged) | count_read;
   assign memory_write   = init_write | stage_3;
-  assign memory_address = init_write ? init_address : stage_3 ? address_3 : sweep_read ? sweep_address : count_word;
+  assign memory_address = init_write ? init_address : stage_3 ? write_address : sweep_read ? sweep_address : count_word;
   assign write_data     = init_write ? 64'd0 : {4'd0, update};
 
   hpp_sram_1p_64x64 u_memory (

@@ -237,6 +237,7 @@ module hpp_pointer_pass #(
     .scan_en      (scan_en),
     .init_write   (init_write),
     .init_address (init_address),
+    .sweep_soon   (resolve[4]),
     .sweep_start  (pass_end),
     .head_flags   (head_flags),
     .count_req    (count_req),
