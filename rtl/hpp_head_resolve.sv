@@ -1,6 +1,9 @@
 // Path carries across the STS-3s in STS-1 order, one group of 16 STS-3s per cycle.
 module hpp_head_resolve (
   input  logic         clk,
+  input  logic         scan_en,
+  input  logic         hold_enable,        // the lanes present a group's summaries
+  input  logic         carry_enable,       // the held summaries are those of a group
   input  logic         group_first,        // the held summaries are those of group 0
   input  logic [239:0] forward_summaries,  // lane L at [15 L +: 15], {found, norm, inc, dec, ptr, bad}
   input  logic [127:0] backward_summaries, // STS-3 s at [2 s +: 2], {found, bad}
@@ -8,18 +11,39 @@ module hpp_head_resolve (
   output logic [63:0]  bad_after           // STS-3 s: a failed member follows it in its path
 );
 
+  // STAGE CLOCKS
+  // Both stages run only during the four groups of a path resolution. Their
+  // registers are read only by the group writes, so they may hold anything
+  // between passes.
+  logic hold_clk;
+  logic carry_clk;
+
+  hpp_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  hpp_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (carry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
   // SUMMARIES
   logic [14:0] forward_held [16];
   logic [1:0]  backward_held [64];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_forward_held
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hold_clk) begin
       forward_held[lane] <= forward_summaries[15 * lane +: 15];
     end
   end
 
   for (genvar s = 0; s < 64; s++) begin : g_backward_held
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hold_clk) begin
       backward_held[s] <= backward_summaries[2 * s +: 2];
     end
   end
@@ -36,12 +60,12 @@ module hpp_head_resolve (
     assign chain[lane + 1] = forward_held[lane][14] ? forward_held[lane][13:0]
                                                     : {chain[lane][13:1], chain[lane][0] | forward_held[lane][0]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge carry_clk) begin
       carries[14 * lane +: 14] <= chain[lane];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge carry_clk) begin
     running <= chain[16];
   end
 
@@ -73,7 +97,7 @@ module hpp_head_resolve (
   end
 
   for (genvar s = 0; s < 64; s++) begin : g_after
-    always_ff @(posedge clk) begin
+    always_ff @(posedge carry_clk) begin
       bad_after[s] <= later[s][0] | (~later[s][1] & group_after[s / 16]);
     end
   end

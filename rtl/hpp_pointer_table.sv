@@ -83,6 +83,9 @@ module hpp_pointer_table (
 
   hpp_head_resolve u_resolve (
     .clk                (clk),
+    .scan_en            (scan_en),
+    .hold_enable        (|resolve_step[3:0]),
+    .carry_enable       (|resolve_step[4:1]),
     .group_first        (group_first),
     .forward_summaries  (forward_summaries),
     .backward_summaries (backward_summaries),
