@@ -104,12 +104,30 @@ module hpp_pointer_pass #(
       resolve      <= 5'd0;
       pass_end     <= 1'b0;
       pending_load <= 1'b0;
-      pass_time    <= 8'd0;
     end else begin
       armed        <= ~realign_seen & (armed | h1_first);
       resolve      <= {5{~realign_seen}} & {resolve[3:0], walk_done};
       pass_end     <= ~realign_seen & resolve[4];
       pending_load <= pass_end | (pending_load & ~pass_start & ~load_active);
+    end
+  end
+
+  // PASS TIME
+  // The count is clocked only while it runs. Its gate also opens during the
+  // flush, so that a simulation whose flush starts low still clears it.
+  logic time_clk;
+
+  hpp_clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (h2_last | (pass_time != 8'd255) | ~flush_n),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge flush_n) begin
+    if (!flush_n) begin
+      pass_time <= 8'd0;
+    end else begin
       // The last H2 word is seen here one cycle after it was presented.
       if (h2_last) begin
         pass_time <= 8'd2;
@@ -140,6 +158,7 @@ module hpp_pointer_pass #(
   // in the system reset domain.
   logic pass_open;
   logic abort_now;
+  logic record_clk;
 
   assign abort_now = pass_open & ~pass_end & (realign_seen | ~flush_n);
 
@@ -147,11 +166,25 @@ module hpp_pointer_pass #(
     if (!rst_n) begin
       pass_open  <= 1'b0;
       pass_abort <= 1'b0;
-      pass_last  <= 8'd0;
-      pass_max   <= 8'd0;
     end else begin
       pass_open  <= pass_start | (pass_open & ~pass_end & ~abort_now);
       pass_abort <= abort_now;
+    end
+  end
+
+  // The pass times reach FLAGS_READ, so their gate also opens during reset.
+  hpp_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (pass_end | pass_max_clear | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_last <= 8'd0;
+      pass_max  <= 8'd0;
+    end else begin
       if (pass_end) begin
         pass_last <= pass_time;
       end
