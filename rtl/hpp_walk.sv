@@ -108,7 +108,6 @@ module hpp_walk #(
   logic [30:0]  result_context [4];
   logic [15:0]  result_entry   [4];
   logic [63:0]  context_read   [2];
-  logic [1:0]   result_changed;  // a context of the memory word differs from the one read
   logic         context_write;
   logic [5:0]   context_address;
 
@@ -116,14 +115,17 @@ module hpp_walk #(
   assign context_address = init_write ? init_address : result_valid ? result_step : step;
 
   // A write-back that would leave both contexts of its word as they were is
-  // not made. Reads and write-backs fall on alternate cycles, so the word in
-  // the memory is still the one that the engines read.
+  // not made. The read data of the step is still held in the write-back cycle,
+  // because the next read lands a cycle later, so the compare stays off the
+  // engine path.
   for (genvar m = 0; m < 2; m++) begin : g_context
     logic [63:0] write_data;
+    logic        word_changed;
     logic        context_enable;
 
     assign write_data     = init_write ? {2{INIT_CONTEXT}} : {1'b0, result_context[2 * m + 1], 1'b0, result_context[2 * m]};
-    assign context_enable = init_write | (result_valid & result_changed[m]) | read_issue;
+    assign word_changed   = {result_context[2 * m + 1], result_context[2 * m]} != {context_read[m][62:32], context_read[m][30:0]};
+    assign context_enable = init_write | (result_valid & word_changed) | read_issue;
 
     hpp_sram_1p_64x64 u_memory (
       .clk        (clk),
@@ -153,8 +155,6 @@ module hpp_walk #(
 
   // ENGINES
   // Engine e takes lane 4 g + e of lane group g, so lane L always goes through engine L mod 4.
-  logic [ENGINES-1:0] engine_changed;
-
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic [14:0] lane_bytes;
     logic [30:0] context_in;
@@ -176,18 +176,12 @@ module hpp_walk #(
       .entry       (entry)
     );
 
-    assign engine_changed[e] = context_out != context_in;
-
     always_ff @(posedge result_clk) begin
       result_context[e] <= context_out;
       result_entry[e]   <= entry;
     end
 
     assign result_entries[16 * e +: 16] = result_entry[e];
-  end
-
-  always_ff @(posedge result_clk) begin
-    result_changed <= {|engine_changed[3:2], |engine_changed[1:0]};
   end
 
 endmodule
