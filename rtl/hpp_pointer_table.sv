@@ -117,61 +117,8 @@ module hpp_pointer_table (
   assign status_lane     = status_sts3[3:0];
   assign status_position = {status_member, status_sts3[5:4]};
 
-  // The picks follow the slot and the active bank, which change only with a
-  // new request and in the cycle after a load, so they are clocked only then.
-  // A load includes reset, which holds table_steady low, so the picks also
-  // take the reset entries.
-  logic       table_steady;     // the active bank kept its value at the last edge
-  logic [7:0] slot_held;
-  logic       pick_enable;
-  logic       pick_loaded;
-  logic       slot_clk;
-  logic       entry_clk;
-
-  assign pick_enable = (status_slot != slot_held) | ~table_steady;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_steady <= 1'b0;
-    end else begin
-      table_steady <= ~(load_all | load_flags);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pick_loaded <= pick_enable;
-  end
-
-  hpp_clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (pick_enable),
-    .test_enable (scan_en),
-    .gated_clk   (slot_clk)
-  );
-
-  hpp_clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (pick_loaded),
-    .test_enable (scan_en),
-    .gated_clk   (entry_clk)
-  );
-
-  always_ff @(posedge slot_clk) begin
-    slot_held     <= status_slot;
-    status_lane_q <= status_lane;
-  end
-
   for (genvar lane = 0; lane < 16; lane++) begin : g_pick
     logic [15:0] position_entry;
-    logic [15:0] picked;
-    logic        pick_clk;
-
-    hpp_clock_gate u_pick_gate (
-      .clk         (clk),
-      .enable      (pick_enable),
-      .test_enable (scan_en),
-      .gated_clk   (pick_clk)
-    );
 
     always_comb begin
       position_entry = 16'd0;
@@ -182,14 +129,13 @@ module hpp_pointer_table (
       end
     end
 
-    always_ff @(posedge pick_clk) begin
-      picked <= position_entry;
+    always_ff @(posedge clk) begin
+      lane_pick[lane] <= position_entry;
     end
-
-    assign lane_pick[lane] = picked;
   end
 
-  always_ff @(posedge entry_clk) begin
+  always_ff @(posedge clk) begin
+    status_lane_q <= status_lane;
     status_entry <= lane_pick[status_lane_q];
   end
 
