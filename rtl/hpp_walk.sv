@@ -108,24 +108,18 @@ module hpp_walk #(
   logic [30:0]  result_context [4];
   logic [15:0]  result_entry   [4];
   logic [63:0]  context_read   [2];
+  logic         context_enable;
   logic         context_write;
   logic [5:0]   context_address;
 
+  assign context_enable  = init_write | result_valid | read_issue;
   assign context_write   = init_write | result_valid;
   assign context_address = init_write ? init_address : result_valid ? result_step : step;
 
-  // A write-back that would leave both contexts of its word as they were is
-  // not made. The read data of the step is still held in the write-back cycle,
-  // because the next read lands a cycle later, so the compare stays off the
-  // engine path.
   for (genvar m = 0; m < 2; m++) begin : g_context
     logic [63:0] write_data;
-    logic        word_changed;
-    logic        context_enable;
 
-    assign write_data     = init_write ? {2{INIT_CONTEXT}} : {1'b0, result_context[2 * m + 1], 1'b0, result_context[2 * m]};
-    assign word_changed   = {result_context[2 * m + 1], result_context[2 * m]} != {context_read[m][62:32], context_read[m][30:0]};
-    assign context_enable = init_write | (result_valid & word_changed) | read_issue;
+    assign write_data = init_write ? {2{INIT_CONTEXT}} : {1'b0, result_context[2 * m + 1], 1'b0, result_context[2 * m]};
 
     hpp_sram_1p_64x64 u_memory (
       .clk        (clk),
