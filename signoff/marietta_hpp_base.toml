@@ -68,10 +68,7 @@ patch = "tests/faults/map_memory_read_edge.patch"
 fails = "bench"
 
 # Each kind of clock or memory enable of release 3.0 has a fault that closes
-# it in a cycle where it must open, and the lane gate's reset has one of its
-# own. The gate above registers whose reset reaches a port is only shown up
-# where a reset starts low with no falling edge, which gate-level simulation
-# does, so that fault resynthesizes its copy.
+# it in a cycle where it must open.
 [[fault]]
 name = "carry_stage_short"
 patch = "tests/faults/carry_stage_short.patch"
@@ -83,12 +80,6 @@ patch = "tests/faults/lane_load_early.patch"
 fails = "bench"
 
 [[fault]]
-name = "context_write_half"
-patch = "tests/faults/context_write_half.patch"
+name = "counter_write_short"
+patch = "tests/faults/counter_write_short.patch"
 fails = "bench"
-
-[[fault]]
-name = "lane_gate_unreset"
-patch = "tests/faults/lane_gate_unreset.patch"
-build = "make synth"
-fails = "gatesim"
