@@ -196,6 +196,7 @@ foreach name $reset_trees::synchronizers {
   # Every buffer and inverter below the multiplexer goes, from synthesis or
   # from timing-driven placement, and the pins behind them become sinks.
   set sinks {}
+  set inverted_sinks {}
   set old_cells {}
   set pending [list [list $root_net 0]]
   while { [llength $pending] > 0 } {
@@ -211,22 +212,44 @@ foreach name $reset_trees::synchronizers {
         set output [[reset_trees::output $inst] getNet]
         lappend pending [list $output [expr { $inverted ^ [string match *inv* [[$inst getMaster] getName]] }]]
       } elseif { $inverted } {
-        reset_trees::fail "[scan_plain_name $inst]/[[$iterm getMTerm] getName] takes the $name reset inverted"
+        lappend inverted_sinks $iterm
       } else {
         lappend sinks $iterm
       }
     }
   }
-  if { [llength $sinks] == 0 } {
+  if { [llength $sinks] + [llength $inverted_sinks] == 0 } {
     reset_trees::fail "the $name reset has no loads"
   }
-  foreach iterm $sinks {
+  foreach iterm [concat $sinks $inverted_sinks] {
     $iterm disconnect
   }
   foreach inst $old_cells {
     set net [[reset_trees::output $inst] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+  }
+
+  # INVERTED LOADS
+  # Clock gates that open during reset take the reset as data, inverted. Each
+  # such input gets an inverter of its own beside it, whose input is a sink
+  # of the tree like any reset pin.
+  set index 0
+  foreach iterm $inverted_sinks {
+    lassign [reset_trees::point $iterm] x y
+    set master [[ord::get_db] findMaster sg13g2_inv_1]
+    set inst [odb::dbInst_create $block $master "reset_tree_${name}_inverter_$index"]
+    $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "reset_tree_${name}_inverter_${index}_net"]
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    if { [set fence [reset_trees::fence [$iterm getInst]]] ne "" } {
+      [$block findGroup $fence] addInst $inst
+    }
+    lappend reset_trees::cells $inst
+    lappend sinks [$inst findITerm A]
+    incr index
   }
 
   # LEAVES

@@ -77,7 +77,7 @@ def main():
             if figures["foreign"]:
                 faults.append(f"{where}: {figures['foreign']} buffers or inverters that the tree builder did not keep")
             if figures["inverted"]:
-                faults.append(f"{where}: {figures['inverted']} sinks take the reset inverted")
+                faults.append(f"{where}: {figures['inverted']} asynchronous pins take the reset inverted")
             if corner == "slow" and figures["slew"] is not None and figures["slew"] > MAX_SLEW_NS:
                 faults.append(f"{where}: slew {figures['slew']:.3f} ns at a reset pin, more than {MAX_SLEW_NS} ns")
             for check in ("recovery", "removal"):
@@ -121,7 +121,8 @@ def main():
     print("(ns at the asynchronous pins: earliest and latest arrival, worst recovery and removal slack, worst slew)")
     print()
     print(f"bounds: fanout {MAX_FANOUT}, slew {MAX_SLEW_NS} ns at the slow corner, recovery and removal slack 0 ns,"
-          " no foreign or inverting cell, no asynchronous pin outside the trees but the synchronizers' and tied ones")
+          " no foreign cell, no asynchronous pin that takes the reset inverted or stands outside the trees but the"
+          " synchronizers' and tied ones")
     for fault in faults:
         print(f"FAIL: {fault}")
     print(f"reset trees: {'FAIL' if faults else 'PASS'}")

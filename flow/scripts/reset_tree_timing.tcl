@@ -104,8 +104,10 @@ foreach name {sys_main sys_flush line_flush} {
             }
             lappend sinks $iterm
             lappend depths $depth
-            if {$polarity} { incr inverted }
+            # A clock gate that opens during reset takes the reset inverted as
+            # data, which is meant; an asynchronous pin never may.
             if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                if {$polarity} { incr inverted }
                 lappend asynchronous [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
                 dict set treed [$inst getName]/[[$iterm getMTerm] getName] $name
             }
