@@ -197,8 +197,6 @@ module hpp_pointer_pass #(
   end
 
   // WALK
-  logic        result_next;
-  logic [1:0]  result_group_next;
   logic        result_valid;
   logic [5:0]  result_step;
   logic [63:0] result_entries;
@@ -216,22 +214,20 @@ module hpp_pointer_pass #(
   hpp_walk #(
     .ENGINES (ENGINES)
   ) u_walk (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .walk_start        (pass_start),
-    .walk_stop         (realign_seen | ~flush_sync_n),
-    .init_write        (init_write),
-    .init_address      (init_address),
-    .half_ready        (half_ready),
-    .half_lanes        (half_lanes),
-    .half_release      (half_release),
-    .result_next       (result_next),
-    .result_group_next (result_group_next),
-    .result_valid      (result_valid),
-    .result_step       (result_step),
-    .result_entries    (result_entries),
-    .walk_done         (walk_done)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .walk_start     (pass_start),
+    .walk_stop      (realign_seen | ~flush_sync_n),
+    .init_write     (init_write),
+    .init_address   (init_address),
+    .half_ready     (half_ready),
+    .half_lanes     (half_lanes),
+    .half_release   (half_release),
+    .result_valid   (result_valid),
+    .result_step    (result_step),
+    .result_entries (result_entries),
+    .walk_done      (walk_done)
   );
 
   // ALARM SUMMARY
@@ -249,33 +245,22 @@ module hpp_pointer_pass #(
   assign pass_ais = result_valid & (|step_ais);
 
   // POINTER TABLE
-  // The table lanes open their clocks one cycle ahead of a load. load_active
-  // follows the live word at row 4 word 215 by one cycle and realign_seen
-  // follows realign, while fresh covers the first word after a flush. The
-  // flush itself is left out, because the lanes' own reset holds their clocks
-  // open then.
   logic [383:0] head_flags;
-  logic         load_next;
-
-  assign load_next = (live_valid & (live_row == 4'd4) & (live_index == 11'd215)) | realign | (fresh & flush_n);
 
   hpp_pointer_table u_table (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .result_next       (result_next),
-    .result_group_next (result_group_next),
-    .load_next         (load_next),
-    .result_valid      (result_valid),
-    .result_step       (result_step),
-    .result_entries    (result_entries),
-    .resolve_step      ({pass_end, resolve}),
-    .load_all          (load_active & pending_load),
-    .load_flags        (load_active | clear_flags),
-    .active_table      (active_table),
-    .head_flags        (head_flags),
-    .status_slot       (status_slot),
-    .status_entry      (status_entry)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .result_valid   (result_valid),
+    .result_step    (result_step),
+    .result_entries (result_entries),
+    .resolve_step   ({pass_end, resolve}),
+    .load_all       (load_active & pending_load),
+    .load_flags     (load_active | clear_flags),
+    .active_table   (active_table),
+    .head_flags     (head_flags),
+    .status_slot    (status_slot),
+    .status_entry   (status_entry)
   );
 
   // JUSTIFICATION COUNTERS

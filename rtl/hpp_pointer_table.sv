@@ -3,9 +3,6 @@ module hpp_pointer_table (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
-  input  logic          result_next,    // result_valid may rise at the next edge
-  input  logic [1:0]    result_group_next,
-  input  logic          load_next,      // load_all or load_flags may rise at the next edge
   input  logic          result_valid,
   input  logic [5:0]    result_step,
   input  logic [63:0]   result_entries,
@@ -47,13 +44,11 @@ module hpp_pointer_table (
   logic [63:0]  bad_after;
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-    logic        open_next;
     logic        walk_write;
     logic [7:0]  lane_backward;
     logic [3:0]  lane_bad_after;
     logic [23:0] lane_flags;
 
-    assign open_next  = (result_next & (result_group_next == 2'(lane / 4))) | (|resolve_step[4:1]) | load_next;
     assign walk_write = result_valid & (result_step[1:0] == 2'(lane / 4));
 
     for (genvar q = 0; q < 4; q++) begin : g_sts3
@@ -65,7 +60,6 @@ module hpp_pointer_table (
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
-      .open_next        (open_next),
       .walk_write       (walk_write),
       .walk_position    (result_step[5:2]),
       .walk_entry       (result_entries[16 * (lane % 4) +: 16]),

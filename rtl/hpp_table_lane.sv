@@ -3,7 +3,6 @@ module hpp_table_lane (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         open_next,       // the lane may write or load at the next edge
   input  logic         walk_write,
   input  logic [3:0]   walk_position,
   input  logic [15:0]  walk_entry,
@@ -24,30 +23,6 @@ module hpp_table_lane (
   localparam logic [2:0]  CONC        = 3'd4;
 
   logic [15:0] next_entry [12];
-
-  // LANE CLOCK
-  // One gate ahead of the lane's own gates, open only in cycles in which the
-  // lane writes or loads. Its clock runs ahead of the lane's registers by the
-  // subtree below it, so its enable comes straight from a flop, set one cycle
-  // early. The flop stores the inverse and resets to 0, so that the gate is
-  // open during reset, as the active bank's gates are.
-  logic lane_quiet;
-  logic lane_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_quiet <= 1'b0;
-    end else begin
-      lane_quiet <= ~open_next;
-    end
-  end
-
-  hpp_clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (~lane_quiet),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clk)
-  );
 
   // SLOT CLASSES
   // Word position w holds STS-1 number 48 (w mod 4) + 3 L + w / 4, so the STS-3 of
@@ -111,7 +86,7 @@ module hpp_table_lane (
       assign enable       = (walk_write & (walk_position == 4'(W))) | group_write[q];
 
       hpp_clock_gate u_gate (
-        .clk         (lane_clk),
+        .clk         (clk),
         .enable      (enable),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
@@ -147,14 +122,14 @@ module hpp_table_lane (
   logic flags_clk;
 
   hpp_clock_gate u_all_gate (
-    .clk         (lane_clk),
+    .clk         (clk),
     .enable      (load_all | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (all_clk)
   );
 
   hpp_clock_gate u_flags_gate (
-    .clk         (lane_clk),
+    .clk         (clk),
     .enable      (load_flags | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (flags_clk)

@@ -15,8 +15,6 @@ module hpp_walk #(
   output logic         result_valid,
   output logic [5:0]   result_step,      // {word position, lane group}
   output logic [63:0]  result_entries,   // engine 0 lowest
-  output logic         result_next,      // result_valid may rise at the next edge
-  output logic [1:0]   result_group_next,
   output logic         walk_done
 );
 
@@ -68,9 +66,6 @@ module hpp_walk #(
       end
     end
   end
-
-  assign result_next       = read_valid_2;
-  assign result_group_next = read_step_2[1:0];
 
   always_ff @(posedge clk) begin
     read_step_1 <= step;

@@ -75,11 +75,6 @@ patch = "tests/faults/carry_stage_short.patch"
 fails = "bench"
 
 [[fault]]
-name = "lane_load_early"
-patch = "tests/faults/lane_load_early.patch"
-fails = "bench"
-
-[[fault]]
 name = "counter_write_short"
 patch = "tests/faults/counter_write_short.patch"
 fails = "bench"
