@@ -965,6 +965,171 @@ RUNS = [workload, full_rate, concat, pointer_events, reset_line, reset_sys, alig
         squelch, squelch_resets]
 
 
+
+# EXTRA RUNS
+# These runs feed the extra testbench and are written to tests/extra_cases/.
+def heads_by_position(slots, lane_of, taken=()):
+    """One head slot for each word position, from the lane that lane_of(w) gives upwards."""
+    picked = []
+    for w in range(12):
+        for step in range(m.LANES):
+            n = m.SLOT_AT[w][(lane_of(w) + step) % m.LANES]
+            if slots[n].ptr is not None and n not in taken and n not in picked:
+                picked.append(n)
+                break
+    return picked
+
+
+def flags_late():
+    run = Run("flags_late", backpressure=10, seed=31)
+    run.slots = layout([(0, 3, 100), (96, 12, 700), (180, 12, 5)])
+
+    # Increments in set A and decrements in set B, one head of each set at every word
+    # position. Head 0 takes members 1 and 2 along, and head 180 takes member 191, the
+    # last slot of the bus.
+    inc_set = [0] + heads_by_position(run.slots, lambda w: (5 * w + 3) % 16, taken=(0, 96))[1:]
+    inc_set[3] = 180
+    dec_set = heads_by_position(run.slots, lambda w: (5 * w + 11) % 16, taken=inc_set)
+    dec_set[2] = 96
+    members = [1, 2, 97, 107, 181, 191]
+    quiet = [3, 147, 189]
+    watch = inc_set + dec_set + members + quiet
+    one_each = [inc_set[w] if w % 2 else dec_set[w] for w in range(12)]
+
+    def moves(frame, action, slots):
+        for n in slots:
+            run.slots[n].on(frame, action)
+
+    moves(3, "INC", inc_set)
+    moves(3, "DEC", dec_set)
+    moves(5, "DEC", inc_set)
+    moves(5, "INC", dec_set)
+    moves(6, "INC", dec_set)
+    moves(8, "INC", inc_set)
+    moves(8, "DEC", dec_set)
+    moves(10, "DEC", inc_set)
+
+    # Regions 3, 4, 5 and 9 are read once more while the line clock stops after the next
+    # pass has ended, before the next table is loaded. Frame 8 loses alignment after its
+    # load, and frame 9 aligns again with both flags cleared.
+    late = m.H3_FIRST + 156
+    run.power_on(idle=600)
+    fids = [run.frame(end=QUIET) for _ in range(3)]
+    fids.append(run.frame())
+    for _ in range(3):
+        fids.append(run.frame(pauses={late: 12000}))
+    fids.append(run.frame())
+    fids.append(run.frame(end=5200, marks={5000: FORCE_ROW}))
+    fids.append(run.frame(pauses={late: 12000}))
+    fids.append(run.frame(end=QUIET))
+    run.flags_clear(150)
+
+    def reads(fid, at, slots, window=None, spacing=8):
+        for k, n in enumerate(slots):
+            run.status_read(run.at(fid, at + spacing * k), n,
+                            window=None if window is None else window - spacing * k)
+
+    def stopped_reads(fid):
+        stop = run.at(fid, late)
+        for n in watch:
+            run.status_read(stop, n, window=20)
+        run.wait_responses(stop)
+
+    # each region from its load up to the next load
+    load = m.H3_FIRST + m.DELAY
+    after_pass = m.H2_LAST + 109
+    for region in range(3, 10):
+        fid, following = fids[region], fids[region + 1]
+        reads(fid, load + 44, one_each)
+        if region == 8:
+            reads(fid, 4200, watch)
+            reads(following, 500, watch)
+            reads(following, 3000, one_each)
+            stopped_reads(following)
+            continue
+        reads(fid, 6000, watch)
+        reads(fid, 9000, one_each)
+        reads(following, 150, one_each)
+        reads(following, 1500, watch)
+        reads(following, 3000, one_each)
+        reads(following, m.H1_FIRST, one_each[:8])
+        if following in fids[4:7]:
+            stopped_reads(following)
+        else:
+            reads(following, after_pass, one_each[:9], window=load - 6 - after_pass)
+    run.reads_at_end(watch, counts=False)
+    return run
+
+
+def count_third():
+    run = Run("count_third", backpressure=10, seed=32)
+
+    # Head 119 is the third slot of its STS-3 and its STS-3c runs on into the next one.
+    run.slots = layout([(119, 3, 400)])
+    events = {3: {"DEC": [2]},
+              4: {"DEC": [191]},
+              5: {"DEC": [11, 47, 119, 146, 30], "INC": [164, 34]},
+              6: {"DEC": [5, 14], "INC": [2]},
+              7: {"DEC": [2, 182]}}
+    for frame, actions in events.items():
+        for action, slots in actions.items():
+            for n in slots:
+                run.slots[n].on(frame, action)
+    run.power_on(idle=600)
+    fids = [run.frame(end=QUIET) for _ in range(9)]
+    run.flags_clear(150)
+
+    # Each count read after the update: the slot, its STS-3 and the three bus positions
+    # around it.
+    def neighbours(n):
+        place = 64 * (n % 3) + n // 3
+        first = place - place % 3
+        bus = [3 * (q % 64) + q // 64 for q in range(first, first + 3)]
+        return sorted(set(range(n - n % 3, n - n % 3 + 3)) | set(bus))
+
+    for frame, actions in events.items():
+        slots = sorted({k for n in sum(actions.values(), []) for k in neighbours(n)} | {120, 121})
+        for k, n in enumerate(slots):
+            run.count_read(run.at(fids[frame + 1], 400 + 12 * k), n)
+    run.reads_at_end(range(SLOTS), status=False)
+    return run
+
+
+# Input word of the next frame at which a SQUELCH sent with no other request outstanding
+# changes the first word of the next output frame; SQUELCH_SWAP_SHIFTS moves it to either side.
+SQUELCH_SWAP_BASE = 198
+SQUELCH_SWAP_SHIFTS = [-4, -3, -2, -1, 0, 1, 2, 3, 4, 36, 44]
+
+
+def squelch_swap():
+    run = Run("squelch_swap", seed=33)
+    run.slots = layout([(0, 3, 30), (96, 12, 700)])
+    run.power_on(idle=600)
+    fids = [run.frame(end=QUIET) for _ in range(3)]
+    fids += [run.frame() for _ in range(len(SQUELCH_SWAP_SHIFTS) + 1)]
+    run.flags_clear(150)
+    run.map_page(300, MAP_A, step=16)
+
+    # A swap early in every full frame lands at the next output frame, and a SQUELCH
+    # change lands on that frame's first word or a few words to either side. Each change
+    # is the only request in flight, so the bench holds it to its exact word. Two more
+    # changes inside each frame flip the squelch and back.
+    value = 0
+    for k, shift in enumerate(SQUELCH_SWAP_SHIFTS):
+        frame, following = fids[3 + k], fids[4 + k]
+        run.swap(run.at(frame, 1000))
+        value ^= 1
+        run.squelch(run.at(following, SQUELCH_SWAP_BASE + shift), value)
+        run.squelch(run.at(following, 3000), value ^ 1)
+        run.squelch(run.at(following, 6000), value)
+        run.flags_read(run.at(following, 6200))
+    run.exact_squelch = 2 * len(SQUELCH_SWAP_SHIFTS)
+    run.reads_at_end([0, 96])
+    return run
+
+
+EXTRA_RUNS = [flags_late, count_third, squelch_swap]
+
 # WRITERS
 def hexwords(values):
     return " ".join(f"{v:x}" for v in values)
@@ -1148,17 +1313,19 @@ def debug_word(block, e, data, spe, j1, pages, optional):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases/.")
     parser.add_argument("--only", nargs="*", help="runs to write, all by default")
-    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases",
-                        help="folder that receives one folder per run")
+    parser.add_argument("--extra", action="store_true",
+                        help="write the extra testbench's runs, by default into tests/extra_cases/")
+    parser.add_argument("--out", type=pathlib.Path, help="folder that receives one folder per run")
     parser.add_argument("--debug", type=pathlib.Path,
                         help="also write every expected mapper word into DEBUG/<run>.words (not committed)")
     args = parser.parse_args()
-    for make in RUNS:
+    out = args.out or ROOT / "tests" / ("extra_cases" if args.extra else "cases")
+    for make in EXTRA_RUNS if args.extra else RUNS:
         run = make()
         if args.only and run.name not in args.only:
             continue
         try:
-            block, words = write_run(run, args.out / run.name, args.debug)
+            block, words = write_run(run, out / run.name, args.debug)
         except m.ModelError as error:
             sys.exit(f"{run.name}: {error}")
         print(f"{run.name}: {block.end_cycle} line cycles, {words} mapper words, "
