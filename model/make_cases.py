@@ -1098,7 +1098,7 @@ def count_third():
 # Input word of the next frame at which a SQUELCH sent with no other request outstanding
 # changes the first word of the next output frame; SQUELCH_SWAP_SHIFTS moves it to either side.
 SQUELCH_SWAP_BASE = 198
-SQUELCH_SWAP_SHIFTS = [-4, -3, -2, -1, 0, 1, 2, 3, 4, 36, 44]
+SQUELCH_SWAP_SHIFTS = list(range(-4, 13)) + [36, 44]
 
 
 def squelch_swap():
