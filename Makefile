@@ -430,6 +430,22 @@ FORCE:
 ci:
 	bash tests/ci.sh
 
+# EXTRA TESTBENCH
+# The extra bench runs the cases of tests/extra_cases, and each of its planted
+# faults must fail at least one of them.
+EXTRA_FAULTS = flags_cleared_at_pass_end count_third_slot_skipped squelch_lost_on_swap fresh_inverted
+
+.PHONY: extra-bench extra-bench-faults
+extra-bench:
+	bash tests/extra_bench.sh --work $(BUILD)/extra_bench
+
+extra-bench-faults:
+	status=0; \
+	for fault in $(EXTRA_FAULTS); do \
+		bash tests/extra_bench.sh --work $(BUILD)/extra_bench_faults/$$fault --fault tests/faults/$$fault.patch || status=1; \
+	done; \
+	exit $$status
+
 # WORKLOAD POWER
 include flow/power/power.mk
 include flow/power/stage_power.mk
