@@ -36,6 +36,11 @@ cases_check() {
         diff -r -x floorplan_bad -x spares_bad -x checks_bad -x equivalence_bad "$LOGS/cases" tests/cases
 }
 step cases cases_check
+extra_cases_check() {
+    rm -rf "$LOGS/extra_cases"
+    python3 model/make_cases.py --extra --out "$LOGS/extra_cases" && diff -r "$LOGS/extra_cases" tests/extra_cases
+}
+step extra_cases extra_cases_check
 
 # FUNCTION
 # Each sign-off level sets its own system period, so the flow's is not passed on.
@@ -45,6 +50,10 @@ step function signoff run signoff/marietta_hpp.toml --only lock,design,bench,cov
 step design_155 python3 signoff/make_design_155.py --check
 step function_155 signoff run signoff/marietta_hpp_155.toml --only lock,design,bench -j "$NUM_CORES" \
     --out "$BUILD_DIR/signoff/ci_function_155"
+
+# EXTRA TESTBENCH
+step extra_bench make extra-bench BUILD_DIR="$BUILD_DIR"
+step extra_bench_faults make extra-bench-faults BUILD_DIR="$BUILD_DIR"
 
 # FLOW THROUGH PLACEMENT AND EQUIVALENCE
 step flow make place BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
