@@ -407,6 +407,74 @@ check simulates every chain of the ECO layout, the squelch flop's chain included
 shortens a TopMetal1 stripe by 10 um; sign-off's frozen check must fail exactly ``base_layers`` and
 ``layer/TopMetal1``.
 
+Extra testbench
+---------------
+
+The main bench and its cases are locked at twelve runs, so three behaviours that its runs leave open have a
+bench of their own, ``tb/marietta_hpp_extra_tb.sv``. It is the main bench's harness with stricter file reading
+(a missing file, an unknown or short line, or a file that stops before its ``END`` fails the run) and a tally
+of the STATUS_READ and COUNT_READ data it compared. The same generator writes its cases into
+``tests/extra_cases/`` with ``--extra``, and CI compares them with the committed ones. ``make extra-bench``
+builds it in Verilator and runs every case, and each run must end with ``BENCH PASS``. The RTL instantiates
+the kit's clock gate cell, whose model relies on its timing checks, so the build takes a functional model of
+that cell from ``tb/clock_gate_model.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Run time
+   * - ``flags_late``
+     - Increments in 12 heads and decrements in 12 others, one of each at every word position, with members of
+       an STS-3c and two STS-12c (among them STS-1 191) carrying their head's flags. The moves repeat, swap
+       kinds, stop and start again over regions 3 to 10. STATUS_READ covers each region from just after its
+       load, through the output frame boundary and the next pass, to just before the next load. In regions 3,
+       4, 5 and 9 the line clock stops 156 words after the next pass's last H2 word, so every watched slot is
+       read once the next pass has ended and before its table loads. Frame 8 loses alignment after its load,
+       and frame 9 aligns again with both flags cleared. 1,014 status reads, 419 of them with a flag set.
+     - 5 s
+   * - ``count_third``
+     - Counter words hold three slots (STS-3 ``s`` in word ``s``). Decrements and increments in one slot of
+       a word only, that slot being the third of its STS-3 and also the third of three neighbouring bus
+       positions (STS-1 2, 11, 47, 119, 146, 164, 182, 191), besides lone first and second slots and a head
+       (119) whose STS-3c runs into the next STS-3. Counts of each flagged slot and its neighbours are read
+       after every pass, and all 192 at the end.
+     - 2 s
+   * - ``squelch_swap``
+     - A swap early in each of 19 whole frames, and a SQUELCH change taken with nothing else in flight so
+       that its first changed word is word -4 to 12, 36 or 44 of the output frame on which the swap lands.
+       Two more changes inside each frame are held to their exact word (38 planned, 43 held).
+     - 10 s
+
+Run times are those of one run on the unpatched RTL, and the build takes about 30 s. The planted faults are
+patches in ``tests/faults``, and ``make extra-bench-faults`` applies each one to a copy of the RTL in the
+build folder, builds it and runs every case. A fault counts as caught when a run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+     - Main bench
+   * - ``flags_cleared_at_pass_end``: the active flags cleared when the next pass ends
+     - ``flags_late``, on the reads while the line clock stops in region 3
+     - passes all 12 runs
+   * - ``count_third_slot_skipped``: a counter word whose only flags are its third slot's is neither read
+       nor written
+     - ``count_third``, on STS-1 2 after the first pass with a move
+     - fails ``pointer_events``, ``reset_line`` and ``config``
+   * - ``squelch_lost_on_swap``: a SQUELCH taken in the cycle after the page changes is dropped
+     - ``squelch_swap``, on the change meant for word 4 of the new page's frame
+     - passes all 12 runs
+   * - ``fresh_inverted``: ``fresh`` inverted in ``fresh & live_valid`` of the flag clear
+     - ``flags_late``, on reads in region 3 while the next pass runs
+     - passes all 12 runs
+
+The squelch fault is caught only when a change lands on the one cycle after the page change, which is why
+the landing is swept word by word around the frame boundary. The other two runs pass under every fault but
+their own.
+
 What was not run
 ----------------
 

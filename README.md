@@ -142,7 +142,8 @@ The test command is
 
 which runs the model's own checks, regenerates the test cases and compares them with the committed ones, runs
 sign-off's lock, design, bench, coverage and mutant checks at 140 MHz, checks that the 155.52 MHz design file
-is what its generator writes and runs that level's lock, design and bench checks, runs the flow through placement at 6.430 ns, proves the placed netlist equal to the RTL and
+is what its generator writes and runs that level's lock, design and bench checks, regenerates the extra
+testbench's cases, runs that bench and shows each of its planted faults failing it, runs the flow through placement at 6.430 ns, proves the placed netlist equal to the RTL and
 shows that proof failing on a netlist with one gate changed, runs sign-off's early check on the placed DEF at
 both grades, and holds the placed design to the floorplan, spare, scan and output-driver targets (and shows
 that check failing on a deliberately bad layout and on planted spare faults). It prints a line for each
@@ -162,6 +163,8 @@ step and the totals.
 | `make handoff` | the release's GDS, LEF, netlist, SPEF, and for `func` at each grade and `shift`: SDC, Liberty for each corner and the top's constraints, each checked against its source and its grade's periods, the abstract against release 1.1's, and every output's driver; `HANDOFF_VARIANT=eco` gives a metal-only ECO's |
 | `make handoff-faults` | the hand-off checks on planted bad views |
 | `make equivalence` | proofs that the placed and the synthesized netlists equal the RTL |
+| `make extra-bench` | the extra testbench built in Verilator and run on every case in `tests/extra_cases` |
+| `make extra-bench-faults` | the extra testbench on a patched copy of the RTL for each of its planted faults, each of which must fail a run |
 
 `build/` holds every result and may be a link to a larger disk.
 
@@ -170,7 +173,7 @@ step and the totals.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/`, `tests/` | top-level testbench, its generated stimulus and expected files, the planted faults of the path alarm flags and the squelch, and the planted bad inputs of the checks |
+| `tb/`, `tests/` | top-level testbench and the extra testbench, their generated stimulus and expected files (`tests/cases`, `tests/extra_cases`), the planted faults of the path alarm flags and the squelch, and the planted bad inputs of the checks |
 | `model/` | reference model and the generator of the test cases |
 | `constraints/` | timing constraints for the flow and the `func` and `shift` modes, at either grade |
 | `flow/` | technology set-up, floorplan, spare islands, power grid, scan and reset trees, stage settings, ECO stages and hand-off |
