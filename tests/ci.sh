@@ -33,7 +33,7 @@ step model python3 -m unittest discover -s model -p "test_*.py"
 cases_check() {
     rm -rf "$LOGS/cases"
     python3 model/make_cases.py --out "$LOGS/cases" &&
-        diff -r -x floorplan_bad -x spares_bad -x checks_bad -x equivalence_bad "$LOGS/cases" tests/cases
+        diff -r -x floorplan_bad -x spares_bad -x checks_bad -x equivalence_bad -x spare_clock_bad "$LOGS/cases" tests/cases
 }
 step cases cases_check
 extra_cases_check() {
