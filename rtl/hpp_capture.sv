@@ -183,7 +183,6 @@ module hpp_capture (
 
   hpp_sram_1p_64x64 u_memory_low_lanes (
     .clk        (clk),
-    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (word_write),
     .addr       (memory_address),
@@ -193,7 +192,6 @@ module hpp_capture (
 
   hpp_sram_1p_64x64 u_memory_high_lanes (
     .clk        (clk),
-    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (word_write),
     .addr       (memory_address),

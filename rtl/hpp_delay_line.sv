@@ -94,13 +94,11 @@ module hpp_delay_line (
   for (genvar i = 0; i < 4; i++) begin : g_ram
     hpp_sram_2p_256x32 u_ram (
       .clk          (clk),
-      .scan_en      (scan_en),
       .write_enable (live_valid),
       .write_addr   (write_address),
       .write_data   (live_data[(3-i)*32 +: 32]),
       .read_enable  (issue),
       .read_addr    (read_address),
-      .read_pending (d1_valid),
       .read_data    (delayed_data[(3-i)*32 +: 32])
     );
   end

@@ -210,7 +210,6 @@ module hpp_just_counters (
 
   hpp_sram_1p_64x64 u_memory (
     .clk        (clk),
-    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .addr       (memory_address),

@@ -100,7 +100,6 @@ module hpp_slot_map (
 
   hpp_sram_1p_64x64 u_ram (
     .clk        (ram_clk),
-    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .addr       (memory_address),

@@ -1,7 +1,6 @@
 // Single-port 64x64 SRAM macro with its read data registered at the pins.
 module hpp_sram_1p_64x64 (
   input  logic        clk,
-  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  addr,
@@ -10,8 +9,6 @@ module hpp_sram_1p_64x64 (
 );
 
   logic [63:0] macro_dout;
-  logic        read_done;     // a read was issued at the last edge
-  logic        read_clk;
 
   // MACRO
   // Write and read enables stay low outside an access, because the macro's
@@ -38,20 +35,10 @@ module hpp_sram_1p_64x64 (
 
   // READ DATA
   // Read data is taken into a flop straight from the pins, because the macro's
-  // clock-to-data leaves no time for logic in the same cycle. The macro output
-  // changes only after a read, so the flop is clocked only in the cycle after one.
+  // clock-to-data leaves no time for logic in the same cycle. The flop takes the
+  // macro's own clock, with no gate of its own: behind one its clock came up to
+  // 0.27 ns early against the macro's at the slow corner.
   always_ff @(posedge clk) begin
-    read_done <= enable & ~write;
-  end
-
-  hpp_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_done),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
     read_data <= macro_dout;
   end
 

@@ -1,19 +1,16 @@
 // Two-port 256x32 SRAM macro, write on port A and read on port B, read data registered at the pins.
 module hpp_sram_2p_256x32 (
   input  logic        clk,
-  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
-  input  logic        read_pending,   // the last edge read, so its data is at the pins
   output logic [31:0] read_data
 );
 
   logic [31:0] macro_a_dout;
   logic [31:0] macro_b_dout;
-  logic        read_clk;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -52,16 +49,7 @@ module hpp_sram_2p_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
-  // READ REGISTER
-
-  hpp_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_pending),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     read_data <= macro_b_dout;
   end
 

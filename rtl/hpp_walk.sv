@@ -118,7 +118,6 @@ module hpp_walk #(
 
     hpp_sram_1p_64x64 u_memory (
       .clk        (clk),
-      .scan_en    (scan_en),
       .enable     (context_enable),
       .write      (context_write),
       .addr       (context_address),

@@ -3,15 +3,17 @@
 # and that drives only flops, and clusters are built at the fanout limit. Each
 # island that has only full leaves within reach gets room: one sink of a full
 # leaf moves to a nearby leaf with room, or else the full leaf is split on a
-# parent with room. Where every flop in reach is behind a gate, the island's
-# idle spare flop hangs on the nearest leaf with two loads free, which puts
-# that leaf in reach with one load still free. An island left without a leaf
-# is reported, and the floorplan check then fails the layout.
+# parent with room. Where every flop in reach is behind a gate, the island
+# gets a leaf buffer of its own beside its idle spare flop, on the nearest
+# ungated branch net with room, which clocks that flop and keeps seven loads
+# free. Hanging the flop on a distant leaf instead gave clock slews of 0.24 ns
+# at the typical corner (run s15). An island left without a leaf is reported,
+# and the floorplan check then fails the layout.
 namespace eval spare_clock {
   variable block [ord::get_db_block]
   variable units [$block getDbUnitsPerMicron]
   variable port sys_clk
-  variable reach 150.0          ;# um, island centre to a pin of the leaf
+  variable reach 140.0          ;# um, island centre to a pin of the leaf, 10 um inside the check's bound for later legalization
   variable move_reach 60.0      ;# um, a moved sink to its new leaf's driver
   variable fanout 8
 }
@@ -187,9 +189,11 @@ proc spare_clock::split {full} {
   return "split [$net getName] on [$parent getName] with $name"
 }
 
-# The island's spare flop onto the nearest leaf with two loads free
-proc spare_clock::hang {island leaves centre} {
+# A leaf of the island's own: a buffer beside its spare flop, on the nearest
+# ungated branch net with room, that clocks the flop and has loads to spare
+proc spare_clock::own_leaf {island centre} {
   variable block
+  variable units
   variable fanout
   set flop ""
   foreach inst [$block getInsts] {
@@ -201,29 +205,57 @@ proc spare_clock::hang {island leaves centre} {
   if {$flop eq ""} {
     return ""
   }
+
+  # BRANCH
+  # A net of buffers alone, below the taps, so that the new leaf stands as
+  # far from the port as the others.
   set best ""
   set best_distance 1e9
-  foreach leaf $leaves {
-    if {[llength [loads [lindex $leaf 0]]] > $fanout - 2} continue
-    set to_driver [distance [centre [driver [lindex $leaf 0]]] $centre]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver $net]
+    if {$driver eq "NULL" || ![is_buffer $driver] || ![regexp {^clkbuf_} [$driver getName]]} continue
+    set loads [loads $net]
+    if {![llength $loads] || [llength $loads] >= $fanout} continue
+    set branch 1
+    foreach iterm $loads {
+      if {![is_buffer [$iterm getInst]]} {
+        set branch 0
+        break
+      }
+    }
+    if {!$branch || ![ungated $net]} continue
+    set to_driver [distance [centre $driver] $centre]
     if {$to_driver < $best_distance} {
-      set best [lindex $leaf 0]
+      set best $net
       set best_distance $to_driver
     }
   }
   if {$best eq ""} {
     return ""
   }
+
+  # LEAF
   # The tie's net and the flop are kept from repair, which also blocks rewiring.
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  lassign [centre $flop] x y
+  set name "island_${island}_clock_leaf"
+  set leaf [odb::dbInst_create $block $master $name]
+  $leaf setLocation [expr {round($x * $units - [$master getWidth] / 2)}] [expr {round($y * $units - [$master getHeight] / 2)}]
+  $leaf setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$leaf findITerm X] connect $output
+  [$leaf findITerm A] connect $best
   set clock [$flop findITerm CLK]
   set tie_net [$clock getNet]
   set kept [$tie_net isDoNotTouch]
   $tie_net setDoNotTouch 0
   $flop setDoNotTouch 0
   $clock disconnect
-  $clock connect $best
+  $clock connect $output
   $tie_net setDoNotTouch $kept
-  format "hung %s on %s (%.0f um from its driver)" [$flop getName] [$best getName] $best_distance
+  format "%s clocks %s from %s (%.0f um from its driver)" $name [$flop getName] [$best getName] $best_distance
 }
 
 proc spare_clock::room {} {
@@ -233,16 +265,16 @@ proc spare_clock::room {} {
   set centres [islands]
   set moves 0
   set splits 0
-  set hung 0
+  set own 0
   set missing {}
   dict for {island centre} $centres {
     set near [lmap leaf $leaves { expr {[nearest $leaf $centre] <= $reach ? $leaf : [continue]} }]
     if {[llength [lmap leaf $near { expr {[llength [loads [lindex $leaf 0]]] < $fanout ? 1 : [continue]} }]]} continue
     set done ""
     if {![llength $near]} {
-      set done [hang $island $leaves $centre]
+      set done [own_leaf $island $centre]
       if {$done ne ""} {
-        incr hung
+        incr own
         set leaves [leaves]
         puts "spare clock: island $island: $done"
       } else {
@@ -273,7 +305,7 @@ proc spare_clock::room {} {
       puts "spare clock: island $island: $done"
     }
   }
-  puts "spare clock: [dict size $centres] islands, [llength $leaves] ungated flop-only leaves, $moves sinks moved, $splits leaves split, $hung spare flops hung on a leaf, [llength $missing] islands without a leaf in reach[expr {[llength $missing] ? ": [join $missing {, }]" : ""}]"
+  puts "spare clock: [dict size $centres] islands, [llength $leaves] ungated flop-only leaves, $moves sinks moved, $splits leaves split, $own leaves of an island's own, [llength $missing] islands without a leaf in reach[expr {[llength $missing] ? ": [join $missing {, }]" : ""}]"
 }
 
 spare_clock::room
