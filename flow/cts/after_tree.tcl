@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] spare_clock.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] memory_read_skew.tcl]
 source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # CONSTRAINTS AFTER THE TREE
