@@ -56,7 +56,9 @@ proc spare_is_idle { inst } {
     return 1
   }
   foreach iterm [spare_signal_inputs $inst] {
-    if { [[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential] } {
+    # A layout read from DEF may not know which masters are sequential, so
+    # the clock pin is told by its name, which only the spare flop has.
+    if { [[$iterm getMTerm] getName] eq "CLK" } {
       continue
     }
     if { ![spare_is_tie_net [$iterm getNet]] } {
