@@ -1,9 +1,19 @@
-Release 1.1 ECO
-===============
+ECOs
+====
 
-This is the plan of the release 1.1 change as it was made, on the release 1.0 database. Release 2.0 rolled
-the change into the sources, so the patches and the ECO's sign-off configuration named below are found at
-commit 65e3400, the release 1.1 commit, and no longer in the repository.
+The block has taken two late changes on a routed database, one of each kind. Release 1.1 added the LOP and
+AIS flags as a functional ECO, with new cells placed in the fill. Release 2.3 added SQUELCH as a metal-only
+ECO, made from the spare cells of release 2.2 with no cell added, moved or resized. Both kept the release's
+sources as they were, with the change as patches in ``eco/`` that make applies to a copy, and both had
+sign-off levels of their own with the locked limits and a frozen table. Each was later rolled into the
+sources (release 2.0 and release 3.0), so their patches, edit lists and levels stand at their commits:
+65e3400 for release 1.1 and 05bbe62 for release 2.3. The make rules (``flow/eco/eco.mk``) and the stage
+scripts stay as the path for a later change. The Flow notes give the steps for later blocks.
+
+Release 1.1: functional ECO
+---------------------------
+
+This is the plan of the release 1.1 change as it was made, on the release 1.0 database.
 
 Release 1.1 adds the sticky path alarm summary flags LOP and AIS to FLAGS_READ and FLAGS_CLEAR (bits 4
 and 5, see Interface, Flags). The change is made as a functional ECO on the routed and filled release 1.0
@@ -12,7 +22,7 @@ release 1.0 sources, constraints and flow scripts stay as they are, and make sti
 release 1.0 from them.
 
 The change
-----------
+~~~~~~~~~~
 
 The pointer pass already writes each stepped slot's new interpreter state to the context memories, one
 step of four slots a cycle. Bits 14:13 of each result entry are the low bits of that state, so LOP and
@@ -33,7 +43,7 @@ The patch is ``eco/rtl.patch`` (three files, 31 lines). The model and testbench 
 from the patched model, and synthesizes the copy with the release's script and settings.
 
 Changed registers
------------------
+~~~~~~~~~~~~~~~~~
 
 The two netlists come from the same synthesis, so registers, memories and ports keep their names while
 the gates are numbered anew. ``flow/eco/cone_patch.py`` simulates both netlists on 8,192 patterns, with the
@@ -60,7 +70,7 @@ inputs are taken from the release layout at that driver. A false match
 would fail the equivalence proof of the ECO netlist against the resynthesized one.
 
 Connections
------------
+~~~~~~~~~~~
 
 Each input that comes from the release layout takes the net of its source's buffer tree that is nearest
 to the new cell and has fewer than 8 loads, the Liberty fanout limit.
@@ -84,7 +94,7 @@ The release gates whose outputs lose their last load when the four register inpu
 back to registers, memories and ports.
 
 Placement and routing
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Each new cell starts at the mean place of the release pins it connects to, refined by averaging over the
 new cells it connects to. The fillers nearest to each new cell are removed until they free twice its area.
@@ -97,7 +107,7 @@ antenna violation.
 The flow's own final steps write the netlist, the extracted wires and the GDS.
 
 Sign-off
---------
+~~~~~~~~
 
 The ECO is signed off as ``marietta_hpp-eco`` with the locked limits of the block, its own design file for
 the patched sources, the resynthesized netlist as the synthesis netlist, and a frozen table:
@@ -111,3 +121,25 @@ The goals on the frozen figures were set from the edit list before the sign-off 
 Planted faults in the configuration must each fail the bench: clear over set, LOP cleared by bit 3, the
 flags on the flush reset, and AIS-C missing from the AIS decode. The project's checks run on the ECO
 layout as on the release, except the stage margins, which have no stages of the ECO to judge.
+
+Release 2.3: metal-only ECO from spares
+---------------------------------------
+
+Release 2.3 holds ``map_spe`` and ``map_j1`` at 0 while SQUELCH is set, and returns the squelch at FLAGS_READ
+bit 11. It was made on release 2.2's final database (run s14):
+
+- The patched copy was synthesized with the release's script. ``flow/eco/cone_patch.py`` found 36 changed
+  register inputs and one new register, and the stage checked that the edit list rewires exactly those.
+- A hand-written edit list of 59 gates in the spare mix's types (``eco/squelch.edits``) took each gate from
+  the nearest idle spare: 19 in the configuration control and response, and 8 buffers and 32 and2 along the
+  south band. The squelch flop took a spare flop on an ungated, flop-only clock leaf with room, and leaves of
+  the reset and scan enable trees that the release kept one load free in. It joined a system scan chain
+  through a spare delay cell.
+- Every cell was held, fill included, and only the 169 changed nets were routed again, on Metal1 to Metal5.
+  A layer range applies to the whole design's routes, so holding Metal4 and Metal5 was not done.
+- Sign-off's frozen table kept the base layers, pins, pin order, outline, ports, TopVia1 and TopMetal1, with
+  goals of zero cells added, removed, moved and resized. The four planted faults of the squelch each failed
+  the bench at both ECO levels.
+
+Release 3.0 keeps a free load on an ungated, flop-only leaf within 150 um of every island after clock gating,
+so that a later metal-only change still finds a clock for a spare flop.

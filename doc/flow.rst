@@ -222,8 +222,8 @@ routing). Three things should be kept in mind when reading them:
   sign-off uses, so its totals read about 16% low: 56.43 mW after the tree and 56.15 mW on the final
   layout, against sign-off's 66.62 mW. The memories, the clock tree and the logic agree between the two
   within 0.3 mW, but a change in the registers' own power, such as clock gating, shows about 40% smaller
-  in the router. Figures to set against sign-off's should come from ``POWER_ENGINE=openroad``, which
-  computes the power in OpenROAD on the stage's DEF and gives 66.31 mW after the tree. OpenROAD leaves the
+  in the router. The targets therefore compute the power in OpenROAD on the stage's DEF, which gives
+  66.31 mW after the tree, and ``POWER_ENGINE=router`` gives the router's own figure. OpenROAD leaves the
   1,202 pins on the memories' read data without activity (0.5%, about 0.4 mW).
 - Before the tree the clocks are ideal and the tree's buffers do not exist. The clock group was 0.70 mW at
   placement and 20.5 mW after the tree, so clock gating is judged at placement by the registers alone and
@@ -232,6 +232,44 @@ routing). Three things should be kept in mind when reading them:
 - Clock pins outside the gated branches take the activity of their clock from the SDC. For ``sys_clk``
   this equals the run's. ``line_clk`` stops at the end of the bench's line data, so the run gives its tree
   1.3% fewer transitions than its period.
+
+Power recovery
+--------------
+
+Release 3.0 cut the workload power by about 30% at both grades. The steps, in the order that served:
+
+- Budget first. ``make power-budget`` splits sign-off's power run of each grade by group, unit and clock
+  tree part, from its instance table and pin activity. A second OpenSTA pass with every non-clock pin of the
+  registers and memories held at its duty and not toggling gives each sink's clock-pin power. The table of
+  registers on the full clock, with the share of cycles in which each group loads a new value, is the list
+  of candidates for clock gating, and ``make power-compare`` traces a change between two layouts.
+- Gate in the RTL, through the clock gate wrapper, with one registered enable for every gate of a stage and
+  no gate for fewer than about eight flops. A register clocked every cycle cost about 6.5 uW at 155.52 MHz in
+  its own clock pin, and one behind a closed gate 0.3 uW. Memories draw power on an idle clock edge while
+  a read or write enable is high, so every enable of a macro stays low outside an access.
+- Judge at the tree. Sign-off's ``--only power`` on a finished layout takes about six minutes, and
+  ``make power-cts`` gives the estimate before routing.
+- Keep the tree shallow below the gates. Gates behind gates put the table entries 0.6 ns later than before,
+  over the 3.0 ns bound on insertion delay, because the tree builder gives a gate's few sinks up to four
+  levels of buffers. One level of leaves of our own under such gates drove 1.5 ns slews where the sinks lay
+  far apart. The builder's leaf buffer is set with ``-sink_clustering_buffer``, and buf_4 leaves saved
+  about 3 mW against the builder's own choice of buf_8.
+- A spare flop's clock needs an ungated, flop-only leaf with a free load in reach of its island, and gating
+  removes most such leaves. ``flow/cts/spare_clock.tcl`` makes room after the tree and, where no ungated
+  flop is in reach, gives the island a leaf buffer of its own that clocks its idle spare flop. Hanging the
+  flop on a distant leaf broke sign-off's clock slew bound.
+- Keep the read registers of memories on the macros' clock. Behind a gate of their own, their clock came
+  early against the macro's and the read paths missed setup. Even on the free clock the builder left the
+  delay line's read registers 0.25 ns early, so ``flow/cts/memory_read_skew.tcl`` puts a buffer ahead of
+  read registers that are early by more than 0.08 ns. It judges from the placement estimate after the
+  tree, where one 64x64 memory's clock pin read late, and it delayed that memory's read registers to
+  3.07 ns, over the bound on insertion delay (run s17): judge such a step on routed wires, or hold it to
+  the memories that need it.
+- A clock gate that opens during reset takes the reset as data, inverted, and the reset tree builder gives
+  each such load an inverter of its own.
+- Downsizing inside repair gave almost nothing on this block: the router takes the placement round back while
+  the design is under the stage margin anywhere, and after the tree it resized a few hundred cells for no
+  change of area.
 
 Late changes
 ------------

@@ -2,12 +2,13 @@ Integration notes
 =================
 
 These notes are for the chip team that places Marietta-HPP between the line-overhead block to the north and
-the mapper to the south. Figures come from run s14, the sign-off run of releases 2.2 and 2.3 at commit
-05bbe62, and its hand-offs from the same build and commit, unless they name another. Release 2.2 is
-release 2.1's block with spare cells in its base layers. Release 2.3 is release 2.2's layout with the
-SQUELCH configuration command (op 7, see the interface specification) made from those spares on the metal
-and via layers alone. Neither changes a port, pin, outline, budget or supply connection of releases 1.0 to
-2.1.
+the mapper to the south. Release 3.0 is release 2.3's function, SQUELCH (op 7, see the interface
+specification) included, built again from the sources with clock gating and a clock tree for power. Its
+figures come from run s17 at commit 4498b35 and its hand-off from the same build; figures of releases 2.2
+and 2.3 come from run s14 at commit 05bbe62 and name it. Release 3.0 changes no port, pin, outline, budget
+or supply connection of releases 1.0 to 2.3, and every port behaves as in release 2.3 in every cycle: the
+bench and its cases are the locked ones of release 2.3. The workload power falls to 50.3 mW at 155.52 MHz
+and 48.77 mW at 140 MHz (release 2.3: 66.7 and 63.0 mW).
 
 Views
 -----
@@ -353,11 +354,18 @@ fourfold. Each crossing feeds at most its stripe's 2.0 mA, which a single TopVia
    * - the straps' crossings only, release 2.3 at 155.52 MHz
      - 0.135% (1.62 mV, VSS), with VDD at 0.124% (1.49 mV)
      - s14
+   * - the straps' crossings only, release 3.0 at 155.52 MHz
+     - 0.104% (1.24 mV)
+     - s17
+   * - the straps' crossings only, release 3.0 at 140 MHz
+     - 0.101%
+     - s17
 
-The block uses 0.14% of the 2% limit at the faster grade, so the chip's grid, straps and pads included, may
-take the remaining 1.86% (22.3 mV). The workload draws 66.7 mW at 155.52 MHz and 63.0 mW at 140 MHz
-(release 2.3, run s14; release 2.2 draws 66.6 and 63.0 mW); power rests on the kit's memory models and is
-an estimate. The drop of run e1 came from a dense cluster of cells
+The block uses 0.10% of the 2% limit at the faster grade on release 3.0 (0.14% on release 2.3), so the chip's
+grid, straps and pads included, may take the remaining 1.9%. The workload draws 50.3 mW at 155.52 MHz and
+48.77 mW at 140 MHz (release 3.0, run s17), against 66.7 and 63.0 mW for release 2.3 (run s14); power
+rests on the kit's memory models and is an estimate. A chip that budgets the block's supply current from
+release 2.3 keeps that budget. The drop of run e1 came from a dense cluster of cells
 at the south-east of the core in the layouts of runs s4 and s5, which later placements no longer have.
 
 The DC current density of every supply wire and via is held to the kit's limits under the same model, with

@@ -486,8 +486,201 @@ layout: a hand-written edit list of 59 gates in the spare mix's types (19 in the
 response, 8 buffers and 32 gates along the south band), each taken from the nearest free spare, with no cell
 added, removed, moved or resized. The squelch reaches the sixteen lanes over about 3.5 mm through a spare
 buffer for every two lanes. The RTL, model and bench changes are patches in ``eco/``, so release 2.2 still
-rebuilds from the sources at its commit. Release 3.0 takes them into the sources. The run record of release 2.3 gives the edit list's figures and the timing of
-the squelch paths at both grades.
+rebuilds from the sources at its commit, and release 3.0 takes them into the sources. The run record of
+release 2.3 gives the edit list's figures and the timing of the squelch paths at both grades.
+
+Release 3.0: power recovery
+---------------------------
+
+Release 3.0 is release 2.3's function with SQUELCH in the sources, built as a new base with the outline, pins,
+pin order, stripes and spare plan of release 2.2. Its workload power must be at most 59.99 mW at 155.52 MHz
+and 56.74 mW at 140 MHz, 10% below release 2.3's 66.66 and 63.05 mW (run s14). Every other target stays as in
+release 2.3, and the ports behave exactly as before. About 36 mW of the faster grade's power scales with the
+clock, so a saving in the clock network is about 0.9 times as large at 140 MHz, and for such savings the
+140 MHz goal binds (PW-6). Power figures are sign-off's, from the bench's ``workload`` run on the final netlist
+with its parasitics, and rest on the kit's memory models, so they are estimates.
+
+Power budget
+~~~~~~~~~~~~
+
+We split sign-off's power run of release 2.3 (run s14) by group, unit and clock tree part with
+``make power-budget``. A sink's clock-pin power is what OpenSTA gives the cell when its other pins keep their
+workload duty and stop toggling. The clock network is every buffer, inverter and gate on the trees and the
+clock pins of every register and memory. In the kit's memory model the access energy sits on the clock pin,
+so the memories' clock pins are their accesses.
+
+.. list-table:: Workload power of release 2.3 by group (mW, run s14), the saving planned before the change,
+   and release 3.0 (mW at 155.52 / 140 MHz, run s17)
+   :header-rows: 1
+
+   * - Group or part
+     - 155.52 MHz
+     - 140 MHz
+     - Planned saving (155.52 MHz) and why
+     - Release 3.0
+   * - Clock tree cells
+     - 19.73
+     - 17.91
+     - 3.4: leaves of buf_4, which the builder had widened on release 2.2 (OpenSTA on the same wires); the
+       leaves that go quiet behind new gates are counted with the registers
+     - 17.85 / 16.69
+   * - Register clock pins
+     - 20.99
+     - 18.98
+     - 18.2 with the leaves that go quiet: 13.1 in the pointer pass and 5.1 in the data path and
+       configuration, as flops x 6.9 uW x (1 - enable duty) less 4 uW a new gate
+     - 9.42 / 8.77
+   * - Memory clock pins
+     - 9.14
+     - 10.01
+     - 0.2: write and read enables low between accesses; the delay line's accesses are needed
+     - 8.65 / 9.55
+   * - Registers (data)
+     - 6.22
+     - 6.08
+     - little: data held on idle cycles
+     - 5.49 / 5.35
+   * - Logic
+     - 9.45
+     - 8.95
+     - little: inputs of wide logic held on idle cycles, downsizing inside repair
+     - 8.43 / 7.95
+   * - Memories (other pins)
+     - 1.11
+     - 1.10
+     - 0.65: the capture memories' write data held between writes
+     - 0.45 / 0.43
+   * - Leakage
+     - 0.02
+     - 0.02
+     - none planned
+     - 0.025 / 0.025
+   * - Total
+     - 66.66
+     - 63.05
+     - 22.5
+     - 50.32 / 48.77
+
+The saving at 155.52 MHz is 16.3 mW against the 22.5 mW planned. The lane gates and the read-register gates,
+about 5 mW of the plan, were taken out (see below), and the buffers behind the gates drew 5.2 mW against
+0.5 mW on release 2.3, since the data path stages' gates are open in about half the cycles and their trees
+toggle then.
+
+The registers on the full clock were the largest item: 3,551 of them drew 20.3 mW at their clock pins, and
+2,214 loaded a new value in under 1% of cycles. The largest groups were the pointer table's resolver stages
+(forward and backward summaries, carries, 653 flops, 3.7 mW), the status read's lane picks (256 flops,
+1.4 mW), the walk's engine inputs and results and the memories' read registers (about 750 flops, 4.4 mW),
+and the data path stages after the FIFO, which load a word in about half the cycles at the line rate (the
+tracker entries and outputs, the delay-line read registers, the crossbar's gather registers and the
+position's live word, about 900 flops, 6.6 mW). The tree's own cells drew 19.7 mW, 16.7 mW of it in the
+850 leaf buffers of the ungated ``sys_clk`` tree. The 1.28 mW that the tree gained on release 2.2 came from
+the builder's choice of leaf buffer: the taps' trees under taps 1 and 2 moved from buf_4 to buf_8 leaves, and
+1,459 registers moved with them. The wire and the sinks were the same, and no spare flop was on the tree. The
+delay line's four memories drew 8.6 mW, all of it accesses that the function needs.
+
+Gating structure
+~~~~~~~~~~~~~~~~
+
+Registers that hold on most cycles sit behind clock gates (``hpp_clock_gate``, sg13g2_slgcp_1, test enable
+from ``scan_en``), and every gate of one pipeline stage takes the same registered enable (PW-3). Groups of
+fewer than about eight flops have none. Release 3.0 has 318 gates against release 2.3's 258.
+
+.. list-table:: Clock gates added in release 3.0
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Enable
+   * - Resolver summary and carry stages
+     - 667
+     - a resolution step is under way (``resolve_step``)
+   * - Walk engine inputs and results
+     - 260
+     - a context read one and two cycles before
+   * - Capture word registers
+     - 133
+     - an H1 or H2 word is taken
+   * - Counter lane picks, read, update and count stages
+     - 195
+     - the counter sweep and its stages
+   * - Pass time and its records
+     - 24
+     - the count runs, a pass ends, or reset
+   * - SPE tracker entries and outputs (16 lanes)
+     - 384
+     - the stage's valid (``d1_valid``, ``d2_valid``)
+   * - Delay-line read registers, positions and fill
+     - 176
+     - the stage's valid, or a word written
+   * - Crossbar gather registers and lane selects
+     - 224
+     - the stage's valid (``t_valid``)
+   * - Position live word and counters
+     - 157
+     - a word taken
+   * - Slot map memory clock, copy positions and copy stage
+     - 76
+     - a memory access and the edge after it, a copy word
+   * - Configuration request, response and control fields
+     - 82
+     - the request valid pin, a response or push (or reset), a packet header
+
+The mapper port registers stay on the full clock: with a word in alternate cycles they load either a word or
+the idle cycle's zeros in 95% of cycles. The status read's lane picks stay ungated too, because their enable
+would compare the slot with the configuration index, which has no reset, and the four-state reset run then
+read X from the first three STATUS_READ responses.
+
+A gate above registers whose reset value reaches a port also opens while that reset is asserted, and the
+flow's reset tree gives such an enable its own inverter (PW-2). The tree builder takes the nets behind gates
+at every depth, deepest first, and a report after the tree fails on any clock net with more than 8 loads
+(PW-1). No gate of release 3.0 stands behind another, for the reasons below.
+
+The memories' read registers stay on the macros' own clock. Behind gates of their own, opened in the cycle
+after a read, they would have saved about 3 mW at 155.52 MHz, but their clock then came up to 0.27 ns early
+against the macros' and 41 read paths missed setup by up to 0.145 ns (trial w9). Even on the free clock the
+builder left the delay line's read registers up to 0.25 ns ahead of their macro, and 13 read paths missed
+by up to 0.061 ns at sign-off (run s16). After the tree, read registers on one leaf that are early by more
+than 0.08 ns against their macro's clock pin therefore get a buf_2 of their own ahead of them (15 buffers
+on trial w10).
+
+We also tried one gate ahead of each table lane's 14 gates, open only in cycles in which the lane writes or
+loads, with its enable from a flop set a cycle early. It saved 2.2 mW at 155.52 MHz on trial w4, but the
+table entries then sat behind two gates and the builder's four levels below each lane gate, and arrived at
+3.08 ns, over the 3.0 ns bound on insertion delay. Leaves of our own below the lane gates (trials w5 and w6)
+drove slews up to 1.5 ns or left skew at 0.59 ns, so the lane gates were taken out again.
+
+Tree for power
+~~~~~~~~~~~~~~
+
+The leaves drive registers in every cycle, so the tree builder's leaf buffer is buf_4, which restores the
+leaves of release 2.1 and removes release 2.2's rise. Insertion delay and skew stay within 3.0 and 0.6 ns.
+With most registers behind gates, the ungated ``sys_clk`` tree has far fewer flop-only leaves (223 with room
+on trial w9, against 545 before), and the islands of spare cells can lose the leaf with a free load that a spare flop's clock
+needs (PW-5). After the tree, an island whose leaves in reach are full gets a sink moved to a nearby leaf with
+room or a leaf split on a parent with room. An island with no ungated flop in reach gets a leaf of its own: a
+buf_4 beside its idle spare flop, on the nearest ungated branch net with room, which clocks that flop and
+keeps seven loads free. The flop keeps its data, scan and reset inputs on ties. Hanging the flop on a distant
+leaf instead gave clock slews of 0.24 ns at the typical corner, over sign-off's 0.15 ns (run s15). The
+floorplan check holds the rule on the final layout: an ungated, flop-only ``sys_clk`` leaf with a free load
+within 150 um of every island.
+
+Memories and data activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 64x64 memory's write and read enables are low outside an access, since its clock pin draws power on an
+idle edge while either is high. The capture memories' write data is held between writes, and the slot map's
+memory is clocked only for an access and the edge after it. The delay line's two-port memories were already enabled only for an
+access, and their write data now stays steady over dropped words. The data path stages that only load with a
+valid word hold their outputs on idle cycles, which keeps the crossbar's and the trackers' inputs steady.
+
+Sizing
+~~~~~~
+
+Cells on paths with slack are downsized inside repair at placement and after the tree, to each stage's margin,
+before the stage reports are written, and hold is repaired again after it. Nothing is downsized after
+routing (PW-4). The router takes the placement round back while the placed design is under the margin on
+some endpoints (505 on trial w3), and after the tree it resizes a few hundred cells for no change of area, so
+sizing gives almost nothing here. Leakage is 0.02 mW at the typical corner and is reported with the power.
 
 Figures the testbench reports
 -----------------------------

@@ -407,6 +407,47 @@ check simulates every chain of the ECO layout, the squelch flop's chain included
 shortens a TopMetal1 stripe by 10 um; sign-off's frozen check must fail exactly ``base_layers`` and
 ``layer/TopMetal1``.
 
+Release 3.0: power recovery
+---------------------------
+
+Release 3.0 takes release 2.3's patched RTL, model, bench and cases into the sources. The bench and the
+``workload`` and ``full_rate`` cases equal the locked ones, so the activity that gives the power is the one
+that release 2.3 was measured with. The power changes then add clock gates, memory enables and held data to
+the RTL, and no port may behave differently in any cycle. Each RTL landing ran the bench at both grades, and
+coverage, mutants and the planted faults at 140 MHz.
+
+- Bench: all twelve runs pass at both grades. The pass time is 86 cycles at the line rate at 140 MHz and
+  83 at 155.52 MHz, and the full-rate run keeps 1 word per cycle.
+- Coverage: 99.7% of lines and 98.8% of branches (release 2.3: 99.7% and 99.1%). Among the branches not
+  reached is the pass time's hold at its saturated value, which its clock gate never clocks.
+- Mutants: 29 of 30 and 17 of 20, with release 2.3's four survivors and no new one. While the table lanes
+  had a gate of their own, two more survived (``fresh`` inverted in the flag clear, and lane 4's walk write
+  stuck at 1); both went with the lane gates.
+- Planted faults: each kind of new enable has one that closes it in a cycle where it must open, and the
+  bench fails on each. They are faults of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Enable
+   * - ``carry_stage_short``
+     - the resolver's carry stage, closed in its last step
+   * - ``counter_write_short``
+     - a counter memory write, skipped for a word that changed
+   * - ``gather_gate_late``
+     - a data path stage, the crossbar's gather registers, one cycle late
+   * - ``fields_gate_header_only``
+     - a configuration register group, the packet fields, open only on the header
+   * - ``map_memory_read_edge``
+     - a memory's clock, the slot map's, closed on the edge that takes the read data
+
+A gate above registers whose reset value reaches a port opens while the reset is asserted. A planted fault
+that removes that term passes every gate-level run here, so it is no fault of the levels and stays a miss:
+sign-off's gate runs reset every register from their random starts, and in the four-state reset run the
+reset pins fall from X at the synchronizers' first edge, which resets the registers with their clocks
+stopped. A run with the reset truly low from time zero and no edge at any reset pin was not built.
+
 Extra testbench
 ---------------
 
@@ -468,12 +509,13 @@ build folder, builds it and runs every case. A fault counts as caught when a run
      - ``squelch_swap``, on the change meant for word 4 of the new page's frame
      - passes all 12 runs
    * - ``fresh_inverted``: ``fresh`` inverted in ``fresh & live_valid`` of the flag clear
-     - ``flags_late``, on reads in region 3 while the next pass runs
-     - passes all 12 runs
+     - ``flags_late``, on reads in region 3 while the next pass runs, and ``count_third``
+     - passed all 12 runs while the table lanes had gates of their own; fails six of them on release 3.0
+       (``workload``, ``full_rate``, ``alignment``, ``config``, ``pointer_events``, ``reset_line``)
 
 The squelch fault is caught only when a change lands on the one cycle after the page change, which is why
-the landing is swept word by word around the frame boundary. The other two runs pass under every fault but
-their own.
+the landing is swept word by word around the frame boundary. Each run passes under every fault but its own,
+except that ``count_third`` also fails on ``fresh_inverted``.
 
 What was not run
 ----------------
