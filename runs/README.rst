@@ -442,6 +442,116 @@ that depend on them are estimates.
      - 0
      - 1,399,225
      - s14: release 2.2; s14: release 2.3
+   * - w2
+     - b0029b0 (release 3.0 sources with the squelch, gated nets at every depth, spare clock leaves)
+     - final
+     - +0.106 / +5.116 (flow, 6.430 ns)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - not read
+     - not read
+     - s17: release 3.0
+   * - w3
+     - 962d9b3 and e623f8c (buf_4 leaves, downsizing inside repair)
+     - final, sign-off's power alone
+     - +0.130 / +4.982 (flow)
+     - 0
+     - +0.077 (fast)
+     - 0
+     - not read
+     - not read
+     - s17: release 3.0
+   * - w4
+     - RTL gating of both units with the lane gates
+     - final, sign-off's power alone
+     - +0.094 / +5.466 (flow)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - not read
+     - not read
+     - s17: release 3.0
+   * - w5
+     - w4 with one level of leaves of our own below every gate of up to 64 sinks
+     - final
+     - -0.649 (flow); clock slews up to 1.48 ns
+     - -31.2
+     - +0.237 (slow)
+     - 0
+     - not read
+     - not read
+     - s17: release 3.0 (not kept)
+   * - w6
+     - w4 with leaves of our own below gates of up to 16 sinks within 120 um
+     - clock tree
+     - +0.151 (flow, after the tree); skew 0.588 ns
+     - 0
+     - +0.177 (slow)
+     - n/a
+     - n/a
+     - not read
+     - s17: release 3.0 (not kept)
+   * - w7
+     - f19ca75 (lane gates out)
+     - final, sign-off's power alone
+     - +0.082 / +4.854 (flow)
+     - 0
+     - +0.162 (slow)
+     - 0
+     - not read
+     - not read
+     - s17: release 3.0
+   * - s15
+     - fe89c63
+     - sign-off of the 155.52 MHz level; the 140 MHz level stopped
+     - slack passed
+     - 0
+     - slack passed
+     - 0
+     - 0
+     - not read
+     - s17: release 3.0
+   * - w9
+     - fe89c63 with a leaf of its own for an island with no ungated flop in reach
+     - final
+     - -0.145 (flow), 41 memory read paths
+     - -4.98
+     - +0.190 (slow)
+     - 0
+     - not read
+     - not read
+     - s17: release 3.0
+   * - s16
+     - 3574794 (memory read registers on the macros' clock, a leaf of its own for an island)
+     - sign-off of the 155.52 MHz level to its slack check; stopped
+     - -0.061 (sign-off, func slow, 155.52 MHz): 13 delay-line read paths
+     - -0.35 (flow)
+     - +0.247 (slow, flow)
+     - 0
+     - not read
+     - not read
+     - s17: release 3.0
+   * - w10
+     - 4498b35 (a buffer ahead of early read registers)
+     - final
+     - +0.033 / +5.036 (flow)
+     - 0
+     - +0.099 (fast)
+     - 0
+     - not read
+     - not read
+     - s17: release 3.0
+   * - s17
+     - 4498b35 (release 3.0)
+     - sign-off of both levels
+     - +0.048 (func slow, 155.52 MHz); +0.760 ns (func slow, 140 MHz)
+     - 0
+     - +0.082 (fast)
+     - 0
+     - 0
+     - 1,506,533
+     - s17: release 3.0
    * - c4
      - s14's layouts of release 2.2, read with the stage power scripts
      - workload power at placement, after the tree and final, against sign-off
