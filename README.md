@@ -4,69 +4,85 @@ Marietta-HPP is the STS-192 receive path processor of our 10G multi-service SONE
 descrambled STS-192 from the line-overhead block as a 128-bit byte-interleaved bus at 77.76 MHz, interprets
 the pointers of all 192 STS-1 slots with arbitrary STS-Nc concatenation, and hands every byte to the mapper
 with SPE-valid and J1 flags, reordered by a programmable slot map. A 32-bit request and response stream
-writes the maps, reads status and justification counts, and squelches the mapper's path flags. It is one flat block, `marietta_hpp`, in IHP SG13G2, with about 41,000 logic cells, 141 islands of
-spare cells and ten SRAM macros. One layout is signed off at two grades of the system clock: 140 MHz, and
+writes the maps, reads status and justification counts, and squelches the mapper's path flags. It is one
+flat block, `marietta_hpp`, in IHP SG13G2, with about 41,000 logic cells, 141 islands of spare cells and
+ten SRAM macros. One layout is signed off at two grades of the system clock: 140 MHz, and
 155.52 MHz (twice the line rate, for a chip that derives its system clock from the line reference).
 
-![Routed block of release 2.3, run s14](runs/layout.png)
+![Routed block of release 3.0, run s17](runs/layout.png)
 
-The picture is the routed block of release 2.3 (run s14), drawn from its final DEF: standard-cell density in
+The picture is the routed block of release 3.0 (run s17), drawn from its final DEF: standard-cell density in
 green, the six 64x64 memories in facing pairs in the west control region, the four lane quarters (dashed
 lines), each with its upright two-port delay-line memory against the north edge, the south band (yellow), the
-mapper port registers fenced under their pins (orange), the two clock trunks with their buffers (red), and
-the 59 spare cells that release 2.3's SQUELCH uses (magenta).
+mapper port registers fenced under their pins (orange), and the two clock trunks with their buffers (red).
 
 ## Status
 
-Release 3.0 is in progress on this branch. Its sources are release 2.3's function with SQUELCH rolled in:
-the RTL, model, bench and cases that release 2.3's patches made, equal to the locked bench and cases. Its
-power recovery follows, and nothing of release 3.0 is signed off yet. The figures below are those of the
-last signed-off releases.
+Release 3.0 is release 2.3's function with SQUELCH in the sources and its workload power cut by 24.5% at
+155.52 MHz and 22.6% at 140 MHz, on a new base with release 2.2's outline, pins, stripes and spare plan.
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder on a clean clone at commit 4498b35 (run s17)
+gives SIGNOFF PASS for `marietta_hpp_155` (30 checks, the power goal included) and SIGNOFF FAIL for
+`marietta_hpp`: its other 29 checks passed, the power goal included, but its planted-fault check could not
+copy the project, because the disk was full, and failed with 8 of 13 faults not run. The faults alone, run
+again at that level on the same build (`--only faults`), caught all 13. Every check of both levels has
+therefore passed on this build, but not in one run of the 140 MHz level, so that level is not signed off.
+Of the project's own checks, the clock tree check fails on insertion delay and skew, and the capacitance fit
+stays open as before. The figures below are run s17's. What stays open is listed after the tables.
 
-Releases 2.2 and 2.3 are signed off at both grades. `make signoff` from an empty build folder on a clean clone
-at commit 05bbe62 (run s14) builds release 2.2, makes release 2.3 on its final database as a metal-only ECO,
-and gives SIGNOFF PASS for all four levels, each with the lock judged and the record of figures written:
-`marietta_hpp_155` and `marietta_hpp` (release 2.2, 30 checks each) on one GDS, and `marietta_hpp_eco_155` and
-`marietta_hpp_eco` (release 2.3, 31 checks each, the frozen table included) on the ECO's GDS. The hand-off of
-each release, made from that build at commit 76406ca, passes every view check with the abstract equal to
-release 1.1's, and all eleven planted faults of release 2.3's views are caught. The block is not signed off as
-a whole, because the own check of the capacitance fit fails (42.1% of nets within 10%, target 95%); that
-target has been missed by four attempts and stays open in `signoff/pending` with its best figure and cause.
-Every other own check passes on both layouts. Figures below are run s14's, for release 2.3 unless they name
-release 2.2.
-
-| Target | Specification | 155.52 MHz (`marietta_hpp_eco_155`) | 140 MHz (`marietta_hpp_eco`) | State |
+| Target | Specification | 155.52 MHz (`marietta_hpp_155`) | 140 MHz (`marietta_hpp`) | State |
 |---|---|---|---|---|
-| System clock | 6.430 ns and 7.142 ns, slow corner, 5% OCV | setup +0.231 ns | setup +0.943 ns | met |
+| System clock | 6.430 ns and 7.142 ns, slow corner, 5% OCV | setup +0.048 ns | setup +0.760 ns | met |
 | Line clock | 77.76 MHz (12.86 ns) | in the worst slack above | in the worst slack above | met |
-| Hold | closes at the fast corner | +0.071 ns (fast), +0.238 ns (slow) | the same | met |
-| Scan shift | 25 MHz | setup +4.718 ns, hold +0.071 ns | the same | met |
+| Hold | closes at the fast corner | +0.082 ns (fast), +0.228 ns (slow) | the same | met |
+| Scan shift | 25 MHz | setup +4.667 ns, hold +0.082 ns | the same | met |
 | Crossings and asynchronous inputs | bound under one system period (6.4 ns, 7.0 ns) | every bound 6.4 ns | every bound 6.4 ns | met |
 | Throughput | 0.99 words per cycle or more | 1.000 (bench `full_rate`) | 1.000 | met |
 | Pointer pass | 100 cycles after the last H2 word at most | 94 (full rate), 83 (line rate) | 94, 86 | met |
-| Power, workload | reported | 66.66 mW | 63.05 mW | estimate (kit's memory models) |
-| Static IR drop | 2% per rail, shared with the chip | 0.135%, with the chip's straps as the only feed | 0.123% | met |
-| DC current density | kit's limits | worst 0.298 of the limit (Metal1) | covered by the faster grade's currents | met |
+| Power, workload | 59.99 mW at 155.52 MHz and 56.74 mW at 140 MHz (10% below release 2.3) | 50.32 mW (release 2.3: 66.66) | 48.77 (release 2.3: 63.05) | met; estimate (kit's memory models) |
+| Static IR drop | 2% per rail, shared with the chip | 0.104%, with the chip's straps as the only feed | 0.101% | met |
+| DC current density | kit's limits | worst 0.229 of the limit (Metal1) | covered by the faster grade's currents | met |
 
 The rest is one layout, read the same way at both grades:
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Cells | planned 41,000, ceiling 64,000 | 41,182 synthesized for release 2.2 (39,020 without buffers and ties), 41,265 for release 2.3's patched sources; 2,679 spare cells besides | met |
-| Starting utilization | 50% | 50.1% at the floorplan by the own check (50.2% with release 2.3's synthesized area), 59.3% final | met |
-| Outline | 4:1 strip; die at most 3,627,000 um2; release 1.0's slot | die 3,762.72 x 963.90 um (3,626,886 um2), pins, order and layers equal to release 1.1's abstract | met |
-| Insertion delay | 3.0 ns | 2.526 ns (sys_clk, slow, memories included) | met |
-| Skew | 0.6 ns | 0.317 ns (sys_clk, slow, over flops and memories) | met |
-| Reset trees | fanout 8, slew 0.5 ns (slow), recovery and removal closed | fanout 8, slew 0.209 ns, removal +0.489 ns (func, fast), shift closed | met |
-| Output drivers | within 100 um of the pin | farthest 52.6 um (`scan_out[7]`), all 206 outputs | met |
+| Cells | planned 41,000, ceiling 64,000 | 41,461 synthesized (39,499 without buffers and ties, 12,660 registers, 318 clock gates); 2,679 spare cells besides | met |
+| Starting utilization | 50% | 50.2% at the floorplan by the own check, 62.3% final | met |
+| Outline | 4:1 strip; die at most 3,627,000 um2; release 1.0's slot | die 3,762.72 x 963.90 um (3,626,886 um2); pins, order and layers as release 1.1's abstract; the hand-off of run s17 passes every view check | met |
+| Insertion delay | 3.0 ns | 3.071 ns (sys_clk, slow, own check on the 155.52 MHz level's extraction): the walk context memory's read registers | open |
+| Skew | 0.6 ns | 0.644 ns (sys_clk, slow, over flops and memories, own check); 0.625 ns over flops alone | open |
+| Clock nets | fanout 8 | 0 clock nets over 8 loads after the tree (flow report); sign-off's electrical and clocks checks pass | met |
+| Reset trees | fanout 8, slew 0.5 ns (slow), recovery and removal closed | fanout 8, slew 0.218 ns, removal +0.451 ns (func, fast), shift closed | met |
 | Routing layers | signals on Metal1 to Metal5 | no wire above Metal5 | met |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, no antenna violation | met; extra and density rules not run |
-| Scan chains | 8 (1 line, 7 system), system chains within 10%, longest within 10% of the mean | line 1,184 flops, system 1,642 to 1,643 (the squelch flop joined a chain of 1,642); longest 3.6% over the mean | met |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.1% branches; 29 of 30 and 17 of 20; four planted faults of the flags (release 2.2) and four of the squelch (release 2.3) caught at both grades | met |
-| Spare cells | reach 150 um from every point outside the macros, 100 um from every mapper port register | 141 islands; farthest point 150 um, farthest port register 88 um | met |
-| Metal-only change | no cell added, removed, moved or resized; base layers, TopVia1 and TopMetal1 kept | 0, 0, 0, 0; 169 nets rerouted on Metal1 to Metal5 | met |
-| RC fitted to extraction | within 10% on 95% of nets over 100 um | 42.1% with the values fitted on run a1 (42.2% on release 2.2) | open |
-| Stage margins | 0.15 ns on 95% of the 500 worst endpoints | margins of 0.60, 0.53 and 0.00 ns leave 100% within, against timing at 6.430 ns (release 2.2's stages; the ECO only routes) | met |
+| Scan chains | 8 (1 line, 7 system), system chains within 10%, longest within 10% of the mean | line 1,184 flops, system 1,637 to 1,638; longest 3.6% over the mean | met |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 98.8% branches; 29 of 30 and 17 of 20 (release 2.3's four survivors); 13 planted faults caught, five of them of the power enables | met |
+| Spare cells | reach 150 um from every point outside the macros, 100 um from every mapper port register, an ungated flop-only `sys_clk` leaf with a free load within 150 um of every island | 141 islands; farthest point 150 um, farthest port register 88 um; every island within 136 um of such a leaf | met |
+| RC fitted to extraction | within 10% on 95% of nets over 100 um | 41.9% with the values fitted on run a1 | open |
+| Stage margins | 0.15 ns on 95% of the 500 worst endpoints | margins of 0.60, 0.53 and 0.00 ns leave 97.6%, 100% and 100% within | met |
+
+## Release 3.0
+
+Release 3.0 starts from a power budget of release 2.3 (`make power-budget` on run s14's sign-off power runs):
+the clock network drew 49.9 of the 66.7 mW at 155.52 MHz, 20.3 mW of it in the clock pins of 3,551 registers
+on the full clock, 2,214 of which load a new value in under 1% of cycles, and 16.7 mW in the ungated tree's
+leaf buffers. Each change had its saving written into the plan's budget before the run that measured it. The
+record is `runs/s17_release_3_0.rst`.
+
+- The patches of release 2.3 are in the sources, and the cases are regenerated; the bench and the workload
+  and full-rate cases equal the locked ones. The four squelch faults are faults of both levels.
+- 318 clock gates against 258: the pointer table's resolver stages, the walk, the capture and counter stages,
+  the data path stages after the FIFO, the slot map's memory and copy stage, and the configuration registers,
+  each stage behind one registered enable. Memories keep their enables low between accesses.
+- The tree builder takes gated nets at every depth, a report fails any clock net over 8 loads, its leaf
+  buffer is buf_4 (the release 2.2 rise of 1.28 mW came from buf_8 leaves), and read registers that come
+  early against their memory get a buffer of their own.
+- Every spare island keeps an ungated, flop-only `sys_clk` leaf with a free load within 150 um, held by the
+  floorplan check on the final layout and seen failing on a planted layout.
+- An extra testbench of the same top (`make extra-bench`) tests what the locked bench leaves open: late
+  STATUS_READ flags, third-slot counts and a squelch on a swap frame, each with a planted fault it catches.
+- Tried and taken out: one gate ahead of each table lane's 14 gates (2.2 mW, but the table entries arrived
+  at 3.08 ns), and gates ahead of the memories' read registers (3 mW, but the read paths missed setup).
 
 ## Release 2.3
 
@@ -105,6 +121,7 @@ Releases, each rebuilt from a clean checkout of its commit with an empty `build/
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
+| 3.0 | 4498b35 | s17 (the 155.52 MHz level passes; see Status for 140 MHz), not signed off | `make signoff`, then `make handoff` |
 | 2.3 | 05bbe62 (hand-off rules 5b7cfae) | s14 (both grades) | `make signoff` at 05bbe62, which builds release 2.2 and the ECO on its database and signs off four levels, then `make handoff` at 76406ca |
 | 2.2 | 05bbe62 (hand-off rules 5b7cfae) | s14 (both grades) | the same `make signoff`, then `make handoff HANDOFF_VARIANT=base` at 76406ca |
 | 2.1 | c789005 | s13 (both grades) | `make signoff`, then `make handoff` |
@@ -116,17 +133,22 @@ The commits from 05bbe62 to 50a0d44 change the hand-off's Makefile rules (5b7cfa
 release), CI and its planted cases, the tools' notes, documents, run records and the record of figures;
 none touches the sources, constraints, flow or ECO stage, so a build at any of them gives the same layouts.
 The commits after 50a0d44 hold release 3.0, whose sources include the squelch, so releases 2.2 and 2.3 are
-rebuilt at 05bbe62 only.
+rebuilt at 05bbe62 only. After 4498b35, a424b4c changes only how the project's checks tell an idle spare
+flop (by its clock pin's name), which changes no layout; the later commits are documents and records.
 
-The pending row:
+The pending rows (`signoff/pending`):
 
 | Item | Best figure | Cause |
 |---|---|---|
-| RC fitted to extraction (own check `rc_correlation`) | 42.1% of 12,886 nets within 10% with the flow's values (release 2.3, run s14), 42.2% of 12,854 (release 2.2); 45.6% with the best per-layer fit (trial t4) | coupling to neighbours spreads a net's capacitance per micron from 0.115 to 0.210 fF/um, which no per-layer constant follows; double spacing on long nets did not route and holding back upper-layer capacity gained 3 points |
+| Clock tree insertion delay and skew (own check `clock_tree`) | 3.071 ns and 0.644 ns at the slow corner (release 3.0, run s17), against 3.0 and 0.6 ns | the latest sinks are the walk context memory's read registers, 0.64 ns after that memory's clock pin: the step that keeps read registers no earlier than their memory added two buffers from the placement estimate, where the memory's pin read late; one attempt so far |
+| RC fitted to extraction (own check `rc_correlation`) | 41.9% of 12,810 nets within 10% with the flow's values (release 3.0, run s17); 45.6% with the best per-layer fit (trial t4) | coupling to neighbours spreads a net's capacitance per micron from 0.115 to 0.210 fF/um, which no per-layer constant follows; double spacing on long nets did not route and holding back upper-layer capacity gained 3 points |
 
-Not run for the release: sign-off's extra DRC rules and density checks. The chip's TopMetal2 straps are an
-assumption (180 um pitch) until the chip's grid exists. Release 2.3's wires use Metal4 and Metal5: one
-attempt to hold those layers failed and no other was made.
+Release 3.0 is therefore not signed off as a whole. Not run for the release: sign-off's extra DRC rules and
+density checks. The chip's TopMetal2 straps are an assumption (180 um pitch) until the chip's grid exists. A
+planted fault that removes a clock gate's reset term passes every gate-level run, since sign-off's gate runs
+and the four-state reset run reset every register, so that hazard of the plan is not shown by any run. The
+project's own checks on run s17 were run from commit a424b4c on that build, beside `make signoff`, because
+that commit's clock tree check leaves out the idle spare flops that clock an island's own leaf.
 
 ## Checking out and building
 
@@ -143,11 +165,11 @@ The test command is
 which runs the model's own checks, regenerates the test cases and compares them with the committed ones, runs
 sign-off's lock, design, bench, coverage and mutant checks at 140 MHz, checks that the 155.52 MHz design file
 is what its generator writes and runs that level's lock, design and bench checks, regenerates the extra
-testbench's cases, runs that bench and shows each of its planted faults failing it, runs the flow through placement at 6.430 ns, proves the placed netlist equal to the RTL and
-shows that proof failing on a netlist with one gate changed, runs sign-off's early check on the placed DEF at
-both grades, and holds the placed design to the floorplan, spare, scan and output-driver targets (and shows
-that check failing on a deliberately bad layout and on planted spare faults). It prints a line for each
-step and the totals.
+testbench's cases, runs that bench and shows each of its planted faults failing it, runs the flow through
+placement at 6.430 ns, proves the placed netlist equal to the RTL and shows that proof failing on a netlist
+with one gate changed, runs sign-off's early check on the placed DEF at both grades, and holds the placed
+design to the floorplan, spare, scan and output-driver targets (and shows that check failing on a
+deliberately bad layout and on planted spare faults). It prints a line for each step and the totals.
 
 | Target | What it builds |
 |---|---|
@@ -162,6 +184,8 @@ step and the totals.
 | `make signoff` | the layout to GDS, the sign-off command at both grades, and the own checks in `checks/` on its 155.52 MHz level |
 | `make handoff` | the release's GDS, LEF, netlist, SPEF, and for `func` at each grade and `shift`: SDC, Liberty for each corner and the top's constraints, each checked against its source and its grade's periods, the abstract against release 1.1's, and every output's driver; `HANDOFF_VARIANT=eco` gives a metal-only ECO's |
 | `make handoff-faults` | the hand-off checks on planted bad views |
+| `make power-budget` | the workload power of sign-off's power runs at both grades by group, unit and clock tree part, with every clock gate's and memory's enable duty and the registers on the full clock; `make power-compare` sets two runs side by side |
+| `make power-place`, `make power-cts` | the workload's power of the placed or clock-tree stage, from the bench's workload run on the stage's netlist (`POWER_PERIOD_NS=7.142` for the 140 MHz grade) |
 | `make equivalence` | proofs that the placed and the synthesized netlists equal the RTL |
 | `make extra-bench` | the extra testbench built in Verilator and run on every case in `tests/extra_cases` |
 | `make extra-bench-faults` | the extra testbench on a patched copy of the RTL for each of its planted faults, each of which must fail a run |
@@ -176,7 +200,7 @@ step and the totals.
 | `tb/`, `tests/` | top-level testbench and the extra testbench, their generated stimulus and expected files (`tests/cases`, `tests/extra_cases`), the planted faults of the path alarm flags and the squelch, and the planted bad inputs of the checks |
 | `model/` | reference model and the generator of the test cases |
 | `constraints/` | timing constraints for the flow and the `func` and `shift` modes, at either grade |
-| `flow/` | technology set-up, floorplan, spare islands, power grid, scan and reset trees, stage settings, ECO stages and hand-off |
+| `flow/` | technology set-up, floorplan, spare islands, power grid, scan and reset trees, clock trees, stage settings, ECO stages, hand-off, and the power budget and stage power scripts |
 | `tools/` | the tool-specific scripts and their versions |
 | `signoff/` | sign-off configuration of the two levels, the specification's locked limits, the generator of the 155.52 MHz design files, and the pending list |
 | `checks/` | the project's own sign-off checks: scan shift, four-state reset, clock tree, cell lists, utilization, current density, RC and stage-margin correlation |
