@@ -23,9 +23,10 @@ Both levels judged the lock (3 of 3 locked files unchanged: the bench and the wo
 and met the goals on ``power_mw``. The 155.52 MHz level caught all 13 planted faults. At 140 MHz the
 fault check could not copy the project for 8 of its faults, because the build disk was full of earlier
 trials' build folders, and the level failed on that alone. The faults alone, run again at that level on the
-same build after the disk was cleared (``--only faults``), caught all 13 (``PASS faults 13 of 13 items passed``). Every check of both levels has therefore passed on
-this build, but not in one run of the 140 MHz level, so that level is not signed off by run s17. The project's own checks on the 155.52 MHz
-level's outputs:
+same build after the disk was cleared (``--only faults``), caught all 13 (``PASS faults 13 of 13 items
+passed``). Every check of both levels has therefore passed on this build, but not in one run of the 140 MHz
+level, so that level is not signed off by run s17. The project's own checks on the 155.52 MHz level's
+outputs:
 
 ::
 
