@@ -6,7 +6,11 @@ namespace eval balance {
   variable added {}
 }
 
-# Register and memory clock pins below a pin, through buffers and clock gates
+# Register and memory clock pins below a pin, through buffers and clock gates.
+# Spare flops are left out: they hold no data, and an island's own leaf hangs
+# from a branch high in its tap, so its flop reads up to 0.9 ns early. Counted,
+# it pulled the middle of taps 1, 3, 6 and 7 down; each got 5 delay buffers
+# and read 0.3 to 0.5 ns later than the other taps at sign-off (run s17).
 proc balance::sinks {pin} {
   set found {}
   set net [get_nets -of_objects $pin]
@@ -16,7 +20,7 @@ proc balance::sinks {pin} {
       foreach output [get_pins -of_objects $inst -filter "direction == output"] {
         lappend found {*}[sinks $output]
       }
-    } elseif {[get_property $load is_register_clock]} {
+    } elseif {[get_property $load is_register_clock] && ![string match "${::spare_prefix}*" [get_full_name $inst]]} {
       lappend found $load
     }
   }
