@@ -416,6 +416,15 @@ signoff: final
 	done; \
 	exit $$status
 
+# EXTRA DECKS
+# The kit's extra DRC rules and density rules on the final GDS, once per
+# release: the levels run the main rules only. Its own folder, since a run
+# empties its folder; the verdict is PARTIAL, and the drc check's line decides.
+.PHONY: signoff-decks
+signoff-decks: final
+	env -u SYS_PERIOD_NS signoff run signoff/marietta_hpp_decks.toml -D build=$(BUILD) -j 8 --only drc \
+		--out $(BUILD)/signoff/marietta_hpp_decks
+
 # EQUIVALENCE
 equivalence: $(EQUIV_DIR)/passed
 

@@ -23,3 +23,10 @@ vars = { SYS_PERIOD_NS = "7.142" }
 [[goal]]
 figure = "power_mw"
 max = 56.74
+
+# DECKS
+# The block is over 10,000 cells: the kit's main rules, as at a release. The
+# extra rules and density run once per release on the final GDS with
+# signoff/marietta_hpp_decks.toml (make signoff-decks).
+[decks]
+extra_rules = false

@@ -135,7 +135,3 @@ sources.VSS = [
     ["TopMetal1", 3632.56, 166.95], ["TopMetal1", 3632.56, 346.95], ["TopMetal1", 3632.56, 526.95], ["TopMetal1", 3632.56, 706.95], ["TopMetal1", 3632.56, 886.95],
     ["TopMetal1", 3722.32, 166.95], ["TopMetal1", 3722.32, 346.95], ["TopMetal1", 3722.32, 526.95], ["TopMetal1", 3722.32, 706.95], ["TopMetal1", 3722.32, 886.95],
 ]
-
-# DECKS
-[decks]
-extra_rules = false                # the block is over 10,000 cells: the main rules, as at a release
