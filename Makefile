@@ -455,6 +455,15 @@ extra-bench-faults:
 	done; \
 	exit $$status
 
+# RESET LOW FROM TIME ZERO
+# The own check reset_low runs the locked bench on the netlists with the reset
+# low from time zero. Its planted fault takes the reset term off the active
+# bank's clock gates, and a patched copy's netlist must fail it.
+.PHONY: reset-low-fault
+reset-low-fault:
+	bash tests/reset_low.sh --fault tests/faults/gate_reset_term_removed.patch --work $(BUILD)/reset_low_fault \
+		--jobs $(NUM_CORES)
+
 # WORKLOAD POWER
 include flow/power/power.mk
 include flow/power/stage_power.mk

@@ -61,6 +61,10 @@ step equivalence make equivalence BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
 step equivalence_bad make -C tests/cases/equivalence_bad check BUILD="$(realpath -m "$BUILD_DIR/equivalence_bad")" \
     GOOD_BUILD="$(realpath -m "$BUILD_DIR")" NUM_CORES="$NUM_CORES"
 
+# RESET LOW FROM TIME ZERO
+step reset_low bash tests/reset_low.sh --netlist "$RESULTS/1_2_yosys.v" --work "$BUILD_DIR/reset_low" --jobs "$NUM_CORES"
+step reset_low_bad make reset-low-fault BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
+
 # CONSTRAINTS ON THE PLACED DESIGN
 step early signoff run signoff/marietta_hpp.toml --early "$RESULTS/3_place.def" \
     --out "$BUILD_DIR/signoff/ci_early"
