@@ -659,7 +659,7 @@ Release 3.0
 -----------
 
 Release 3.0 rolls release 2.3's SQUELCH into the sources and cuts the workload power by at least 10% at each
-grade. The plan had one review before any work (PW rows). Run s17 signs off both levels; its run record
+grade. The plan had one review before any work (PW rows). Run s19 signs off both levels; its run record
 gives the budget before and after.
 
 .. list-table::
@@ -682,8 +682,8 @@ gives the budget before and after.
        loads. The count is 224 table gates. The lane gates were built (trial w4) and taken out for
        insertion delay, and the memories' read-data gates for setup, so no gate of release 3.0 stands
        behind another; the builder's collection was seen at depth 2 on trials w4 and w7.
-     - the fanout report after the tree on every trial and on run s17; the own clock tree check and
-       sign-off's electrical and clocks checks at both grades on run s17
+     - the fanout report after the tree on every trial and on runs s17 and s19; the own clock tree check and
+       sign-off's electrical and clocks checks at both grades on run s19
    * - PW-2
      - The bench holds ``sys_rst_n`` low from time zero, so in gate-level simulation from a random start the
        registers behind a gate that stays closed reset only through clock edges, and the active bank could
@@ -691,13 +691,14 @@ gives the budget before and after.
      - medium
      - A gate above registers whose reset value reaches a port opens while its reset is asserted (the table
        lanes' active and flags gates, the configuration response gate, the fill counter gate), and the reset
-       tree gives each such enable an inverter of its own. A planted fault that removes such a term does not
-       fail gate-level simulation here: sign-off's gate runs start from random states and all ones and
-       reset every register, and in the four-state reset run the reset pins fall from X at the
-       synchronizers' first edge, which resets the registers with their clocks stopped. No run shows the
-       hazard, so that fault is no planted fault of the levels.
-     - gatesim at both grades on run s17 (synthesized and final netlists); the four-state reset check on
-       run s17. The planted reset fault is a listed miss.
+       tree gives each such enable an inverter of its own. The kit's flop models reset on the level of the
+       reset pin as soon as it is known, so the hazard shows only with flop models that act on edges. The
+       own check ``reset_low`` runs the locked bench on both netlists with such models, from eight random
+       starts and the reset low from time zero.
+     - gatesim at both grades on runs s17 and s19 (synthesized and final netlists); the four-state reset
+       check on run s19; ``reset_low`` on run s19's netlists (96 of 96 runs each), and its planted fault,
+       the active bank gates without their reset term, failing 44 of 96 runs on the synthesized netlist
+       (``make reset-low-fault``, also in CI).
    * - PW-3
      - A mutant that holds a new enable open changes no port on idle cycles, and sign-off's proof does not
        finish on this design. At 29 of 30 and 17 of 20 against bars of 26 and 14, four such draws fail a bar,
@@ -707,14 +708,14 @@ gives the budget before and after.
        whose enable is ``cfg_req_valid`` itself, since the word must be taken in the cycle it arrives. The
        mutant check runs on each landing that changes the RTL. The release keeps release 2.3's four
        survivors and no new one. A survivor that a port can show gets a run of the extra bench.
-     - ``signoff run --only mutants`` on the RTL landings (29 of 30, 17 of 20) and run s17's mutant figures
+     - ``signoff run --only mutants`` on the RTL landings (29 of 30, 17 of 20) and runs s17's and s19's mutant figures
    * - PW-4
      - Downsizing after routing lowers sign-off's slack after the stage reports were written, and some 26
        endpoints taken from +1.0 to +0.3 ns would break the stage-margin target.
      - medium
      - Downsizing runs inside repair at placement and after the tree, to each stage's margin, before the
        stage reports. Nothing is downsized after routing.
-     - the own stage margins check on run s17 at 0.60, 0.53 and 0.00 ns
+     - the own stage margins check on runs s17 and s19 at 0.60, 0.53 and 0.00 ns
    * - PW-5
      - Clusters are at 8 sinks, the kit's fanout limit on clock nets, and gating removes the ungated,
        flop-only leaves with a free load that a spare flop's clock needs. The spare checks held reach, mix,
@@ -723,7 +724,7 @@ gives the budget before and after.
      - After the tree every island gets an ungated, flop-only ``sys_clk`` leaf with a free load within
        150 um: a sink moved, a full leaf split, or a leaf of the island's own that clocks its idle spare
        flop. The floorplan check holds the rule on the final layout.
-     - the floorplan check on run s17's final DEF; the planted layout with every flop-only leaf filled,
+     - the floorplan check on the final DEFs of runs s17 and s19; the planted layout with every flop-only leaf filled,
        which fails exactly the spare clock rule
    * - PW-6
      - 10% below 66.66 mW is 59.99 mW, not 60.0, and a clock-side saving is about 0.9 times as large at
@@ -731,4 +732,4 @@ gives the budget before and after.
      - low
      - Goals of 59.99 and 56.74 mW in the levels' own configurations; the binding grade is stated in the
        plan.
-     - sign-off's goals on ``power_mw`` at both levels of run s17
+     - sign-off's goals on ``power_mw`` at both levels of run s19 (and s17)

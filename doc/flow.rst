@@ -262,11 +262,17 @@ Release 3.0 cut the workload power by about 30% at both grades. The steps, in th
   early against the macro's and the read paths missed setup. Even on the free clock the builder left the
   delay line's read registers 0.25 ns early, so ``flow/cts/memory_read_skew.tcl`` puts a buffer ahead of
   read registers that are early by more than 0.08 ns. It judges from the placement estimate after the
-  tree, where one 64x64 memory's clock pin read late, and it delayed that memory's read registers to
-  3.07 ns, over the bound on insertion delay (run s17): judge such a step on routed wires, or hold it to
-  the memories that need it.
+  tree, and on run s17 it added 15 buffers, all ahead of the delay line's read registers.
+- Leave spare flops out of the tap balance. An island's own leaf hangs high in its tap, so its idle flop
+  comes up to 0.9 ns early; counted in a tap's middle latency, it drew delay buffers that put four taps
+  0.3 to 0.5 ns late on the rest at sign-off, and the clock tree check read 3.071 ns insertion and
+  0.644 ns skew (run s17). ``flow/cts/balance.tcl`` skips them since run s19 (commit ff185ad).
 - A clock gate that opens during reset takes the reset as data, inverted, and the reset tree builder gives
   each such load an inverter of its own.
+- Test such a gate's reset term with flop models that act on edges. The kit's models reset on the level of
+  the reset pin, so a netlist without the term passes every run in them. ``checks/run_reset_low.sh`` runs the
+  locked bench with models written from the Liberty, from random starts, and its planted fault shows the
+  difference.
 - Downsizing inside repair gave almost nothing on this block: the router takes the placement round back while
   the design is under the stage margin anywhere, and after the tree it resized a few hundred cells for no
   change of area.

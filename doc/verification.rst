@@ -166,6 +166,11 @@ the hand-off's ``make handoff-faults``).
        its reset pin tied high
      - pass on run s10, both layouts; every output known at each release, ``cfg_req_ready`` 66 cycles after
        each system release, 18 to 67 s (release 1.0) and 20 to 35 s (ECO) on four threads of a shared machine
+   * - reset low (release 3.0)
+     - the locked bench on the synthesized and the final netlist with edge-triggered flop models, from eight
+       random starts with both resets low from time zero (see below)
+     - the active bank's clock gates without their reset term (``make reset-low-fault``)
+     - not run on s6; pass on run s19, 96 of 96 runs on each netlist
    * - clock tree
      - insertion delay and skew at both corners from sign-off's parasitics
      - a thousand times the load on the ``sys_clk`` port net
@@ -442,11 +447,26 @@ coverage, mutants and the planted faults at 140 MHz.
    * - ``map_memory_read_edge``
      - a memory's clock, the slot map's, closed on the edge that takes the read data
 
-A gate above registers whose reset value reaches a port opens while the reset is asserted. A planted fault
-that removes that term passes every gate-level run here, so it is no fault of the levels and stays a miss:
-sign-off's gate runs reset every register from their random starts, and in the four-state reset run the
-reset pins fall from X at the synchronizers' first edge, which resets the registers with their clocks
-stopped. A run with the reset truly low from time zero and no edge at any reset pin was not built.
+Reset low from time zero
+------------------------
+
+A gate above registers whose reset value reaches a port opens while the reset is asserted, because a
+simulation whose reset is low from time zero gives some reset pins no falling edge, and the registers behind a
+closed gate would then keep their start values. The kit's flop models hide this: they reset on the level of
+the reset pin as soon as it is known, and in a small case with random start states in the simulator, flops
+behind a closed gate read their reset value one nanosecond into the run. The own check ``reset_low``
+(``checks/run_reset_low.sh``, through ``tests/reset_low.sh``) therefore runs the locked bench in Verilator
+with flop models that Yosys writes from the kit's typical Liberty, which act on edges as RTL does, and the
+bench's functional model of the clock gate cell. Every register and memory starts at a value drawn from the
+seed, and the bench holds both resets low from time zero. Each of the bench's twelve runs goes from eight
+seeds, on the synthesized and on the routed netlist, and all 96 runs of each must pass.
+
+On run s19's build, both netlists pass all 96 runs (about two minutes each with four threads). The planted
+fault ``gate_reset_term_removed`` takes the reset term off the active bank's two gates in every table lane.
+``make reset-low-fault`` synthesizes a patched copy and runs the check on its netlist: 44 of 96 runs fail,
+every run but ``squelch_resets`` from seeds 2, 6, 7 and 8, each with ``map_spe`` set on words that the model
+expects clear (the squelch holds ``map_spe`` at 0 in that run). CI runs both. The check reads only the
+netlists, so it came after run s19 and ran on that run's build.
 
 Extra testbench
 ---------------
