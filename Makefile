@@ -419,7 +419,8 @@ signoff: final
 # EXTRA DECKS
 # The kit's extra DRC rules and density rules on the final GDS, once per
 # release: the levels run the main rules only. Its own folder, since a run
-# empties its folder; the verdict is PARTIAL, and the drc check's line decides.
+# empties its folder. The other checks are left out, so the drc check's line
+# is the result: the verdict reads PARTIAL when it passes and FAIL when not.
 .PHONY: signoff-decks
 signoff-decks: final
 	env -u SYS_PERIOD_NS signoff run signoff/marietta_hpp_decks.toml -D build=$(BUILD) -j 8 --only drc \
