@@ -552,6 +552,76 @@ that depend on them are estimates.
      - 0
      - 1,506,533
      - s17: release 3.0
+   * - w11
+     - 949616c (tap balance without spare flops; on main as ff185ad), on the machine before this one
+     - final
+     - +0.154 / +5.129 (flow)
+     - 0
+     - +0.088 (fast, flow)
+     - 0
+     - not read
+     - not read
+     - s19: release 3.0, signed off
+   * - s18
+     - 949616c, on the machine before this one
+     - sign-off of both levels: SIGNOFF PASS at both; did not land, since that machine was shut down
+     - +0.158 (func slow, 155.52 MHz); +0.870 ns (func slow, 140 MHz)
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 1,491,669
+     - s19: release 3.0, signed off
+   * - d2
+     - s18's layout, read with the decks configuration of a297ab4, on the machine before this one
+     - sign-off's drc check with the kit's extra and density rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 with the main and extra rules; 80 density markers (no fill)
+     - 1,491,669
+     - s19: release 3.0 (extra rules and density)
+   * - w12
+     - s18's layout with the flow's metal fill (``USE_FILL=1``, final stage only), on the machine before this one
+     - final
+     - as s18
+     - n/a
+     - n/a
+     - n/a
+     - Metal2 to Metal5 at 21.0 to 27.7%, Metal1 29.2% (own count; not run through the deck)
+     - 1,491,669
+     - s19: release 3.0 (extra rules and density)
+   * - s19
+     - a297ab4 (release 3.0)
+     - sign-off of both levels
+     - +0.158 (func slow, 155.52 MHz); +0.870 ns (func slow, 140 MHz)
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 1,491,669
+     - s19: release 3.0, signed off
+   * - v1
+     - d498630 (own check ``reset_low``) on s19's netlists, and its planted fault on a patched copy
+     - gate-level runs of the locked bench with the reset low from time zero
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - s19: release 3.0, signed off (reset low from time zero)
+   * - d3
+     - s19's layout, with a297ab4's decks configuration
+     - sign-off's drc check with the kit's extra and density rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 with the main and extra rules; 80 density markers (no fill)
+     - 1,491,669
+     - s19: release 3.0 (extra rules and density)
    * - c4
      - s14's layouts of release 2.2, read with the stage power scripts
      - workload power at placement, after the tree and final, against sign-off

@@ -39,11 +39,13 @@ outputs:
     CHECK stage_margins PASS              (97.6%, 100% and 100% within 0.15 ns at 0.60, 0.53, 0.00 ns)
     CHECK utilization PASS                (50.2% at the floorplan, 62.3% final)
 
-The clock tree check fails. Its latest sinks are the read registers of the walk's second context memory,
-at 3.071 ns, and its earliest is that memory's own clock pin, at 2.427 ns. After the tree, the step that
-keeps read registers no earlier than their memory added two buffers ahead of those registers from the
-placement estimate, in which the memory's clock pin read late. The step was written for the delay line's
-two-port memories, whose read paths missed setup on run s16, and it serves them. ``rc_correlation`` stays
+The clock tree check fails. Its latest sinks are read registers of the walk's second context memory, at
+3.071 ns, and its earliest is that memory's own clock pin, at 2.427 ns. The first reading of this, that the
+read-register step had delayed those registers, was wrong: its buffers drive only the delay line's read
+registers. Traced on this layout after the run, the memory's read registers sit on two taps, 0 and 1, and
+tap 1 read 0.48 ns later than tap 0. The tap balance step had given taps 1, 3, 6 and 7 five delay buffers
+each, because it counted the idle spare flops of the islands' own leaves, which hang high in those taps and
+come up to 0.9 ns early, in each tap's middle latency. Run s19 leaves them out. ``rc_correlation`` stays
 pending as before.
 
 Power budget, before and after
@@ -244,5 +246,6 @@ What failed on the way
   ns (run s15, 155.52 MHz level).
 - Read registers behind gates: 41 read paths missed setup by up to 0.145 ns (trial w9). On the free clock,
   13 delay-line read paths still missed by up to 0.061 ns at sign-off (run s16), which the read-register
-  step closed (+0.048 ns on run s17), at the cost of the clock tree check above.
+  step closed (+0.048 ns on run s17).
 - Downsizing inside repair gave almost nothing: the router took the placement round back.
+- The tap balance counted idle spare flops and put four taps late (the clock tree check above).
