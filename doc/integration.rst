@@ -4,18 +4,20 @@ Integration notes
 These notes are for the chip team that places Marietta-HPP between the line-overhead block to the north and
 the mapper to the south. Release 3.0 is release 2.3's function, SQUELCH (op 7, see the interface
 specification) included, built again from the sources with clock gating and a clock tree for power. Its
-figures come from run s17 at commit 4498b35 and its hand-off from the same build; figures of releases 2.2
+figures come from run s19 at commit a297ab4 and its hand-off from the same build; figures of releases 2.2
 and 2.3 come from run s14 at commit 05bbe62 and name it. Release 3.0 changes no port, pin, outline, budget
 or supply connection of releases 1.0 to 2.3, and every port behaves as in release 2.3 in every cycle: the
-bench and its cases are the locked ones of release 2.3. The workload power falls to 50.3 mW at 155.52 MHz
-and 48.77 mW at 140 MHz (release 2.3: 66.7 and 63.0 mW).
+bench and its cases are the locked ones of release 2.3. The workload power falls to 50.2 mW at 155.52 MHz
+and 48.6 mW at 140 MHz (release 2.3: 66.7 and 63.0 mW).
 
 Views
 -----
 
-``make handoff`` writes the views below from release 2.3's routed database into ``build/handoff/eco``, and
-``make handoff HANDOFF_VARIANT=base`` writes release 2.2's into ``build/handoff/base``. Figures in this
-section come from the hand-offs of run s14.
+``make handoff`` writes the views below from release 3.0's routed database into ``build/handoff/base``.
+Figures in this section come from the hand-off of run s19 where they name it, and from the hand-offs of
+releases 2.2 and 2.3 (run s14) where they name that. Releases 2.2 and 2.3 are rebuilt at commit 05bbe62,
+and their views come from ``make handoff`` at 76406ca: ``build/handoff/eco`` for release 2.3 and, with
+``HANDOFF_VARIANT=base``, ``build/handoff/base`` for release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +46,13 @@ The netlist, the block's SDC and the SPEF are for flat timing of the block insid
 views with the top's constraints are for timing the block as a cell. The top reads the views and
 constraints of the grade and mode it times, and sets ``marietta_hpp_instance`` to the block's instance
 before it reads the top's constraints.
+
+The GDS carries no fill shapes, only the kit's fill cells in the rows. The kit's main and extra DRC rules find
+nothing in release 3.0's GDS, but its density rules fail there (run d3): Activ 33.8%, Metal1 29.0% and Metal2
+to Metal5 12.6 to 18.1% against a global minimum of 35%, TopMetal1 4.8% against 25%, and 18 of the 800 um
+windows on each of Metal2 to Metal5 under 25%. The chip's fill must cover the block's area, or the block must
+be filled before tape-out; the flow's own metal fill alone reached 21 to 29% on Metal1 to Metal5 (trial w12)
+and was not taken into the release.
 
 Spare cells
 ~~~~~~~~~~~
@@ -99,9 +108,9 @@ Parasitics
 The router extracts every net with the flow's rules and the kit's cut resistance. The rules hold a single
 model, so the slow and fast files are the nominal extraction with its capacitance scaled by 1.12 and 0.88
 and its resistance unchanged. Sign-off makes its RC corners on this kit the same way. The extraction holds
-63,237 nets, 1,003.9 pF and 13,219 kohm in total on release 2.3 (run s14). Sign-off's own extraction of the
-same layout gives 994.9 pF at the typical corner, against 1,016.1 pF on release 2.0 (run s11) and 985.3 pF
-on run s13.
+63,237 nets, 1,003.9 pF and 13,219 kohm in total on release 2.3 (run s14), and 65,947 nets, 974.9 pF and
+13,445 kohm on release 3.0 (run s19). Sign-off's own extraction of the same layouts gives 994.9 pF (s14) and
+962.8 pF (s19) at the typical corner, against 1,016.1 pF on release 2.0 (run s11) and 985.3 pF on run s13.
 
 Timing views
 ~~~~~~~~~~~~
@@ -115,10 +124,10 @@ and its constraints file sets a derate of 1 on the instance.
 
 The views hold no clock uncertainty in their setup and hold arcs, and the top applies its own. The minimum
 period of each clock pin is the block's own with its setup uncertainty included. In ``func`` at the slow
-corner this is 6.205 ns for ``sys_clk`` and 3.463 ns for ``line_clk``, in the views of both grades. The arcs are tables over input
-transition and output load, and the clock ports are taken as ideal, so the top's own drivers and loads
-apply. Time the views with propagated clocks. With ideal clocks the timer subtracts the block's insertion
-delay from every arc.
+corner this is 6.272 ns for ``sys_clk`` and 3.563 ns for ``line_clk`` on release 3.0 (run s19), in the views
+of both grades. The arcs are tables over input transition and output load, and the clock ports are taken as
+ideal, so the top's own drivers and loads apply. Time the views with propagated clocks. With ideal clocks the
+timer subtracts the block's insertion delay from every arc.
 
 The writer cannot express a bound set with ``set_max_delay``. In ``func`` this affects three groups of ports:
 
@@ -126,7 +135,8 @@ The writer cannot express a bound set with ``set_max_delay``. In ``func`` this a
   its synchronizers. Written as they are, they would show as synchronous inputs of both clocks. The views
   are therefore written with both pins as false paths and carry no arc for them. The top's ``func``
   constraints bound the top's path to each pin by the least that the block's own path leaves at any corner,
-  which is the slow corner's: 5.141 ns for ``sys_rst_n`` and 5.236 ns for ``line_rst_n``, at both grades.
+  which is the slow corner's: 5.268 ns for ``sys_rst_n`` and 5.411 ns for ``line_rst_n`` on release 3.0 (run
+  s19), at both grades.
 - ``scan_in`` and ``scan_out`` carry ordinary setup, hold and clock-to-output arcs of their clock. The
   block's 6.4 ns bounds on the chain ends are part of its own sign-off, and the top needs nothing for them
   in ``func`` beyond its own test constraints.
@@ -238,18 +248,20 @@ for ``func`` at both grades, are:
 The clock-to-output arcs are tables whose lowest load lies above the zero load of the check, which
 accounts for their few ps.
 
-Releases 2.0 to 2.3 keep the outline, pins and pin order of release 1.1, so the chip takes them in the
-same slot and the supply points of sign-off still lie on the stripes. The reference is a plain summary of run s10's
+Releases 2.0 to 3.0 keep the outline, pins and pin order of release 1.1, so the chip takes them in the same
+slot and the supply points of sign-off still lie on the stripes. The reference is a plain summary of run s10's
 abstract, one line for each pin shape and each place along an edge, kept in the repository with the command
 that wrote it. The check writes the same summary of the new abstract and fails on any line that differs,
-listing those lines. The abstracts of runs s10, s11, s13 and both releases of s14 pass (469 pin shapes, 385
-signal pins, no line differs).
+listing those lines. The abstracts of runs s10, s11, s13, both releases of s14 and s19 pass (469 pin shapes,
+385 signal pins, no line differs).
 
 Every output must be driven by a cell within 100 um of its pin, so the timing views show a driver at the
 port and not a long wire. The check lists each output's driving cell, its distance from the pin and the
 load on the port's net at each RC corner. The timing views give each output pin the same load as the SPEF
 of their corner. On release 2.3 (run s14) every output is driven from within 52.6 um, the farthest being
-``scan_out[7]``, and ``scan_out[1]`` loads its buffer with 1.2 fF at the slow corner. Release 1.1 fails
+``scan_out[7]``, and ``scan_out[1]`` loads its buffer with 1.2 fF at the slow corner. On release 3.0
+(run s19) the same holds: 52.6 um at most, at ``scan_out[7]``, and ``scan_out[1]`` loads its buffer with
+1.5 fF. Release 1.1 fails
 the check, because three scan chains end far from the west edge and the output buffer of ``cfg_rsp_valid``
 is placed 331 um from its pin. Its hand-off (run s10) has:
 
@@ -279,14 +291,14 @@ is placed 331 um from its pin. Its hand-off (run s10) has:
 
 The other 202 outputs were within 83.4 um of their drivers.
 
-``make handoff-faults`` plants one fault for each check in a copy of the views and runs that check on it:
-a pin moved by 0.1 um, a missing stripe, a missing obstruction, a slow SPEF at nominal capacitance, a
-missing net, the slow view in place of the typical one, one arc 50 ps late, an unknown register in the
-block's SDC and an unknown pin in the top's constraints. Every check fails on its fault. The cases need a
-finished hand-off, so the integration run leaves them out. A further case moves ``scan_out[0]`` 10.08 um
-north, past ``scan_out[1]``, and the outline check fails on it with the two pins' shapes and places listed.
-A case for the grades gives the 140 MHz ``func`` SDC the faster period, and the constraint check fails on
-it. On runs s13 and s14 (release 2.3) all eleven planted faults were caught. The output driver check has no
+``make handoff-faults`` plants one fault for each check in a copy of the views and runs that check on it: a
+pin moved by 0.1 um, a missing stripe, a missing obstruction, a slow SPEF at nominal capacitance, a missing
+net, the slow view in place of the typical one, one arc 50 ps late, an unknown register in the block's SDC and
+an unknown pin in the top's constraints. Every check fails on its fault. The cases need a finished hand-off,
+so the integration run leaves them out. A further case moves ``scan_out[0]`` 10.08 um north, past
+``scan_out[1]``, and the outline check fails on it with the two pins' shapes and places listed. A case for the
+grades gives the 140 MHz ``func`` SDC the faster period, and the constraint check fails on it. On runs s13,
+s14 (release 2.3) and s19 (release 3.0) all eleven planted faults were caught. The output driver check has no
 planted case of its own; it was seen to fail on release 1.1's views.
 
 Outline and pins
@@ -360,10 +372,16 @@ fourfold. Each crossing feeds at most its stripe's 2.0 mA, which a single TopVia
    * - the straps' crossings only, release 3.0 at 140 MHz
      - 0.101%
      - s17
+   * - the straps' crossings only, release 3.0 at 155.52 MHz
+     - 0.105% (1.27 mV)
+     - s19
+   * - the straps' crossings only, release 3.0 at 140 MHz
+     - 0.096% (1.15 mV)
+     - s19
 
 The block uses 0.10% of the 2% limit at the faster grade on release 3.0 (0.14% on release 2.3), so the chip's
-grid, straps and pads included, may take the remaining 1.9%. The workload draws 50.3 mW at 155.52 MHz and
-48.77 mW at 140 MHz (release 3.0, run s17), against 66.7 and 63.0 mW for release 2.3 (run s14); power
+grid, straps and pads included, may take the remaining 1.9%. The workload draws 50.2 mW at 155.52 MHz and
+48.6 mW at 140 MHz (release 3.0, run s19), against 66.7 and 63.0 mW for release 2.3 (run s14); power
 rests on the kit's memory models and is an estimate. A chip that budgets the block's supply current from
 release 2.3 keeps that budget. The drop of run e1 came from a dense cluster of cells
 at the south-east of the core in the layouts of runs s4 and s5, which later placements no longer have.
@@ -378,22 +396,32 @@ the currents of the 155.52 MHz workload:
      - Limit
      - Worst (run s14, release 2.3)
      - Share of the limit
+     - Worst (run s19, release 3.0)
+     - Share of the limit
    * - Metal1 rails
      - 1 mA per um
      - 0.298 mA per um
      - 0.30
+     - 0.177 mA per um
+     - 0.18
    * - Via1 to Via4 stacks
      - 0.4 mA per cut
      - 0.014 mA per cut
      - 0.04
+     - 0.012 mA per cut
+     - 0.03
    * - TopVia1
      - 1.4 mA per cut
      - 0.036 mA per cut
      - 0.03
+     - 0.030 mA per cut
+     - 0.02
    * - TopMetal1 stripes
      - 15 mA per um
      - 0.221 mA per um
      - 0.015
+     - 0.204 mA per um
+     - 0.014
 
 Metal4 and Metal5 carry under 0.01 of their limits.
 
@@ -404,19 +432,25 @@ Clocks and ports
    :header-rows: 1
 
    * - Clock
-     - Insertion delay slow / fast (ns)
-     - Skew slow / fast (ns)
+     - Insertion delay slow / fast (ns), release 2.3 (run s14)
+     - Skew slow / fast (ns), release 2.3
+     - Insertion delay slow / fast (ns), release 3.0 (run s19)
+     - Skew slow / fast (ns), release 3.0
    * - ``sys_clk``
      - 2.526 / 1.143
      - 0.317 / 0.165
+     - 2.745 / 1.219
+     - 0.359 / 0.180
    * - ``line_clk``
      - 2.160 / 0.983
      - 0.068 / 0.051
+     - 2.289 / 1.048
+     - 0.064 / 0.043
 
 Insertion delay is the latest clock-pin arrival, memories included; skew is the spread over every flop and
 memory clock pin. Port budgets count from the mean clock arrival at the port registers, so the mapper and the
-line-overhead block see the registers at the pins within 0.143 ns of that mean (run s14, both releases;
-the clock figures above are release 2.3's, and release 2.2's are the same). The budgets are 5.8
+line-overhead block see the registers at the pins within 0.143 ns of that mean on release 2.3 (run s14, both
+releases, whose clock figures are the same) and within 0.144 ns on release 3.0 (run s19). The budgets are 5.8
 ns into the line bus, 2.9 ns out to the mapper (15 fF), and 3.9 ns each way on configuration (30 fF). Inputs
 are taken as driven by sg13g2_buf_4.
 
@@ -430,15 +464,17 @@ Resets and test
   pins then act on the registers directly, through the reset trees, and are timed as shift-clock inputs with
   10 ns of budget.
 - Each reset net below its synchronizer is a buffer tree (7, 5 and 3 levels, fanout 8 at most, seven sinks
-  at most in a leaf) with at most 0.209 ns of slew at a reset pin at the slow corner, and recovery and
-  removal close in both modes at every corner (run s14).
+  at most in a leaf) with at most 0.270 ns of slew at a reset pin at the slow corner on release 3.0 (run s19;
+  0.209 ns on run s14), and recovery and removal close in both modes at every corner.
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chain 0 on ``line_clk`` with 1,184 flops, chains 1
-  to 7 on ``sys_clk`` with 1,642 to 1,643 flops each; release 2.3's squelch flop is in chain 1. The seven
+  to 7 on ``sys_clk`` with 1,637 to 1,638 flops each on release 3.0 (run s19; 1,642 to 1,643 on release
+  2.3, whose squelch flop is in chain 1). The seven
   system chains are within 10% of each other
   and the longest is 3.6% over the mean of all eight. Each chain ends at a buffer beside its ``scan_out``
   pin.
 - With ``test_mode`` at 1, ``scan_en`` at 1 shifts the chains and ``scan_en`` at 0 captures. A full load takes
-  1,643 cycles of the 25 MHz shift clock on both clock pins. ``scan_en`` reaches its 12,942
-  flops and clock gates (release 2.3) through a buffer tree nine levels deep with a fanout of 8 at most and
-  seven sinks at most in a leaf, 1.95 to 2.77 ns after the pin at the slow corner (run s14), so a change of
+  1,638 cycles of the 25 MHz shift clock on both clock pins (1,643 on release 2.3). ``scan_en`` reaches its
+  12,966 flops and clock gates on release 3.0 through a buffer tree nine levels deep with a fanout of 8 at
+  most and seven sinks at most in a leaf, 1.90 to 2.78 ns after the pin at the slow corner (run s19; 12,942
+  sinks, 1.95 to 2.77 ns on run s14), so a change of
   ``scan_en`` settles well within one shift cycle.

@@ -510,7 +510,7 @@ clock pins of every register and memory. In the kit's memory model the access en
 so the memories' clock pins are their accesses.
 
 .. list-table:: Workload power of release 2.3 by group (mW, run s14), the saving planned before the change,
-   and release 3.0 (mW at 155.52 / 140 MHz, run s17)
+   and release 3.0 (mW at 155.52 / 140 MHz, run s19)
    :header-rows: 1
 
    * - Group or part
@@ -523,7 +523,7 @@ so the memories' clock pins are their accesses.
      - 17.91
      - 3.4: leaves of buf_4, which the builder had widened on release 2.2 (OpenSTA on the same wires); the
        leaves that go quiet behind new gates are counted with the registers
-     - 17.85 / 16.69
+     - 17.78 / 16.62
    * - Register clock pins
      - 20.99
      - 18.98
@@ -539,12 +539,12 @@ so the memories' clock pins are their accesses.
      - 6.22
      - 6.08
      - little: data held on idle cycles
-     - 5.49 / 5.35
+     - 5.51 / 5.37
    * - Logic
      - 9.45
      - 8.95
      - little: inputs of wide logic held on idle cycles, downsizing inside repair
-     - 8.43 / 7.95
+     - 8.35 / 7.88
    * - Memories (other pins)
      - 1.11
      - 1.10
@@ -554,15 +554,15 @@ so the memories' clock pins are their accesses.
      - 0.02
      - 0.02
      - none planned
-     - 0.025 / 0.025
+     - 0.024 / 0.024
    * - Total
      - 66.66
      - 63.05
      - 22.5
-     - 50.32 / 48.77
+     - 50.18 / 48.64
 
-The saving at 155.52 MHz is 16.3 mW against the 22.5 mW planned. The lane gates and the read-register gates,
-about 5 mW of the plan, were taken out (see below), and the buffers behind the gates drew 5.2 mW against
+The saving at 155.52 MHz is 16.5 mW against the 22.5 mW planned. The lane gates and the read-register gates,
+about 5 mW of the plan, were taken out (see below), and the buffers behind the gates drew 5.1 mW against
 0.5 mW on release 2.3, since the data path stages' gates are open in about half the cycles and their trees
 toggle then.
 
@@ -653,7 +653,10 @@ Tree for power
 ~~~~~~~~~~~~~~
 
 The leaves drive registers in every cycle, so the tree builder's leaf buffer is buf_4, which restores the
-leaves of release 2.1 and removes release 2.2's rise. Insertion delay and skew stay within 3.0 and 0.6 ns.
+leaves of release 2.1 and removes release 2.2's rise. Insertion delay and skew stay within 3.0 and 0.6 ns
+(2.745 and 0.359 ns at the slow corner, run s19). The delay buffers ahead of early taps are chosen from the
+taps' registers and memories alone: counting the islands' idle spare flops, whose own leaves hang high in a
+tap, drew four taps 0.3 to 0.5 ns late on run s17 (3.071 and 0.644 ns).
 With most registers behind gates, the ungated ``sys_clk`` tree has far fewer flop-only leaves (223 with room
 on trial w9, against 545 before), and the islands of spare cells can lose the leaf with a free load that a spare flop's clock
 needs (PW-5). After the tree, an island whose leaves in reach are full gets a sink moved to a nearby leaf with

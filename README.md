@@ -9,65 +9,63 @@ flat block, `marietta_hpp`, in IHP SG13G2, with about 41,000 logic cells, 141 is
 ten SRAM macros. One layout is signed off at two grades of the system clock: 140 MHz, and
 155.52 MHz (twice the line rate, for a chip that derives its system clock from the line reference).
 
-![Routed block of release 3.0, run s17](runs/layout.png)
+![Routed block of release 3.0, run s19](runs/layout.png)
 
-The picture is the routed block of release 3.0 (run s17), drawn from its final DEF: standard-cell density in
+The picture is the routed block of release 3.0 (run s19), drawn from its final DEF: standard-cell density in
 green, the six 64x64 memories in facing pairs in the west control region, the four lane quarters (dashed
 lines), each with its upright two-port delay-line memory against the north edge, the south band (yellow), the
 mapper port registers fenced under their pins (orange), and the two clock trunks with their buffers (red).
 
 ## Status
 
-Release 3.0 is release 2.3's function with SQUELCH in the sources and its workload power cut by 24.5% at
-155.52 MHz and 22.6% at 140 MHz, on a new base with release 2.2's outline, pins, stripes and spare plan.
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder on a clean clone at commit 4498b35 (run s17)
-gives SIGNOFF PASS for `marietta_hpp_155` (30 checks, the power goal included) and SIGNOFF FAIL for
-`marietta_hpp`: its other 29 checks passed, the power goal included, but its planted-fault check could not
-copy the project, because the disk was full, and failed with 8 of 13 faults not run. The faults alone, run
-again at that level on the same build (`--only faults`), caught all 13. Every check of both levels has
-therefore passed on this build, but not in one run of the 140 MHz level, so that level is not signed off.
-Of the project's own checks, the clock tree check fails on insertion delay and skew, and the capacitance fit
-stays open as before. The figures below are run s17's. What stays open is listed after the tables.
+Release 3.0 is release 2.3's function with SQUELCH in the sources and its workload power cut by 24.7% at
+155.52 MHz and 22.8% at 140 MHz, on a new base with release 2.2's outline, pins, stripes and spare plan.
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder on a clean clone at commit a297ab4 (run s19)
+gives SIGNOFF PASS for both levels, `marietta_hpp_155` and `marietta_hpp`, 30 checks each, the power goals
+included. Of the project's own checks, all pass but the capacitance fit, which stays open as before. The
+kit's extra DRC rules, run apart from the levels, pass; its density rules fail, since the block carries no
+fill. The figures below are run s19's. What stays open is listed after the tables.
 
 | Target | Specification | 155.52 MHz (`marietta_hpp_155`) | 140 MHz (`marietta_hpp`) | State |
 |---|---|---|---|---|
-| System clock | 6.430 ns and 7.142 ns, slow corner, 5% OCV | setup +0.048 ns | setup +0.760 ns | met |
+| System clock | 6.430 ns and 7.142 ns, slow corner, 5% OCV | setup +0.158 ns | setup +0.870 ns | met |
 | Line clock | 77.76 MHz (12.86 ns) | in the worst slack above | in the worst slack above | met |
-| Hold | closes at the fast corner | +0.082 ns (fast), +0.228 ns (slow) | the same | met |
-| Scan shift | 25 MHz | setup +4.667 ns, hold +0.082 ns | the same | met |
+| Hold | closes at the fast corner | +0.092 ns (fast), +0.244 ns (slow) | the same | met |
+| Scan shift | 25 MHz | setup +4.642 ns, hold +0.092 ns | the same | met |
 | Crossings and asynchronous inputs | bound under one system period (6.4 ns, 7.0 ns) | every bound 6.4 ns | every bound 6.4 ns | met |
 | Throughput | 0.99 words per cycle or more | 1.000 (bench `full_rate`) | 1.000 | met |
 | Pointer pass | 100 cycles after the last H2 word at most | 94 (full rate), 83 (line rate) | 94, 86 | met |
-| Power, workload | 59.99 mW at 155.52 MHz and 56.74 mW at 140 MHz (10% below release 2.3) | 50.32 mW (release 2.3: 66.66) | 48.77 (release 2.3: 63.05) | met; estimate (kit's memory models) |
-| Static IR drop | 2% per rail, shared with the chip | 0.104%, with the chip's straps as the only feed | 0.101% | met |
-| DC current density | kit's limits | worst 0.229 of the limit (Metal1) | covered by the faster grade's currents | met |
+| Power, workload | 59.99 mW at 155.52 MHz and 56.74 mW at 140 MHz (10% below release 2.3) | 50.18 mW (release 2.3: 66.66) | 48.64 (release 2.3: 63.05) | met; estimate (kit's memory models) |
+| Static IR drop | 2% per rail, shared with the chip | 0.105%, with the chip's straps as the only feed | 0.096% | met |
+| DC current density | kit's limits | worst 0.177 of the limit (Metal1) | covered by the faster grade's currents | met |
 
 The rest is one layout, read the same way at both grades:
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Cells | planned 41,000, ceiling 64,000 | 41,461 synthesized (39,499 without buffers and ties, 12,660 registers, 318 clock gates); 2,679 spare cells besides | met |
-| Starting utilization | 50% | 50.2% at the floorplan by the own check, 62.3% final | met |
-| Outline | 4:1 strip; die at most 3,627,000 um2; release 1.0's slot | die 3,762.72 x 963.90 um (3,626,886 um2); pins, order and layers as release 1.1's abstract; the hand-off of run s17 passes every view check | met |
-| Insertion delay | 3.0 ns | 3.071 ns (sys_clk, slow, own check on the 155.52 MHz level's extraction): the walk context memory's read registers | open |
-| Skew | 0.6 ns | 0.644 ns (sys_clk, slow, over flops and memories, own check); 0.625 ns over flops alone | open |
+| Starting utilization | 50% | 50.2% at the floorplan by the own check, 61.9% final | met |
+| Outline | 4:1 strip; die at most 3,627,000 um2; release 1.0's slot | die 3,762.72 x 963.90 um (3,626,886 um2); pins, order and layers as release 1.1's abstract; the hand-off of run s19 passes every view check | met |
+| Insertion delay | 3.0 ns | 2.745 ns (sys_clk, slow, own check on the 155.52 MHz level's extraction) | met |
+| Skew | 0.6 ns | 0.359 ns (sys_clk, slow, over flops and memories, own check) | met |
 | Clock nets | fanout 8 | 0 clock nets over 8 loads after the tree (flow report); sign-off's electrical and clocks checks pass | met |
-| Reset trees | fanout 8, slew 0.5 ns (slow), recovery and removal closed | fanout 8, slew 0.218 ns, removal +0.451 ns (func, fast), shift closed | met |
+| Reset trees | fanout 8, slew 0.5 ns (slow), recovery and removal closed | fanout 8, slew 0.270 ns, removal +0.444 ns (func, fast), shift closed | met |
 | Routing layers | signals on Metal1 to Metal5 | no wire above Metal5 | met |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, no antenna violation | met; extra and density rules not run |
+| DRC, LVS, antennas | clean | 0 markers with the main rules at both levels and with the kit's extra rules (`make signoff-decks`, run d3), LVS clean, no antenna violation; the density rules fail with 80 markers, since the block carries no fill (Metal1 29.0%, Metal2 to Metal5 12.6 to 18.1%, Activ 33.8%, against 35%) | main and extra rules met; density open |
 | Scan chains | 8 (1 line, 7 system), system chains within 10%, longest within 10% of the mean | line 1,184 flops, system 1,637 to 1,638; longest 3.6% over the mean | met |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 98.8% branches; 29 of 30 and 17 of 20 (release 2.3's four survivors); 13 planted faults caught, five of them of the power enables | met |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 98.8% branches; 29 of 30 and 17 of 20 (release 2.3's four survivors); 13 planted faults caught, five of them of the power enables, and the reset-low check's own fault (44 of 96 runs fail) | met |
 | Spare cells | reach 150 um from every point outside the macros, 100 um from every mapper port register, an ungated flop-only `sys_clk` leaf with a free load within 150 um of every island | 141 islands; farthest point 150 um, farthest port register 88 um; every island within 136 um of such a leaf | met |
-| RC fitted to extraction | within 10% on 95% of nets over 100 um | 41.9% with the values fitted on run a1 | open |
-| Stage margins | 0.15 ns on 95% of the 500 worst endpoints | margins of 0.60, 0.53 and 0.00 ns leave 97.6%, 100% and 100% within | met |
+| RC fitted to extraction | within 10% on 95% of nets over 100 um | 43.1% with the values fitted on run a1 | open |
+| Stage margins | 0.15 ns on 95% of the 500 worst endpoints | margins of 0.60, 0.53 and 0.00 ns leave 100%, 100% and 100% within | met |
 
 ## Release 3.0
 
-Release 3.0 starts from a power budget of release 2.3 (`make power-budget` on run s14's sign-off power runs):
-the clock network drew 49.9 of the 66.7 mW at 155.52 MHz, 20.3 mW of it in the clock pins of 3,551 registers
-on the full clock, 2,214 of which load a new value in under 1% of cycles, and 16.7 mW in the ungated tree's
-leaf buffers. Each change had its saving written into the plan's budget before the run that measured it. The
-record is `runs/s17_release_3_0.rst`.
+Release 3.0 is signed off at both grades on run s19 at commit a297ab4. It starts from a power budget of
+release 2.3 (`make power-budget` on run s14's sign-off power runs): the clock network drew 49.9 of the 66.7 mW
+at 155.52 MHz, 20.3 mW of it in the clock pins of 3,551 registers on the full clock, 2,214 of which load a new
+value in under 1% of cycles, and 16.7 mW in the ungated tree's leaf buffers. Each change had its saving
+written into the plan's budget before the run that measured it. The record is `runs/s19_release_3_0.rst`; run
+s17 (`runs/s17_release_3_0.rst`) was the same release before the tap balance fix below.
 
 - The patches of release 2.3 are in the sources, and the cases are regenerated; the bench and the workload
   and full-rate cases equal the locked ones. The four squelch faults are faults of both levels.
@@ -76,11 +74,16 @@ record is `runs/s17_release_3_0.rst`.
   each stage behind one registered enable. Memories keep their enables low between accesses.
 - The tree builder takes gated nets at every depth, a report fails any clock net over 8 loads, its leaf
   buffer is buf_4 (the release 2.2 rise of 1.28 mW came from buf_8 leaves), and read registers that come
-  early against their memory get a buffer of their own.
+  early against their memory get a buffer of their own. The taps are balanced without the idle spare flops,
+  which had drawn four taps 0.3 to 0.5 ns late on run s17 (insertion 3.071 ns, skew 0.644 ns).
 - Every spare island keeps an ungated, flop-only `sys_clk` leaf with a free load within 150 um, held by the
   floorplan check on the final layout and seen failing on a planted layout.
 - An extra testbench of the same top (`make extra-bench`) tests what the locked bench leaves open: late
   STATUS_READ flags, third-slot counts and a squelch on a swap frame, each with a planted fault it catches.
+- Gates above registers whose reset value reaches a port also open during reset. The own check
+  `reset_low` runs the locked bench on the synthesized and the routed netlist from eight random starts with
+  the reset low from time zero, with flop models that reset only on an edge, and a netlist whose active bank
+  gates lack that term fails it (`make reset-low-fault`, 44 of 96 runs).
 - Tried and taken out: one gate ahead of each table lane's 14 gates (2.2 mW, but the table entries arrived
   at 3.08 ns), and gates ahead of the memories' read registers (3 mW, but the read paths missed setup).
 
@@ -121,7 +124,7 @@ Releases, each rebuilt from a clean checkout of its commit with an empty `build/
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
-| 3.0 | 4498b35 | s17 (the 155.52 MHz level passes; see Status for 140 MHz), not signed off | `make signoff`, then `make handoff` |
+| 3.0 | a297ab4 | s19 (both grades) | `make signoff`, then `make handoff` |
 | 2.3 | 05bbe62 (hand-off rules 5b7cfae) | s14 (both grades) | `make signoff` at 05bbe62, which builds release 2.2 and the ECO on its database and signs off four levels, then `make handoff` at 76406ca |
 | 2.2 | 05bbe62 (hand-off rules 5b7cfae) | s14 (both grades) | the same `make signoff`, then `make handoff HANDOFF_VARIANT=base` at 76406ca |
 | 2.1 | c789005 | s13 (both grades) | `make signoff`, then `make handoff` |
@@ -133,22 +136,27 @@ The commits from 05bbe62 to 50a0d44 change the hand-off's Makefile rules (5b7cfa
 release), CI and its planted cases, the tools' notes, documents, run records and the record of figures;
 none touches the sources, constraints, flow or ECO stage, so a build at any of them gives the same layouts.
 The commits after 50a0d44 hold release 3.0, whose sources include the squelch, so releases 2.2 and 2.3 are
-rebuilt at 05bbe62 only. After 4498b35, a424b4c changes only how the project's checks tell an idle spare
-flop (by its clock pin's name), which changes no layout; the later commits are documents and records.
+rebuilt at 05bbe62 only. Run s17 built release 3.0 at 4498b35; a424b4c changes only how the project's
+checks tell an idle spare flop, ff185ad the tap balance, and a297ab4 moves the levels' DRC settings into
+each level's configuration and adds the extra-rules and density run, which leaves the levels' checks as they
+were. The commits after a297ab4 add the own check `reset_low` with its planted fault and CI steps, a
+Makefile comment, documents and records; none touches the sources, constraints or flow.
 
 The pending rows (`signoff/pending`):
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock tree insertion delay and skew (own check `clock_tree`) | 3.071 ns and 0.644 ns at the slow corner (release 3.0, run s17), against 3.0 and 0.6 ns | the latest sinks are the walk context memory's read registers, 0.64 ns after that memory's clock pin: the step that keeps read registers no earlier than their memory added two buffers from the placement estimate, where the memory's pin read late; one attempt so far |
-| RC fitted to extraction (own check `rc_correlation`) | 41.9% of 12,810 nets within 10% with the flow's values (release 3.0, run s17); 45.6% with the best per-layer fit (trial t4) | coupling to neighbours spreads a net's capacitance per micron from 0.115 to 0.210 fF/um, which no per-layer constant follows; double spacing on long nets did not route and holding back upper-layer capacity gained 3 points |
+| RC fitted to extraction (own check `rc_correlation`) | 43.1% of 12,818 nets within 10% with the flow's values (release 3.0, run s19); 45.6% with the best per-layer fit (trial t4) | coupling to neighbours spreads a net's capacitance per micron from 0.115 to 0.210 fF/um, which no per-layer constant follows; double spacing on long nets did not route and holding back upper-layer capacity gained 3 points |
 
-Release 3.0 is therefore not signed off as a whole. Not run for the release: sign-off's extra DRC rules and
-density checks. The chip's TopMetal2 straps are an assumption (180 um pitch) until the chip's grid exists. A
-planted fault that removes a clock gate's reset term passes every gate-level run, since sign-off's gate runs
-and the four-state reset run reset every register, so that hazard of the plan is not shown by any run. The
-project's own checks on run s17 were run from commit a424b4c on that build, beside `make signoff`, because
-that commit's clock tree check leaves out the idle spare flops that clock an island's own leaf.
+Both levels of release 3.0 are signed off; the capacitance fit is the project's own check and stays open.
+Sign-off's extra DRC rules pass on run s19's GDS (run d3); its density rules fail, 80 markers, because the
+block has no metal, Activ or GatPoly fill. The flow's own metal fill (trial w12) left Metal1 to Metal5 at 21
+to 29%, still under the 35% global minimum, so density needs denser fill in the block or the chip's fill over
+it; it is open. The chip's TopMetal2 straps are an assumption (180 um pitch) until the chip's grid exists. The
+own check `reset_low` was added after a297ab4 and ran on run s19's build, outside that run, so `make signoff`
+at a297ab4 does not run it. The gate ahead of each table lane's gates was taken out after three attempts
+(trials w4 to w6), so no gate of release 3.0 stands behind another gate: the tree builder's handling of such
+gates was seen only on trials.
 
 ## Checking out and building
 
@@ -156,7 +164,8 @@ The design needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$F
 `tools/README.rst` lists: synthesis, the router, the simulator and the equivalence checker, with Verilator,
 Yosys, OpenROAD, KLayout and ImageMagick. Sign-off is the installed `signoff` command, configured in
 `signoff/` for two levels of one layout, `marietta_hpp` (140 MHz) and `marietta_hpp_155` (155.52 MHz), which
-share `signoff/marietta_hpp_common.toml`; only its SIGNOFF PASS counts as signed off.
+share `signoff/marietta_hpp_common.toml`; only its SIGNOFF PASS counts as signed off. A third configuration,
+`signoff/marietta_hpp_decks.toml`, runs only the drc check with the kit's extra and density rules.
 
 The test command is
 
@@ -167,9 +176,11 @@ sign-off's lock, design, bench, coverage and mutant checks at 140 MHz, checks th
 is what its generator writes and runs that level's lock, design and bench checks, regenerates the extra
 testbench's cases, runs that bench and shows each of its planted faults failing it, runs the flow through
 placement at 6.430 ns, proves the placed netlist equal to the RTL and shows that proof failing on a netlist
-with one gate changed, runs sign-off's early check on the placed DEF at both grades, and holds the placed
-design to the floorplan, spare, scan and output-driver targets (and shows that check failing on a
-deliberately bad layout and on planted spare faults). It prints a line for each step and the totals.
+with one gate changed, runs the locked bench on the synthesized netlist with the reset low from time zero and
+shows a netlist without the active bank's reset term failing it, runs sign-off's early check on the placed DEF
+at both grades, and holds the placed design to the floorplan, spare, scan and output-driver targets (and shows
+that check failing on a deliberately bad layout and on planted spare faults). It prints a line for each step
+and the totals.
 
 | Target | What it builds |
 |---|---|
@@ -182,6 +193,7 @@ deliberately bad layout and on planted spare faults). It prints a line for each 
 | `make final` | fill, final DEF, netlist, GDS, stage timing reports, the overview picture, the spare check of the final layout, and the mapper, scan-enable, reset tree and output driver reports |
 | `make eco-source`, `make eco-synth`, `make eco-layout`, `make eco-equivalence` | a later metal-only ECO: the sources patched by `eco/` in a copy and its synthesis, the edit list made from the release's spares on its final database, and the proof that the ECO's routed netlist equals the patched RTL (`flow/eco/eco.mk`; no change is pending) |
 | `make signoff` | the layout to GDS, the sign-off command at both grades, and the own checks in `checks/` on its 155.52 MHz level |
+| `make signoff-decks` | the kit's extra DRC rules and density rules on the final GDS, once per release (`signoff/marietta_hpp_decks.toml`, sign-off's drc check alone); the levels run the main rules |
 | `make handoff` | the release's GDS, LEF, netlist, SPEF, and for `func` at each grade and `shift`: SDC, Liberty for each corner and the top's constraints, each checked against its source and its grade's periods, the abstract against release 1.1's, and every output's driver; `HANDOFF_VARIANT=eco` gives a metal-only ECO's |
 | `make handoff-faults` | the hand-off checks on planted bad views |
 | `make power-budget` | the workload power of sign-off's power runs at both grades by group, unit and clock tree part, with every clock gate's and memory's enable duty and the registers on the full clock; `make power-compare` sets two runs side by side |
@@ -189,8 +201,12 @@ deliberately bad layout and on planted spare faults). It prints a line for each 
 | `make equivalence` | proofs that the placed and the synthesized netlists equal the RTL |
 | `make extra-bench` | the extra testbench built in Verilator and run on every case in `tests/extra_cases` |
 | `make extra-bench-faults` | the extra testbench on a patched copy of the RTL for each of its planted faults, each of which must fail a run |
+| `make reset-low-fault` | the own check `reset_low` on the synthesized netlist of a patched copy whose active bank gates lack their reset term, which must fail it |
 
-`build/` holds every result and may be a link to a larger disk.
+`build/` holds every result and may be a link to a larger disk. A stage is built again when its inputs' content changes,
+and `NUM_CORES` (8 unless given) is one of those inputs, since the flow is held to repeat exactly only at
+a fixed thread count: give every later target in a build, `make handoff` included, the same `NUM_CORES` as
+the build, or it rebuilds the layout first.
 
 ## Repository
 
@@ -203,6 +219,6 @@ deliberately bad layout and on planted spare faults). It prints a line for each 
 | `flow/` | technology set-up, floorplan, spare islands, power grid, scan and reset trees, clock trees, stage settings, ECO stages, hand-off, and the power budget and stage power scripts |
 | `tools/` | the tool-specific scripts and their versions |
 | `signoff/` | sign-off configuration of the two levels, the specification's locked limits, the generator of the 155.52 MHz design files, and the pending list |
-| `checks/` | the project's own sign-off checks: scan shift, four-state reset, clock tree, cell lists, utilization, current density, RC and stage-margin correlation |
+| `checks/` | the project's own sign-off checks: scan shift, four-state reset, reset low from time zero, clock tree, cell lists, utilization, current density, RC and stage-margin correlation |
 | `doc/` | plan, interface specification, design review, verification, integration notes, flow notes for later blocks |
 | `runs/` | the table of runs and a record of each run that decided something |
