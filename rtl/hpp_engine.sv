@@ -1,13 +1,13 @@
 // Pointer interpreter of one STS-1 slot for one frame.
 module hpp_engine (
-  input  logic [30:0] context_in,    // {loss, match, candidate, kind, ptr, state}
+  input  logic [31:0] context_in,    // {run, loss, match, candidate, kind, ptr, state}
   input  logic [9:0]  value,         // pointer value of {H1, H2}
   input  logic        ais,           // {H1, H2} all ones
   input  logic        concat,        // NDF enabled and value all ones
   input  logic        ndf,           // NDF enabled and value in range
   input  logic        normal,        // NDF normal
   input  logic        in_range,      // value at most 782
-  output logic [30:0] context_out,
+  output logic [31:0] context_out,
   output logic [15:0] entry          // {state, valid, inc, dec, ptr}
 );
 
@@ -29,9 +29,10 @@ module hpp_engine (
   logic [1:0] kind;
   logic [9:0] candidate;
   logic [1:0] match;
+  logic       run;
   logic [3:0] loss;
 
-  assign {loss, match, candidate, kind, ptr, state} = context_in;
+  assign {run, loss, match, candidate, kind, ptr, state} = context_in;
 
   // EVENT
   logic       in_norm;
@@ -75,13 +76,19 @@ module hpp_engine (
 
   // LOSS COUNT
   logic       loss_event;
+  logic       run_next;
+  logic       same_run;
   logic [3:0] loss_next;
   logic       eight;
 
-  // Loss counts INV and NDF, and NEW in a member, which leaves AIS, CI, NORMP, INC, DEC and NEW in a head.
-  assign loss_event = ~(ais | concat | event_normp | event_inc | event_dec | (event_new & ~member));
-  assign loss_next  = ~loss_event ? 4'd0 : loss[3] ? loss : loss + 4'd1;
-  assign eight      = loss_event & (loss[3] | (loss == 4'd7));
+  // A head counts runs of invalid pointers (INV and NEW) and of NDFs apart, and
+  // run tells which one the count belongs to. A member counts INV, NDF and NEW
+  // in one run.
+  assign loss_event = ~(ais | concat | event_normp | event_inc | event_dec);
+  assign run_next   = ndf & ~member;
+  assign same_run   = run == run_next;
+  assign loss_next  = ~loss_event ? 4'd0 : ~same_run ? 4'd1 : loss[3] ? loss : loss + 4'd1;
+  assign eight      = loss_event & same_run & (loss[3] | (loss == 4'd7));
 
   // TRANSITION
   logic       loss_exit;
@@ -131,7 +138,7 @@ module hpp_engine (
   assign clear = (state_next != state) | (event_new & three);
 
   // OUTPUTS
-  assign context_out = {clear ? 4'd0 : loss_next, clear ? 2'd0 : match_next, value, key_kind, ptr_next, state_next};
+  assign context_out = {~clear & run_next, clear ? 4'd0 : loss_next, clear ? 2'd0 : match_next, value, key_kind, ptr_next, state_next};
   assign entry       = {state_next, state_next == NORM, event_inc, event_dec, ptr_next};
 
 endmodule

@@ -100,7 +100,7 @@ module hpp_walk #(
   end
 
   // CONTEXT MEMORIES
-  logic [30:0]  result_context [4];
+  logic [31:0]  result_context [4];
   logic [15:0]  result_entry   [4];
   logic [63:0]  context_read   [2];
   logic         context_enable;
@@ -114,7 +114,7 @@ module hpp_walk #(
   for (genvar m = 0; m < 2; m++) begin : g_context
     logic [63:0] write_data;
 
-    assign write_data = init_write ? {2{INIT_CONTEXT}} : {1'b0, result_context[2 * m + 1], 1'b0, result_context[2 * m]};
+    assign write_data = init_write ? {2{INIT_CONTEXT}} : {result_context[2 * m + 1], result_context[2 * m]};
 
     hpp_sram_1p_64x64 u_memory (
       .clk        (clk),
@@ -145,12 +145,12 @@ module hpp_walk #(
   // Engine e takes lane 4 g + e of lane group g, so lane L always goes through engine L mod 4.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic [14:0] lane_bytes;
-    logic [30:0] context_in;
-    logic [30:0] context_out;
+    logic [31:0] context_in;
+    logic [31:0] context_out;
     logic [15:0] entry;
 
     assign lane_bytes = step_lanes[15 * e +: 15];
-    assign context_in = context_read[e / 2][32 * (e % 2) +: 31];
+    assign context_in = context_read[e / 2][32 * (e % 2) +: 32];
 
     hpp_engine u_engine (
       .context_in  (context_in),
