@@ -30,6 +30,7 @@ module hpp_delay_line (
 );
 
   localparam logic [7:0] DELAY = 8'd192;
+  localparam logic [7:0] QUIET_FILL = 8'd184;
 
   logic [7:0]  fill;
   logic [7:0]  write_address;
@@ -223,7 +224,8 @@ module hpp_delay_line (
   assign tracker_valid = d2_valid;
   assign select_valid = t_valid;
 
-  // No word can reach the select registers for at least 64 words
-  assign stream_quiet = ~fill[7] & ~d1_valid & ~d2_valid & ~t_valid;
+  // A copy started while the fill is under 184 words loads each select register
+  // at least nine cycles before the first word of its position needs it.
+  assign stream_quiet = (fill < QUIET_FILL) & ~d1_valid & ~d2_valid & ~t_valid;
 
 endmodule

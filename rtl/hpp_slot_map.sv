@@ -109,8 +109,6 @@ module hpp_slot_map (
 
   // PAGE SWAP
 
-  // The stream state is taken into one register first, because a line reset
-  // clears it at any time.
   always_ff @(posedge clk) begin
     quiet <= stream_quiet;
   end
