@@ -9,6 +9,7 @@
     "rtl/hpp_crossbar.sv",
     "rtl/hpp_delay_line.sv",
     "rtl/hpp_engine.sv",
+    "rtl/hpp_flush_sync.sv",
     "rtl/hpp_head_resolve.sv",
     "rtl/hpp_just_counters.sv",
     "rtl/hpp_line_input.sv",

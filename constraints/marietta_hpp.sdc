@@ -106,7 +106,7 @@ if {$mode eq "shift"} {
 
 # RESETS
 set reset_ports [get_ports {sys_rst_n line_rst_n}]
-set reset_sync_stages [get_cells {u_reset.u_*.stage[*]*}]
+set reset_sync_stages [get_cells {u_reset.u_*.stage[*]* u_reset.u_sys_flush.seen*}]
 
 if {$mode eq "shift"} {
     # In test mode the reset pins act on the registers directly, and the tester
@@ -116,7 +116,7 @@ if {$mode eq "shift"} {
     set_input_delay {*}$line_outside -max 10.0 [get_ports line_rst_n]
     set_input_delay {*}$line_outside -min 0.0 [get_ports line_rst_n]
 } else {
-    # Both resets assert asynchronously and are released through synchronizers,
+    # Both reset pins reach only synchronizers and the flops that catch a reset,
     # so only a bound applies. It stays under one system period so that a reset
     # reaches the synchronizers within the cycle that they allow.
     set_max_delay $bound -ignore_clock_latency -from $reset_ports -to $reset_sync_stages
@@ -158,7 +158,7 @@ set read_pointer_sync [get_cells {u_fifo.g_sync[*].u_read_gray.stage[0]*}]
 set fifo_entries [get_cells {u_fifo.g_entry[*].entry_word[*]*}]
 set fifo_read_word [get_cells {u_fifo.read_word[*]*}]
 
-# The Gray pointers change one bit per step and cross through two-flop
+# The Gray pointers change one bit per step and cross through flop
 # synchronizers, so their paths need only a bound of one system period, which
 # keeps the skew between the bits under one step. Hold has no meaning between
 # the asynchronous clocks.
@@ -168,7 +168,7 @@ set_max_delay $bound -ignore_clock_latency -from $read_pointer -to $read_pointer
 set_false_path -hold -from $read_pointer -to $read_pointer_sync
 
 # An entry is read on sys_clk only after the write pointer that covers it has
-# passed the synchronizer, at least two system cycles after it was written, so
+# passed the synchronizer, at least three system cycles after it was written, so
 # the data words need the same bound and no hold check.
 set_max_delay $bound -ignore_clock_latency -from $fifo_entries -to $fifo_read_word
 set_false_path -hold -from $fifo_entries -to $fifo_read_word

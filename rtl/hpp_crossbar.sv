@@ -70,7 +70,8 @@ module hpp_crossbar (
 
   // The port registers stay on the free clock. With a word in every other
   // cycle they load either a word or the zeros of an idle cycle in nearly
-  // every cycle, so a gate would stay open.
+  // every cycle, so a gate would stay open. They are kept over a line reset
+  // and go idle at the edge after the flush has cleared out_valid.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

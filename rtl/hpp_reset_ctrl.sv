@@ -12,8 +12,7 @@ module hpp_reset_ctrl (
 
   logic both_rst_n;
 
-  // A reset of either side flushes both ends of the FIFO, so neither pointer
-  // is ever seen to jump by more than one Gray step.
+  // A reset of either side flushes both ends of the FIFO
   assign both_rst_n = sys_rst_n & line_rst_n;
 
   hpp_reset_sync u_sys_main (
@@ -23,11 +22,14 @@ module hpp_reset_ctrl (
     .rst_n_out (sys_main_rst_n)
   );
 
-  hpp_reset_sync u_sys_flush (
-    .clk       (sys_clk),
-    .rst_n_in  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (sys_flush_rst_n)
+  // The system side takes a line reset only at sys_clk edges, so registers that
+  // it does not clear never see the flush change between edges.
+  hpp_flush_sync u_sys_flush (
+    .clk        (sys_clk),
+    .sys_rst_n  (sys_rst_n),
+    .line_rst_n (line_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (sys_flush_rst_n)
   );
 
   hpp_reset_sync u_line_flush (

@@ -1,21 +1,23 @@
-// Two-flop synchronizer for one bit.
-module hpp_sync_bit (
+// Flop synchronizer for one bit.
+module hpp_sync_bit #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic data_in,
   output logic data_out
 );
 
-  logic [1:0] stage;
+  logic [STAGES-1:0] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage <= 2'b00;
+      stage <= '0;
     end else begin
-      stage <= {stage[0], data_in};
+      stage <= {stage[STAGES-2:0], data_in};
     end
   end
 
-  assign data_out = stage[1];
+  assign data_out = stage[STAGES-1];
 
 endmodule

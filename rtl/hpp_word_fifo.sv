@@ -64,9 +64,11 @@ module hpp_word_fifo (
   end
 
   // POINTER SYNCHRONIZERS
+  // The write pointer takes one stage more than the system side's flush, so the
+  // jump of a line reset reaches the read side only once the flush holds it.
 
   for (genvar b = 0; b < 4; b++) begin : g_sync
-    hpp_sync_bit u_write_gray (
+    hpp_sync_bit #(.STAGES(3)) u_write_gray (
       .clk      (sys_clk),
       .rst_n    (sys_rst_n),
       .data_in  (write_gray[b]),

@@ -274,7 +274,7 @@ module marietta_hpp #(
 
   hpp_crossbar u_crossbar (
     .clk          (sys_clk),
-    .rst_n        (sys_flush_rst_n),
+    .rst_n        (sys_main_rst_n),
     .scan_en      (scan_en),
     .select_valid (select_valid),
     .lane_data    (lane_data),

@@ -28,7 +28,7 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray", "u_fifo.read_gray"]
-reason = "Gray pointers of the word FIFO, one bit changing per step, through two-flop synchronizers"
+reason = "Gray pointers of the word FIFO, one bit changing per step; the write pointer through three flops, so that a line reset's jump reaches the read side only once the system flush holds it, and the read pointer through two"
 
 [[crossing]]
 scheme = "qualified"
@@ -40,7 +40,7 @@ reason = "FIFO words, read on sys_clk only after the write pointer that covers t
 scheme = "reset"
 from = ["sys_rst_n", "line_rst_n"]
 modes = ["func"]
-reason = "each reset pin asserts its own and the other domain's flush at once and is released through synchronizers"
+reason = "each reset pin asserts its own domain's resets at once and is released through synchronizers; line_rst_n reaches the system flush only through a synchronizer, and sys_rst_n clears the line flush at once"
 
 # POWER
 # The chip's TopMetal2 straps feed the stripes only where they cross them.

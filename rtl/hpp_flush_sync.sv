@@ -1,0 +1,34 @@
+// Flush of the system side, which a line reset reaches only at sys_clk edges.
+module hpp_flush_sync (
+  input  logic clk,
+  input  logic sys_rst_n,
+  input  logic line_rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic       seen;
+  logic [1:0] stage;
+
+  // Holds a line reset of any length until the stages below have taken it
+  always_ff @(posedge clk or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      seen <= 1'b0;
+    end else begin
+      seen <= 1'b1;
+    end
+  end
+
+  // A system reset clears the stages at once, as it clears every system register
+  always_ff @(posedge clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], seen};
+    end
+  end
+
+  // Scan controls the reset pin directly in test mode
+  assign rst_n_out = test_mode ? sys_rst_n & line_rst_n : stage[1];
+
+endmodule
