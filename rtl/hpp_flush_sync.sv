@@ -7,19 +7,23 @@ module hpp_flush_sync (
   output logic rst_n_out
 );
 
+  logic       catch_rst_n;
   logic       seen;
   logic [1:0] stage;
 
-  // Holds a line reset of any length until the stages below have taken it
-  always_ff @(posedge clk or negedge line_rst_n) begin
-    if (!line_rst_n) begin
+  // Holds a line reset of any length until the stages below have taken it. Test
+  // mode bypasses the flop, so the tester's line reset need not meet its removal.
+  assign catch_rst_n = line_rst_n | test_mode;
+
+  always_ff @(posedge clk or negedge catch_rst_n) begin
+    if (!catch_rst_n) begin
       seen <= 1'b0;
     end else begin
       seen <= 1'b1;
     end
   end
 
-  // A system reset clears the stages at once, as it clears every system register
+  // A system reset clears the stages at once, with every other system register
   always_ff @(posedge clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       stage <= 2'b00;
