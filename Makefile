@@ -488,6 +488,25 @@ reset-low-fault:
 	bash tests/reset_low.sh --fault tests/faults/gate_reset_term_removed.patch --work $(BUILD)/reset_low_fault \
 		--jobs $(NUM_CORES)
 
+# RESET-DOMAIN CROSSINGS
+# The own check reset_crossings reads the RTL alone, so it needs no flow
+# build. Its planted fault lets the system flush assert at once with
+# line_rst_n, and a patched copy must fail it on the mapper port registers.
+RESET_CROSSINGS_FAULT = $(BUILD)/reset_crossings_fault
+
+.PHONY: reset-crossings reset-crossings-fault
+reset-crossings:
+	mkdir -p $(BUILD)
+	bash checks/run_reset_crossings.sh $(BUILD)
+
+reset-crossings-fault:
+	mkdir -p $(BUILD)
+	bash checks/run_reset_crossings.sh --patch tests/faults/flush_asserts_at_once.patch \
+		--work $(RESET_CROSSINGS_FAULT) > $(RESET_CROSSINGS_FAULT).log 2>&1; \
+	grep -E '^(patched|summary|CHECK)' $(RESET_CROSSINGS_FAULT).log; \
+	grep -q '^CHECK reset_crossings FAIL: [0-9]* reset-domain crossings$$' $(RESET_CROSSINGS_FAULT).log && \
+		grep -q '^VIOLATION u_crossbar.map_valid pin D <- u_delay_line.out_valid$$' $(RESET_CROSSINGS_FAULT).log
+
 # FILL TRIAL
 # Metal fill and Activ fill drawn on a copy of a finished layout, which stays
 # as it is, as on release 3.0's before the flow drew fill. The kit's density

@@ -55,6 +55,10 @@ step function_155 signoff run signoff/marietta_hpp_155.toml --only lock,design,b
 step extra_bench make extra-bench BUILD_DIR="$BUILD_DIR"
 step extra_bench_faults make extra-bench-faults BUILD_DIR="$BUILD_DIR"
 
+# RESET-DOMAIN CROSSINGS
+step reset_crossings bash checks/run_reset_crossings.sh "$BUILD_DIR"
+step reset_crossings_bad make reset-crossings-fault BUILD_DIR="$BUILD_DIR"
+
 # FLOW THROUGH PLACEMENT AND EQUIVALENCE
 step flow make place BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
 step equivalence make equivalence BUILD_DIR="$BUILD_DIR" NUM_CORES="$NUM_CORES"
