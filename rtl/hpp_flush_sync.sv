@@ -8,12 +8,16 @@ module hpp_flush_sync (
 );
 
   logic       catch_rst_n;
+  logic       stage_rst_n;
   logic       seen;
   logic [1:0] stage;
 
-  // Holds a line reset of any length until the stages below have taken it. Test
-  // mode bypasses the flop, so the tester's line reset need not meet its removal.
+  // Test mode bypasses these flops, so they are held out of reset there, and
+  // the tester's reset pins need not meet their removal checks.
   assign catch_rst_n = line_rst_n | test_mode;
+  assign stage_rst_n = sys_rst_n | test_mode;
+
+  // Holds a line reset of any length until the stages below have taken it
 
   always_ff @(posedge clk or negedge catch_rst_n) begin
     if (!catch_rst_n) begin
@@ -24,8 +28,8 @@ module hpp_flush_sync (
   end
 
   // A system reset clears the stages at once, with every other system register
-  always_ff @(posedge clk or negedge sys_rst_n) begin
-    if (!sys_rst_n) begin
+  always_ff @(posedge clk or negedge stage_rst_n) begin
+    if (!stage_rst_n) begin
       stage <= 2'b00;
     end else begin
       stage <= {stage[0], seen};
