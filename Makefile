@@ -466,7 +466,8 @@ ci:
 # EXTRA TESTBENCH
 # The extra bench runs the cases of tests/extra_cases, and each of its planted
 # faults must fail at least one of them.
-EXTRA_FAULTS = flags_cleared_at_pass_end count_third_slot_skipped squelch_lost_on_swap fresh_inverted
+EXTRA_FAULTS = flags_cleared_at_pass_end count_third_slot_skipped squelch_lost_on_swap fresh_inverted \
+	loss_runs_merged head_new_not_lost swap_quiet_fill_128
 
 .PHONY: extra-bench extra-bench-faults
 extra-bench:

@@ -11,6 +11,7 @@ H2_FIRST = H1_FIRST + 12
 H2_LAST = H1_FIRST + 23
 H3_FIRST = H1_FIRST + 24
 SWAP_LATE = 8 * ROW_WORDS + 1068
+SWAP_EARLY = 180
 SLOTS = 192
 LANES = 16
 
@@ -124,6 +125,7 @@ class Context:
     candidate: tuple = None
     match: int = 0
     loss: int = 0
+    run: str = None     # kind of indication the loss count belongs to
 
 
 @dataclass(frozen=True)
@@ -180,7 +182,7 @@ def interpret(ctx, pointer):
     event = classify(pointer, ctx.state, ctx.ptr)
     value = pointer & 0x3FF
     state, ptr = ctx.state, ctx.ptr
-    candidate, match, loss = ctx.candidate, ctx.match, ctx.loss
+    candidate, match, loss, run = ctx.candidate, ctx.match, ctx.loss, ctx.run
 
     # match count
     if event in ("NEW", "AIS", "CI"):
@@ -194,10 +196,18 @@ def interpret(ctx, pointer):
     three = match == 3
 
     # loss count
-    if event in ("INV", "NDF") or (event == "NEW" and state in MEMBER_STATES):
+    # A head counts invalid pointers (INV and NEW) and NDFs in runs of their own,
+    # and an indication of the other kind starts its run again at 1.
+    if state in MEMBER_STATES:
+        kind = "loss" if event in ("INV", "NDF", "NEW") else None
+    else:
+        kind = {"INV": "invalid", "NEW": "invalid", "NDF": "NDF"}.get(event)
+    if kind is None:
+        run, loss = None, 0
+    elif kind == run:
         loss = min(loss + 1, 8)
     else:
-        loss = 0
+        run, loss = kind, 1
     lost = loss == 8
 
     # transitions
@@ -211,9 +221,9 @@ def interpret(ctx, pointer):
             ptr = 782 if ptr == 0 else ptr - 1
             dec = True
         elif event == "NDF":
-            if lost:
-                raise ModelError("NDF bringing the loss count to 8 in NORM")
             ptr = value
+            if lost:
+                nxt = LOP
         elif new_pointer:
             ptr = value
         elif event == "AIS" and three:
@@ -259,8 +269,8 @@ def interpret(ctx, pointer):
             nxt = AISC
 
     if nxt != state or new_pointer:
-        candidate, match, loss = None, 0, 0
-    return Context(nxt, ptr, candidate, match, loss), inc, dec, event
+        candidate, match, loss, run = None, 0, 0, None
+    return Context(nxt, ptr, candidate, match, loss, run), inc, dec, event
 
 
 def equivalent(a, b):
@@ -272,13 +282,13 @@ def equivalent(a, b):
 
     # counts that no transition of the state reads
     def visible(ctx):
-        candidate, match, loss = ctx.candidate, ctx.match, ctx.loss
+        candidate, match, loss, run = ctx.candidate, ctx.match, ctx.loss, ctx.run
         saturating = {AIS: "AIS", AISC: "AIS", CONC: "CI"}.get(ctx.state)
         if candidate is not None and candidate[0] == saturating:
             candidate, match = None, 0
         if ctx.state in (LOP, LOPC):
-            loss = None
-        return candidate, match, loss
+            loss = run = None
+        return candidate, match, loss, run
     return visible(a) == visible(b)
 
 
@@ -550,6 +560,10 @@ class Block:
         for command in self.program:
             if command[0] == "S":
                 self.stops.append((cycle, command[1]))
+                continue
+
+            # a line reset's fall within its line cycle, which only the bench times
+            if command[0] == "R":
                 continue
             _, count, fid, idx0, flags = command
             for k in range(count):
@@ -873,15 +887,22 @@ class Block:
         align_start = max(c for c in self.align_changes if c <= r0)
         cycles = [c for c, _ in self.emissions]
         candidates = set()
-        either = False
+        either = early = False
         for t in range(r0, r1 + 1):
             later = frames[bisect.bisect_right(frames, t):][:2]
             k = bisect.bisect_right(cycles, t) - 1
-            if k >= 0 and cycles[k] > align_start and self.emissions[k][1] < SWAP_LATE:
-                candidates.update(later[:1])
+            if k >= 0 and cycles[k] > align_start:
+                late = self.emissions[k][1] >= SWAP_LATE
             else:
+                # Nothing sent yet since the aligning line_frame. An early swap holds for the
+                # first output frame and may already show as done before it.
+                late = t >= align_start + SWAP_EARLY
+                early = early or not late
+            if late:
                 either = True
                 candidates.update(later)
+            else:
+                candidates.update(later[:1])
         candidates = sorted(candidates)
         if len(candidates) > 2:
             raise ModelError(f"swap at {r0}: effect not within two frames")
@@ -890,6 +911,8 @@ class Block:
         if any(r1 < c <= end for c in self.align_changes):
             raise ModelError(f"swap at {r0} is pending across an alignment change")
         first = candidates[0] - SETTLE if candidates else r1 + 1
+        if early:
+            first = min(first, r0)
         return {"frames": candidates, "either": either, "pending": (first, end)}
 
     def frame_pages(self):

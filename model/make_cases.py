@@ -149,11 +149,16 @@ class Run:
         self.idle(12, SYS_RESET)
         self.idle(idle)
 
-    def frame(self, start=0, end=FRAME_WORDS, marks=None, spans=(), pauses=None):
+    def frame(self, start=0, end=FRAME_WORDS, marks=None, spans=(), pauses=None, falls=None):
         """Drive one frame from word `start` to `end`; marks and spans add word flags.
 
         pauses maps a word to a line clock stop (ns) placed just before that word is driven.
+        falls maps the first word of a line reset to the time (ps) after a sys_clk rising edge
+        at which line_rst_n falls, within the line cycle that samples that word.
         """
+        falls = falls or {}
+        if any(not start < i < end for i in falls):
+            raise ValueError(f"{self.name}: a line reset fall needs a word of the frame before it")
         fid = len(self.pointers)
         frame_no = self.frame_count
         self.frame_count += 1
@@ -164,11 +169,17 @@ class Run:
             flags_at[idx] = flags_at.get(idx, 0) | flags
         cuts = sorted({start, end} | {i for i in flags_at if start <= i < end}
                       | {i + 1 for i in flags_at if start <= i < end}
-                      | {a for a, b, f in spans} | {b for a, b, f in spans} | set(pauses or {}))
+                      | {a for a, b, f in spans} | {b for a, b, f in spans} | set(pauses or {})
+                      | set(falls) | {i - 1 for i in falls})
         cuts = [c for c in cuts if start <= c <= end]
         for a, b in zip(cuts, cuts[1:]):
             if a in (pauses or {}):
                 self.stop(pauses[a])
+
+            # The bench reads the fall time one word ahead, since the fall may come before
+            # the line clock's falling edge that drives the reset word.
+            if a + 1 in falls:
+                self.program.append(("R", falls[a + 1]))
             flags = flags_at.get(a, 0) if b == a + 1 else 0
             for s0, s1, f in spans:
                 if s0 <= a < s1:
@@ -221,8 +232,8 @@ class Run:
             self.map_write(at + step * w, w, words[w])
         return at + step * 12
 
-    def swap(self, at):
-        self.request(at, [m.SWAP << 28], note="swap")
+    def swap(self, at, window=None):
+        self.request(at, [m.SWAP << 28], window, note="swap")
 
     def count_read(self, at, slot, window=None):
         self.request(at, [(m.COUNT_READ << 28) | slot], window, note=f"count {slot}")
@@ -1128,7 +1139,176 @@ def squelch_swap():
     return run
 
 
-EXTRA_RUNS = [flags_late, count_third, squelch_swap]
+# One bit away from 100 each, so that every frame is NEW and no value comes three times
+WANDER = [101, 102, 96, 108, 116, 68, 36, 228, 356, 612]
+
+
+def lop_wander():
+    run = Run("lop_wander", backpressure=10, seed=34)
+    run.slots = layout([(60, 3, 300)])
+
+    # A head in NORM and one in AIS take a wandering pointer from frame 3 on and reach
+    # LOP on the eighth NEW, in frame 10. No other slot is in LOP or LOP-C before frame
+    # 12, so the LOP flag of pass 10 is theirs alone.
+    norm_head, ais_head = 40, 137
+    run.slots[norm_head] = Slot(100)
+    run.slots[ais_head] = Slot(100).on([0, 1, 2], "AIS")
+    for k, value in enumerate(WANDER):
+        for n in (norm_head, ais_head):
+            run.slots[n].on(3 + k, ("RAW", norm_word(n, value)))
+
+    # eight NDFs, the last one entering LOP with its own value
+    ndf_head = 83
+    run.slots[ndf_head] = Slot(200)
+    for k in range(8):
+        run.slots[ndf_head].on(5 + k, ("NDF", 300 + 10 * k))
+
+    # Five invalid words and three NEW 400: the third NEW is also the eighth invalid
+    # indication, and it wins. Five invalid words, two NEW and one more invalid word lose.
+    won, lost = 150, 22
+    run.slots[won] = Slot(150).on(range(4, 9), "INV").on([9, 10, 11], ("PTR", 400))
+    run.slots[lost] = Slot(250).on(range(5, 10), "INV").on([10, 11], ("PTR", 500)).on(12, "INV")
+
+    # a member counts INV, NDF and NEW in one run and reaches LOP-C
+    member = 61
+    for f in range(5, 13):
+        action = [("RAW", 0x0000), ("NDF", 20 * f), ("RAW", norm_word(member, 100 + f))][f % 3]
+        run.slots[member].on(f, action)
+
+    # Frames 9 and 10 are whole, so the J1 at offset 100 shows in the last NORM region
+    # and is gone in the first LOP one.
+    run.power_on()
+    fids = [run.frame(end=QUIET) for _ in range(9)]
+    fids += [run.frame(), run.frame()] + [run.frame(end=QUIET) for _ in range(3)]
+    run.flags_clear(150)
+    watch = [norm_head, ais_head, ndf_head, won, lost, 60, member, 62]
+    for fid in fids[2:]:
+        for k, n in enumerate(watch):
+            run.status_read(run.at(fid, 1500 + 12 * k), n)
+            run.status_read(run.at(fid, 3510 + 12 * k), n)
+        run.flags_read(run.at(fid, 3450))
+        run.flags_echo(run.at(fid, 3470))
+    run.reads_at_end(watch)
+    return run
+
+
+def lop_mixed():
+    run = Run("lop_mixed", backpressure=10, seed=35)
+    run.slots = layout([(0, 3, 30), (96, 12, 700)])
+
+    # Heads in NORM take NDFs mixed with invalid words for ten frames from frame 3, never
+    # eight of one kind in a row, so they stay in NORM and follow each NDF. The values lie
+    # in rows 1 to 3, where the shortened frames show their J1. The NEW words of the last
+    # head are one bit away from its pointer, so they are neither INC nor DEC.
+    ndf_first, invalid_first, blocks, wander = 40, 101, 146, 17
+    for n in (ndf_first, invalid_first, blocks, wander):
+        run.slots[n] = Slot(100)
+    for k in range(10):
+        f = 3 + k
+        ndf = ("NDF", 600 + 16 * k)
+        new = ("RAW", norm_word(wander, (100 if k == 0 else 600 + 16 * (k - 1)) ^ (1 << (k // 2))))
+        run.slots[ndf_first].on(f, ndf if k % 2 == 0 else ("RAW", 0x0000))
+        run.slots[invalid_first].on(f, ("RAW", 0x0000) if k % 2 == 0 else ndf)
+        run.slots[blocks].on(f, ndf if k < 4 or k >= 8 else "INV")
+        run.slots[wander].on(f, new if k % 2 == 0 else ndf)
+
+    run.power_on()
+    fids = [run.frame(end=QUIET) for _ in range(10)]
+    fids += [run.frame(), run.frame(end=QUIET), run.frame(end=QUIET), run.frame(end=QUIET)]
+    run.flags_clear(150)
+    watch = [ndf_first, invalid_first, blocks, wander, 0, 96]
+    for fid in fids[2:]:
+        for k, n in enumerate(watch):
+            run.status_read(run.at(fid, 1500 + 12 * k), n)
+            run.status_read(run.at(fid, 3510 + 12 * k), n)
+        run.flags_read(run.at(fid, 3450))
+        run.flags_echo(run.at(fid, 3470))
+    run.reads_at_end(watch)
+    return run
+
+
+def swap_early():
+    run = Run("swap_early", seed=36)
+    run.slots = layout([(0, 3, 30), (96, 12, 700)])
+    run.power_on(idle=600)
+    run.flags_clear(150)
+    run.map_page(250, MAP_A, step=16)
+
+    # Swaps answered between words 128 and 180 after an aligning line_frame hold for the
+    # first output frame. The first comes after power-on, the next two after the
+    # realignment that each shortened frame ends with.
+    fids = [run.frame(end=QUIET), run.frame(end=QUIET), run.frame(end=QUIET)]
+    for fid, word in zip(fids, (150, 132, 168)):
+        run.swap(run.at(fid, word), window=10)
+        run.flags_read(run.at(fid, 400))
+        run.status_read(run.at(fid, 420), 96)
+    run.map_page(run.at(fids[0], 1000), MAP_B)
+    run.map_page(run.at(fids[1], 1000), MAP_C)
+
+    # answered from word 180 on: the first output frame or the next one
+    fids.append(run.frame())
+    run.map_page(run.at(fids[2], 1000), MAP_D)
+    run.swap(run.at(fids[3], 184), window=20)
+    run.flags_read(run.at(fids[3], 420))
+    run.flags_read(run.at(fids[3], 2000))
+
+    # once the first output frame has begun: the next one
+    fids.append(run.frame())
+    run.swap(run.at(fids[4], 250))
+    run.flags_read(run.at(fids[4], 500))
+    fids.append(run.frame(end=QUIET))
+    run.reads_at_end([0, 96])
+    return run
+
+
+# Time (ps) after a sys_clk rising edge at which each line reset falls
+RESET_FALLS = [1000, 3000, 6000, 250, 6900]
+
+
+def line_reset_edges():
+    run = Run("line_reset_edges", backpressure=10, seed=37)
+    run.slots = layout([(0, 12, 400), (96, 12, 700)])
+    run.slots[0].on(3, "INC")
+    run.slots[96].on(4, "DEC")
+    run.slots[150].on(range(12), "INV")
+    run.slots[170].on(range(12), "AIS")
+    run.power_on(idle=600)
+    run.flags_clear(150)
+    run.swap(run.map_page(200, MAP_A, step=20))
+    fids = [run.frame(end=QUIET) for _ in range(5)]
+
+    def restart():
+        run.idle(1)
+        run.drive(1, 0, 0, NO_MARKS | FORCE_FRAME)
+
+    # Each reset falls while words are being sent, at its own time after a sys_clk edge,
+    # and the first word taken after it carries line_frame. DROP and LOA are cleared
+    # before the next reset, so that each one sets DROP anew.
+    cut = 2000
+    for ps in RESET_FALLS:
+        fid = run.frame(end=cut + 120, spans=[(cut, cut + 120, LINE_RESET)], falls={cut: ps})
+        fids.append(fid)
+        restart()
+        run.status_read(run.at(fid, cut + 40), 0)
+        run.flags_read(run.at(fid, cut + 60))
+        run.flags_clear(run.at(fid, cut + 220), 0x3)
+    fids += [run.frame(end=QUIET), run.frame(end=QUIET)]
+    run.squelch(run.at(fids[4], 1000), 1)
+
+    # maps, counters, pointer table, flags and squelch are kept
+    for fid in fids[4:]:
+        for k, n in enumerate((0, 96, 150, 170)):
+            run.status_read(run.at(fid, 300 + 12 * k), n)
+        run.count_read(run.at(fid, 360), 0)
+        run.count_read(run.at(fid, 372), 96)
+        run.flags_read(run.at(fid, 1000 if fid != fids[4] else 1200))
+    run.flags_clear(run.at(fids[-2], 1500), 0x3)
+    run.flags_read(run.at(fids[-2], 1700))
+    run.reads_at_end([0, 96, 150, 170])
+    return run
+
+
+EXTRA_RUNS = [flags_late, count_third, squelch_swap, lop_wander, lop_mixed, swap_early, line_reset_edges]
 
 # WRITERS
 def hexwords(values):
@@ -1149,6 +1329,8 @@ def write_run(run, folder, debug=None):
     for command in run.program:
         if command[0] == "S":
             lines.append(f"S {command[1]}")
+        elif command[0] == "R":
+            lines.append(f"RF {command[1]}")
         else:
             _, count, fid, idx, flags = command
             lines.append(f"D {count} {fid} {idx} {flags}")

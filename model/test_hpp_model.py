@@ -192,6 +192,64 @@ class Interpreter(unittest.TestCase):
         head = run_frames(ctx, [norm(444)] * 3)
         self.assertEqual((head.state, head.ptr), (m.NORM, 444))
 
+    def test_wandering_pointer_reaches_lop(self):
+        # NEW on every frame, never the same value three times
+        wander = [norm(value) for value in (101, 102, 96, 108, 116, 68, 36, 228, 356, 612)]
+        for start in ([norm(100)] * 3, [0xFFFF] * 3):
+            ctx = run_frames(m.Context(), start)
+            self.assertIn(ctx.state, (m.NORM, m.AIS))
+            before = ctx.state
+            ctx = run_frames(ctx, wander[:7])
+            self.assertEqual((ctx.state, ctx.loss), (before, 7))
+            ctx, _, _, event = m.interpret(ctx, wander[7])
+            self.assertEqual((event, ctx.state, ctx.loss), ("NEW", m.LOP, 0))
+            self.assertEqual(run_frames(ctx, wander[8:]).state, m.LOP)
+
+    def test_ndf_and_invalid_runs_apart(self):
+        ctx = run_frames(m.Context(), [norm(100)] * 3)
+        for k in range(10):
+            value = 600 + 16 * k
+            ctx = run_frames(ctx, [0x9000 | value if k % 2 == 0 else 0x0000])
+            self.assertEqual((ctx.state, ctx.loss), (m.NORM, 1), k)
+            if k % 2 == 0:
+                self.assertEqual(ctx.ptr, value)
+
+        # an indication of the other kind starts its own run at 1
+        ctx = run_frames(m.Context(), [norm(100)] * 3 + [0] * 7)
+        self.assertEqual((ctx.loss, ctx.run), (7, "invalid"))
+        ctx = run_frames(ctx, [0x9000 | 300])
+        self.assertEqual((ctx.state, ctx.ptr, ctx.loss, ctx.run), (m.NORM, 300, 1, "NDF"))
+        ctx = run_frames(ctx, [norm(300 ^ (1 << j)) for j in range(7)])
+        self.assertEqual((ctx.state, ctx.loss, ctx.run), (m.NORM, 7, "invalid"))
+        self.assertEqual(run_frames(ctx, [norm(300)]).loss, 0)
+        self.assertEqual(run_frames(ctx, [norm(300 ^ 0x100)]).state, m.LOP)
+
+    def test_eight_ndfs_reach_lop_with_the_last_value(self):
+        ctx = run_frames(m.Context(), [norm(200)] * 3)
+        ctx = run_frames(ctx, [0x9000 | (300 + 10 * k) for k in range(7)])
+        self.assertEqual((ctx.state, ctx.ptr, ctx.loss), (m.NORM, 360, 7))
+        ctx, inc, dec, event = m.interpret(ctx, 0x9000 | 370)
+        self.assertEqual((event, ctx.state, ctx.ptr, inc, dec), ("NDF", m.LOP, 370, False, False))
+        entries = m.resolve([ctx] + [m.Context(m.NORM, 5)] * 191, [(False, False)] * 192)
+        self.assertEqual(entries[0], m.Entry(m.LOP, False, 370, False, False))
+
+    def test_three_new_on_the_eighth_invalid(self):
+        ctx = run_frames(m.Context(), [norm(150)] * 3 + [0] * 5 + [norm(400)] * 2)
+        self.assertEqual((ctx.state, ctx.loss, ctx.match), (m.NORM, 7, 2))
+        won = run_frames(ctx, [norm(400)])
+        self.assertEqual((won.state, won.ptr, won.loss, won.match), (m.NORM, 400, 0, 0))
+        lost = run_frames(ctx, [0])
+        self.assertEqual((lost.state, lost.ptr), (m.LOP, 150))
+
+    def test_member_mixed_run_reaches_lop_c(self):
+        conc = run_frames(m.Context(), [0x93FF] * 3)
+        mixed = [0, 0x9000 | 80, norm(105)] * 3
+        ctx = run_frames(conc, mixed[:7])
+        self.assertEqual((ctx.state, ctx.loss), (m.CONC, 7))
+        self.assertEqual(run_frames(ctx, mixed[7:8]).state, m.LOPC)
+        self.assertEqual(run_frames(ctx, [0x93FF]).loss, 0)
+        self.assertEqual(run_frames(ctx, [0xFFFF]).loss, 0)
+
     def test_head_to_member(self):
         ctx = run_frames(m.Context(), [norm(7)] * 3 + [0x93FF] * 3)
         self.assertEqual(ctx.state, m.CONC)
@@ -368,6 +426,68 @@ class PointerWraps(unittest.TestCase):
                 marks = [k for k, (spe, j1, _) in enumerate(data) if j1]
                 for a, b in zip(marks, marks[1:]):
                     self.assertEqual(sum(spe for spe, _, _ in data[a:b]), 783, (n, a, b))
+
+
+class EarlySwap(unittest.TestCase):
+    START = 316
+
+    def block(self, swap_word, window, reads=()):
+        """Aligned from START for two frames, with one swap at swap_word of the first."""
+        program = [("D", 8, 0, 0, m.LINE_RESET | m.SYS_RESET | m.NO_MARKS),
+                   ("D", 8, 0, 0, m.SYS_RESET | m.NO_MARKS), ("D", 300, 0, 0, m.NO_MARKS),
+                   ("D", m.FRAME_WORDS, 1, 0, 0), ("D", m.FRAME_WORDS, 2, 0, 0), ("D", 400, 3, 0, 0)]
+        pointers = {fid: [0] * 192 for fid in range(4)}
+        requests = [{"at": 200, "words": [m.MAP_WRITE << 28, 0, 0]},
+                    {"at": self.START + swap_word, "words": [m.SWAP << 28], "window": window}]
+        requests += [{"at": self.START + at, "words": [m.FLAGS_READ << 28]} for at in reads]
+        return m.Block(program, pointers, requests).run()
+
+    @staticmethod
+    def effect(block):
+        return [swap for swap in block.swaps if swap[0] == "swap"][0][3]
+
+    def test_answered_before_word_180(self):
+        block = self.block(150, 20, reads=[160, 260])
+        first = self.START + m.DELAY
+        effect = self.effect(block)
+        self.assertEqual((effect["frames"], effect["either"]), ([first], False))
+        self.assertEqual(block.frame_pages()[first], (1,))
+
+        # pending may clear at once, and has cleared once the first frame is under way
+        early, later = block.responses[2:]
+        self.assertEqual(early["mask"] & 0x500, 0)
+        self.assertEqual((later["a"] >> 8) & 0x5, 0x4)
+
+    def test_answered_from_word_180(self):
+        block = self.block(182, 8)
+        first = self.START + m.DELAY
+        effect = self.effect(block)
+        self.assertEqual((effect["frames"], effect["either"]), ([first, first + m.FRAME_WORDS], True))
+        pages = block.frame_pages()
+        self.assertEqual((pages[first], pages[first + m.FRAME_WORDS]), ((0, 1), (1,)))
+
+    def test_after_the_first_word_sent(self):
+        block = self.block(300, 20)
+        effect = self.effect(block)
+        self.assertEqual((effect["frames"], effect["either"]), ([self.START + m.DELAY + m.FRAME_WORDS], False))
+
+
+class ResetFalls(unittest.TestCase):
+    def test_fall_is_read_one_word_ahead(self):
+        from make_cases import Run, layout
+        run = Run("falls")
+        run.slots = layout([])
+        run.power_on()
+        fid = run.frame(end=600, spans=[(400, 600, m.LINE_RESET)], falls={400: 3000})
+        k = run.program.index(("R", 3000))
+        self.assertEqual(run.program[k + 1], ("D", 1, fid, 399, 0))
+        self.assertEqual(run.program[k + 2], ("D", 200, fid, 400, m.LINE_RESET))
+
+        # the model takes no notice of the fall time
+        timed = m.Block(run.program, run.pointers, []).run()
+        plain = m.Block([c for c in run.program if c[0] != "R"], run.pointers, []).run()
+        self.assertEqual(timed.end_cycle, plain.end_cycle)
+        self.assertEqual([s.words for s in timed.segments], [s.words for s in plain.segments])
 
 
 class Stream(unittest.TestCase):

@@ -10,6 +10,8 @@ module marietta_hpp_extra_tb;
   localparam int ReadyLimit = 100;
   localparam int ErrorLimit = 10;
   localparam int SquelchEdges = 5;       // edges from the SQUELCH word taken to the first changed word sampled
+  localparam real OutputWindow = 0.1;    // ns after a sys_clk rising edge in which outputs may change
+  localparam int FallWatch = 64;         // sys_clk edges a line reset fall is followed for its figures
 
   // LINE PROGRAM WORD FLAGS
   localparam int LineReset = 1;
@@ -92,6 +94,7 @@ module marietta_hpp_extra_tb;
   int     sys_cycles = 0;
   int     line_count = 0;
   int     line_sys[];
+  realtime line_rise[];                       // time of each line_clk rising edge
   bit     started = 1'b0;
   bit     line_done = 1'b0;
   bit     cfg_done = 1'b0;
@@ -112,6 +115,15 @@ module marietta_hpp_extra_tb;
   bit     in_init = 1'b1;
   int     release_cycle = -1;
   logic [31:0] rng = 32'd1;
+
+  // line reset falls
+  bit      fall_pending = 1'b0;
+  int      falls_planned = 0;
+  int      falls_done = 0;
+  realtime fall_time = -1.0;                  // last fall of line_rst_n, placed or not
+  int      fall_cycle = -1;                   // sys_clk rising edges before the fall
+  int      fall_last_word = 0;                // edge of the last mapper word after the fall
+  int      fall_drop_edge = -1;
 
   // squelch
   int     squelch_edge = 0;                   // rising edges of sys_clk
@@ -272,6 +284,7 @@ module marietta_hpp_extra_tb;
     if (key != "N" || r != 3 || frame_count > MaxFrames)
       case_error("line.txt has no valid size line");
     line_sys = new[total_cycles + 2];
+    line_rise = new[total_cycles + 2];
     cfg_fd = open_case("cfg.txt");
     out_fd = open_case("out.txt");
     $display("INFO %s: sys_clk %0.3f ns, line_clk %0.3f ns, %0d line words", test_name, sys_period,
@@ -298,10 +311,14 @@ module marietta_hpp_extra_tb;
       release_cycle = sys_cycles;
   end
 
+  realtime sys_rise_time = -1.0;
+
   initial begin : sys_clock
     wait (started);
     forever begin
       #(sys_period / 2.0);
+      if (!sys_clk)
+        sys_rise_time = $realtime;
       sys_clk = ~sys_clk;
     end
   end
@@ -330,6 +347,15 @@ module marietta_hpp_extra_tb;
         #(real'(ns));
       end else if (key == "M") begin
         r = $fscanf(line_fd, "%d %d", measure_from, measure_to);
+      end else if (key == "RF") begin
+        r = $fscanf(line_fd, "%d", ns);
+        if (r != 1 || ns < 0 || real'(ns) / 1000.0 >= sys_period || fall_pending)
+          case_error("line.txt has a bad RF line");
+        fall_pending = 1'b1;
+        falls_planned++;
+        fork
+          line_reset_fall(real'(ns) / 1000.0);
+        join_none
       end else if (key == "END") begin
         line_done = 1'b1;
       end else begin
@@ -343,7 +369,11 @@ module marietta_hpp_extra_tb;
     line_data = word;
     line_frame = ((line_idx == 0) && ((line_flags & NoFrame) == 0)) || ((line_flags & ForceFrame) != 0);
     line_row = ((line_idx % RowWords == 0) && ((line_flags & NoRow) == 0)) || ((line_flags & ForceRow) != 0);
-    line_rst_n = ((line_flags & LineReset) == 0);
+    if (!fall_pending) begin
+      if (line_rst_n && (line_flags & LineReset) != 0)
+        fall_time = $realtime;
+      line_rst_n = ((line_flags & LineReset) == 0);
+    end
     sys_rst_n = ((line_flags & SysReset) == 0);
     line_idx++;
     line_left--;
@@ -354,8 +384,11 @@ module marietta_hpp_extra_tb;
     next_line_word();
     #(0.37 * sys_period + 0.5 * line_period);
     while (!line_done) begin
+      if (fall_pending && (line_flags & LineReset) != 0)
+        mismatch("line_rst_n falls after the edge that samples the first word of its reset (bench)");
       line_clk = 1'b1;
       line_sys[line_count] = sys_cycles;
+      line_rise[line_count] = $realtime;
       line_count++;
       #(line_period / 2.0);
       line_clk = 1'b0;
@@ -364,6 +397,154 @@ module marietta_hpp_extra_tb;
         #(line_period / 2.0);
     end
   end
+
+  // LINE RESET FALLS
+  // An RF line comes one word ahead of the first word of a line reset. The fall
+  // then lands at the given time after a sys_clk rising edge, after the line_clk
+  // edge that samples the word before the reset and no later than the next one.
+  task automatic line_reset_fall(real after);
+    realtime target;
+    @(posedge line_clk);
+    target = sys_rise_time + after;
+    while (target <= $realtime)
+      target += sys_period;
+    #(target - $realtime);
+
+    // A fall with a word on the mapper port shows whether the word is cut short.
+    if (map_valid !== 1'b1)
+      mismatch("map_valid is 0 where line_rst_n falls (case plan)");
+    line_rst_n = 1'b0;
+    fall_pending = 1'b0;
+    falls_done++;
+    fall_time = $realtime;
+    fall_cycle = sys_cycles;
+    fall_last_word = 0;
+    fall_drop_edge = -1;
+    $display("INFO line_rst_n fell at %0.3f ns, %0.3f ns after a sys_clk rising edge", $realtime,
+             $realtime - sys_rise_time);
+    repeat (FallWatch) @(negedge sys_clk);
+    $display("INFO line reset at %0.3f ns: last mapper word at edge %0d after the fall%s", target, fall_last_word,
+             fall_drop_edge < 0 ? "" : $sformatf(", DROP set at edge %0d", fall_drop_edge));
+  endtask
+
+  // OUTPUT TIMING
+  // Every system side output changes only just after a rising edge of sys_clk,
+  // except while sys_rst_n is asserted. After a line reset fall no change at all
+  // is allowed until the next edge, however close the fall is to the last one.
+  real output_offset_max = 0.0;
+
+  always @(map_valid, map_data, map_spe, map_j1, map_frame, map_row, cfg_req_ready, cfg_rsp_valid, cfg_rsp_data,
+           cfg_rsp_last) begin : output_timing
+    real offset;
+    if (started && !ending && sys_rise_time >= 0.0 && sys_rst_n === 1'b1) begin
+      offset = $realtime - sys_rise_time;
+      if (offset > output_offset_max)
+        output_offset_max = offset;
+      if (fall_time > sys_rise_time)
+        mismatch($sformatf("outputs changed %0.3f ns after line_rst_n fell, before the next sys_clk edge: valid %b frame %b ready %b rsp_valid %b",
+                           $realtime - fall_time, map_valid, map_frame, cfg_req_ready, cfg_rsp_valid));
+      else if (offset > OutputWindow)
+        mismatch($sformatf("outputs changed %0.3f ns after a sys_clk rising edge: valid %b frame %b ready %b rsp_valid %b",
+                           offset, map_valid, map_frame, cfg_req_ready, cfg_rsp_valid));
+    end
+  end
+
+`ifdef MEASURE_LATENCY
+  // LATENCY PROBE
+  // Follows the FIFO's pointers a quarter period after each edge, when the
+  // edge's updates have settled. Only figures are printed, nothing is checked.
+  int      fifo_words[$];                     // line words pushed and not yet taken
+  int      pop_cycle[];                       // sys_clk edge that took each line word
+  real     fifo_ns_min = 1.0e9;
+  real     fifo_ns_max = 0.0;
+  int      fifo_edges_min = 1000;             // from the sampling edge
+  int      fifo_edges_max = 0;
+  int      take_edges_min = 1000;             // from the arrival edge, the line edge after it
+  int      take_edges_max = 0;
+  int      fifo_taken = 0;
+  int      map_edges_min = 1000;              // from the FIFO read of word k + 192
+  int      map_edges_max = 0;
+  int      arrival_edges_min = 1000;          // from the arrival of word k + 192
+  int      arrival_edges_max = 0;
+  int      map_sampled = 0;
+
+  initial begin : probe_line
+    logic [3:0] last_bin;
+    wait (started);
+    pop_cycle = new[total_cycles + 2];
+    foreach (pop_cycle[k])
+      pop_cycle[k] = -1;
+    last_bin = '0;
+    forever begin
+      @(posedge line_clk);
+      #(line_period / 4.0);
+      if (dut.line_flush_rst_n !== 1'b1 || dut.sys_flush_rst_n !== 1'b1) begin
+        fifo_words.delete();
+      end else if (dut.u_fifo.write_bin !== last_bin) begin
+        fifo_words.push_back(line_count - 2);
+      end
+      last_bin = dut.u_fifo.write_bin;
+    end
+  end
+
+  initial begin : probe_sys
+    logic [3:0] last_bin;
+    int         word;
+    int         edges;
+    real        wait_ns;
+    wait (started);
+    last_bin = '0;
+    forever begin
+      @(posedge sys_clk);
+      #(sys_period / 4.0);
+      if (dut.line_flush_rst_n !== 1'b1 || dut.sys_flush_rst_n !== 1'b1) begin
+        fifo_words.delete();
+      end else if (dut.u_fifo.read_bin !== last_bin && fifo_words.size() > 0) begin
+        word = fifo_words.pop_front();
+        pop_cycle[word] = sys_cycles;
+        wait_ns = sys_rise_time - line_rise[word];
+        edges = sys_cycles - line_sys[word];
+        fifo_taken++;
+        if (wait_ns < fifo_ns_min) fifo_ns_min = wait_ns;
+        if (wait_ns > fifo_ns_max) fifo_ns_max = wait_ns;
+        if (edges < fifo_edges_min) fifo_edges_min = edges;
+        if (edges > fifo_edges_max) fifo_edges_max = edges;
+        edges = sys_cycles - line_sys[word + 1];
+        if (edges < take_edges_min) take_edges_min = edges;
+        if (edges > take_edges_max) take_edges_max = edges;
+      end
+      last_bin = dut.u_fifo.read_bin;
+      if (fall_cycle >= 0 && fall_drop_edge < 0 && dut.u_cfg_control.drop === 1'b1 &&
+          sys_cycles - fall_cycle <= FallWatch)
+        fall_drop_edge = sys_cycles - fall_cycle;
+    end
+  end
+
+  // Edges from the one that took word k + 192 from the FIFO to the one that sent word k
+  task automatic probe_output(int arrival);
+    int edges;
+    if (pop_cycle[arrival + 192] < 0)
+      return;
+    edges = sys_cycles - pop_cycle[arrival + 192];
+    map_sampled++;
+    if (edges < map_edges_min) map_edges_min = edges;
+    if (edges > map_edges_max) map_edges_max = edges;
+    edges = sys_cycles - line_sys[arrival + 193];
+    if (edges < arrival_edges_min) arrival_edges_min = edges;
+    if (edges > arrival_edges_max) arrival_edges_max = edges;
+  endtask
+
+  final begin
+    $display("PROBE line_clk sampling edge to FIFO read: %0.3f to %0.3f ns, sys_clk edge %0d to %0d after it, over %0d words",
+             fifo_ns_min, fifo_ns_max, fifo_edges_min, fifo_edges_max, fifo_taken);
+    $display("PROBE arrival (the next line_clk edge) to FIFO read: sys_clk edge %0d to %0d after it",
+             take_edges_min, take_edges_max);
+    $display("PROBE FIFO read of word k + 192 to map_valid of word k: sys_clk edge %0d to %0d after it, over %0d words",
+             map_edges_min, map_edges_max, map_sampled);
+    $display("PROBE arrival of word k + 192 to map_valid of word k: sys_clk edge %0d to %0d after it",
+             arrival_edges_min, arrival_edges_max);
+  end
+`endif
 
   // CONFIGURATION REQUESTS
   typedef struct packed {
@@ -945,6 +1126,10 @@ module marietta_hpp_extra_tb;
       mismatch($sformatf("mapper word %0d (frame %0d word %0d): map_frame %b map_row %b", out_words, run_fid,
                          run_idx, map_frame, map_row));
 
+`ifdef MEASURE_LATENCY
+    probe_output(run_arrival);
+`endif
+
     // latency against the line side, from the edge after the one that sampled word k + 192
     if (line_count <= run_arrival + 193) begin
       mismatch($sformatf("frame %0d word %0d left before line word %0d arrived", run_fid, run_idx,
@@ -968,6 +1153,8 @@ module marietta_hpp_extra_tb;
   always @(negedge sys_clk) begin : outputs
     if (started && !ending) begin
       if (map_valid === 1'b1) begin
+        if (fall_cycle >= 0 && sys_cycles - fall_cycle <= FallWatch)
+          fall_last_word = sys_cycles - fall_cycle;
         check_output_word();
       end else if (map_valid !== 1'b0 || map_data !== '0 || map_spe !== '0 || map_j1 !== '0 ||
                    map_frame !== 1'b0 || map_row !== 1'b0) begin
@@ -1005,6 +1192,11 @@ module marietta_hpp_extra_tb;
     if (squelch_exact_checked < squelch_exact_planned)
       mismatch($sformatf("only %0d of %0d planned squelch changes were held to their exact word",
                          squelch_exact_checked, squelch_exact_planned));
+    if (falls_planned > 0)
+      $display("INFO %0d of %0d planned line reset falls placed against sys_clk", falls_done, falls_planned);
+    if (falls_done < falls_planned)
+      mismatch($sformatf("only %0d of %0d planned line reset falls took place", falls_done, falls_planned));
+    $display("INFO outputs changed up to %0.3f ns after a sys_clk rising edge", output_offset_max);
     end_run();
   end
 

@@ -1,22 +1,28 @@
 #!/bin/bash
 # Builds the extra testbench in Verilator and runs its cases, each of which must end with BENCH PASS.
 # With --fault PATCH the sources are a patched copy, and the fault counts as caught when a run fails.
+# --rtl DIR takes the RTL from another folder (an older release), and --measure adds the bench's
+# latency probe, which reads internal signals of the current RTL and prints figures only.
 set -u
 cd "$(dirname "$0")/.."
 
 usage() {
-    echo "usage: $0 [--work DIR] [--fault PATCH] [--jobs N] [RUN ...]" >&2
+    echo "usage: $0 [--work DIR] [--fault PATCH] [--rtl DIR] [--measure] [--jobs N] [RUN ...]" >&2
     exit 2
 }
 
 WORK=build/extra_bench
 FAULT=
+SOURCE_RTL=rtl
+DEFINES=()
 JOBS=${JOBS:-4}
 RUNS=()
 while [ $# -gt 0 ]; do
     case $1 in
         --work) WORK=$2; shift 2 ;;
         --fault) FAULT=$2; shift 2 ;;
+        --rtl) SOURCE_RTL=$2; shift 2 ;;
+        --measure) DEFINES+=(-DMEASURE_LATENCY); shift ;;
         --jobs) JOBS=$2; shift 2 ;;
         -*) usage ;;
         *) RUNS+=("$1"); shift ;;
@@ -38,18 +44,21 @@ for run in "${RUNS[@]}"; do
 done
 
 # SOURCES
+ls "$SOURCE_RTL"/*.sv > /dev/null 2>&1 || { echo "no RTL in $SOURCE_RTL"; exit 1; }
+SOURCE_RTL=$(realpath "$SOURCE_RTL")
 rm -rf "$WORK"
 mkdir -p "$WORK"
 WORK=$(realpath "$WORK")
 if [ -n "$FAULT" ]; then
     [ -s "$FAULT" ] || { echo "missing fault patch $FAULT"; exit 1; }
-    cp -r rtl "$WORK/rtl"
+    cp -r "$SOURCE_RTL" "$WORK/rtl"
     patch -s -p1 -d "$WORK" < "$FAULT" || { echo "$FAULT does not apply"; exit 1; }
     RTL_DIR=$WORK/rtl
     echo "fault: $(head -n 1 "$FAULT")"
 else
-    RTL_DIR=rtl
+    RTL_DIR=$SOURCE_RTL
 fi
+[ "$SOURCE_RTL" = "$(realpath rtl)" ] || echo "rtl: $SOURCE_RTL"
 RTL=$(ls "$RTL_DIR"/*.sv)
 
 # The memory wrappers instantiate the kit's macros, whose models need FUNCTIONAL.
@@ -66,7 +75,7 @@ done
 # BUILD
 start=$SECONDS
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-        -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+        -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL "${DEFINES[@]}" --x-initial unique --x-assign unique \
         --top-module marietta_hpp_extra_tb --Mdir "$WORK/obj" -o extra_bench -j "$JOBS" \
         "${MODELS[@]}" $RTL "${TB[@]}" > "$WORK/build.log" 2>&1; then
     tail -n 20 "$WORK/build.log"
@@ -84,10 +93,11 @@ for run in "${RUNS[@]}"; do
     start=$SECONDS
     "$WORK/obj/extra_bench" +verilator+seed+1 +verilator+quiet +test="$run" +cases="$CASES/" > "$log" 2>&1
     status=$?
-    last=$(grep -v -e '^[[:space:]]*$' -e '^- ' "$log" | tail -n 1)
+    last=$(grep -v -e '^[[:space:]]*$' -e '^- ' -e '^PROBE ' "$log" | tail -n 1)
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
         passed=$((passed + 1))
         echo "PASS $run ($((SECONDS - start)) s)"
+        grep '^PROBE ' "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
         failures+=("$run")
