@@ -24,12 +24,16 @@ Clocks and resets
      - Line clock, 77.76 MHz (12.86 ns), asynchronous to ``sys_clk``. Times the line bus.
    * - ``sys_rst_n``
      - in
-     - System reset, active low. Asserted asynchronously, released through a synchronizer.
+     - System reset, active low. Asserted asynchronously on both sides, released through a synchronizer on each
+       side.
    * - ``line_rst_n``
      - in
-     - Line reset, active low. Asserted asynchronously, released through a synchronizer.
+     - Line reset, active low. Asserted asynchronously on the line side and through a synchronizer on the system
+       side (see Resets), released through a synchronizer on each side.
 
-Each port is sampled on the rising edge of its clock.
+Each port is sampled on the rising edge of its clock. Apart from ``sys_rst_n``, which clears them at once, the
+outputs of the mapper and configuration ports change only after rising edges of ``sys_clk``, also at a line
+reset.
 
 Ports
 -----
@@ -414,18 +418,20 @@ it: that word is row 1 word 0, and each later word advances the position by one.
 - ``line_row`` on a word that is not word 0 of a row drops alignment and sets LOA. The block then drops
   words until the next ``line_frame``.
 - A marker that is missing where one is expected is ignored.
+- A word with both markers follows the ``line_frame`` rule.
 
 Mapper output
 -------------
 
 Each word accepted while aligned leaves once on the mapper port, in order, 192 words later: the output of word
-``k`` is sent when word ``k + 192`` has arrived, a few ``sys_clk`` cycles after it. The first output after
-alignment is therefore the word that carried ``line_frame``, with ``map_frame`` set. A realignment or a loss
-of alignment discards the up to 192 words not yet sent, and output restarts 192 words after the next aligning
-``line_frame``. ``map_frame`` and ``map_row`` mark the first word of a frame and of each row in the output
-stream. A word has arrived once it is in the FIFO, which takes the rising edge of ``line_clk`` that samples it
-and the next one, so with the line clock stopped the last word sampled before the stop arrives only when the
-clock runs again.
+``k`` is sent when word ``k + 192`` has arrived, at most 12 ``sys_clk`` cycles after it. The first
+output after alignment is therefore the word that carried ``line_frame``, with ``map_frame`` set. A
+realignment or a loss of alignment discards the up to 192 words not yet sent, and output restarts 192 words
+after the next aligning ``line_frame``. The word that realigns or drops the alignment releases no word.
+``map_frame`` and ``map_row`` mark the first word of a frame and of each row in the output stream. A word has
+arrived once it is in the FIFO, which takes the rising edge of ``line_clk`` that samples it and the next one,
+so with the line clock stopped the last word sampled before the stop arrives only when the clock runs again.
+A word is taken from the FIFO at most 5 ``sys_clk`` cycles after it has arrived.
 
 Output lane ``k`` of a word at word position ``w`` carries input lane ``s = sel(w, k)`` of the same word,
 with that input byte's SPE-valid and J1 flags. The select ``sel(w, k)`` is 4-bit field ``k`` of map word
@@ -458,9 +464,11 @@ gives ``ptr`` = 782 and a J1 on H3 as well as at offset 782. While a path stays 
 only by increments and decrements, each J1 of its head is therefore followed by exactly 782 SPE-valid bytes
 of the head slot before the next J1.
 
-Until the first load after alignment, and in every region whose pass did not complete (see Pointer pass),
-the active entries keep their state, valid bit and pointer and have both justification flags cleared. After
-``sys_rst_n`` every entry is in state LOP with valid = 0, pointer 0 and both flags clear.
+From a realignment, a loss of alignment or a line reset until the next alignment, whether the active entries'
+justification flags are set is free, also after a load in that time. Until the first load after alignment,
+and in every region whose pass did not complete (see Pointer pass), the active entries keep their state, valid
+bit and pointer and have both justification flags cleared. After ``sys_rst_n`` every entry is in state LOP
+with valid = 0, pointer 0 and both flags clear.
 
 Squelch
 ~~~~~~~
@@ -479,7 +487,8 @@ the first word with ``map_valid`` = 1 sampled at or after edge 5. Otherwise, for
 that waits for the counter memory or with ``cfg_rsp_ready`` held at 0, the first changed word lies in a
 window. The window opens with the first word sampled at or after edge 5 and closes with the first word
 sampled at or after the first edge at which ``cfg_rsp_valid`` is 1 with the SQUELCH response header. Both
-words belong to the window, and which word in it is the first changed one is free.
+words belong to the window, and which word in it is the first changed one is free. The SQUELCH response
+header is presented at edge 5 at the earliest.
 
 No request is taken during ``sys_rst_n`` and the init sweep after it, since ``cfg_req_ready`` is 0 then, and
 the squelch is 0 from ``sys_rst_n`` on until a SQUELCH sets it. A SQUELCH offered during that time is taken
@@ -535,19 +544,23 @@ Each frame gives one event, the first that applies:
 Counters
 ~~~~~~~~
 
-A slot keeps a candidate (kind and pointer value) with a match count of 0 to 3, and a loss count of 0 to 8.
+A slot keeps a candidate (kind and pointer value) with a match count of 0 to 3, and counts loss indications in
+runs of 0 to 8.
 
 - Match count. On NEW, AIS or CI the event's key is its kind, with the value for NEW. If the key equals the
   candidate, the count goes up by one (to at most 3); otherwise the key becomes the candidate with count 1.
   Any other event clears the candidate and the count.
-- Loss count. In a head state (NORM, AIS, LOP) it goes up on INV and NDF; in a member state (CONC, AIS-C,
-  LOP-C) it goes up on INV, NDF and NEW. It goes up to at most 8 and is cleared by any other event.
-- A state change clears both.
+- Loss runs in a head state (NORM, AIS, LOP). Invalid pointers (INV and NEW) and NDFs count in separate runs.
+  Each indication adds one to the run of its kind, to at most 8, and clears the run of the other kind. AIS,
+  CI, NORMP, INC and DEC clear both runs.
+- Loss run in a member state (CONC, AIS-C, LOP-C). INV, NDF and NEW add one to a single run, to at most 8.
+  AIS and CI clear it.
 
 Transitions
 ~~~~~~~~~~~
 
-"3 x E" means that the event E brings the match count to 3; "8 x loss" means that the loss count reaches 8.
+"3 x E" means that the event E brings the match count to 3. "8 x INV" and "8 x NDF" mean that a head's run of
+invalid pointers or of NDFs reaches 8, and "8 x loss" that a member's run reaches 8.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +579,7 @@ Transitions
      - NORM, ``ptr`` = ``ptr`` - 1 (0 wraps to 782), decrement flag
    * - NORM
      - NDF
-     - NORM, ``ptr`` = ``value``; LOP on 8 x loss
+     - NORM, ``ptr`` = ``value``; LOP on 8 x NDF, also with ``ptr`` = ``value``
    * - NORM, LOP, AIS
      - 3 x NEW
      - NORM, ``ptr`` = ``value``
@@ -577,7 +590,7 @@ Transitions
      - 3 x CI
      - CONC
    * - NORM, AIS
-     - 8 x loss
+     - 8 x INV
      - LOP
    * - AIS
      - NDF
@@ -601,9 +614,9 @@ Transitions
      - 3 x NEW
      - NORM, ``ptr`` = ``value``
 
-Every other case keeps the state. A state change keeps ``ptr`` unless the row sets it, and a state change
-or a 3 x NEW clears the candidate, the match count and the loss count. The increment and
-decrement flags are those of this frame only.
+When 3 x NEW falls in one frame with 8 x INV or 8 x loss, 3 x NEW applies. Every other case keeps the state.
+A state change keeps ``ptr`` unless the row sets it, and a state change or a 3 x NEW clears the candidate, the
+match count and the loss runs. The increment and decrement flags are those of this frame only.
 
 Entries and head resolution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -652,11 +665,15 @@ configuration writes only the other (the inactive page).
 
 A swap request makes the inactive page active. While the block is aligned, the swap takes effect at a frame
 boundary of the output stream: the first output word with ``map_frame`` after the change uses the new page
-for the whole frame, and the page is never changed within a frame. A swap whose response leaves before the
-output stream reaches row 9 word 1068 takes effect at the next output frame; one whose response leaves at
-or after row 9 word 1068 takes effect at the next output frame or the one after it (the order is free).
-While the block is not aligned, the swap takes effect within 40 cycles of its response. The swap stays
-pending (flags bit 8) until it has taken effect.
+for the whole frame, and the page is never changed within a frame. A swap whose response header is first
+presented before the output stream reaches row 9 word 1068 takes effect at the next output frame; one whose
+response header is first presented at or after row 9 word 1068 takes effect at the next output frame or the
+one after it (the order is free). After an aligning ``line_frame``, a swap that is pending at it or whose
+response header is first presented before word 180 after it has arrived is in effect for the first output
+frame, and may take effect, clearing flags bit 8, before any word is sent. A later one takes effect at the
+first output frame or the one after it. While the block is not aligned, the swap takes effect within 40
+cycles of the later of its response and the loss of alignment. The swap stays pending (flags bit 8) until it
+has taken effect.
 
 After ``sys_rst_n`` both pages hold the identity map (``sel(w, k) = k``) and page 0 is active.
 
@@ -671,7 +688,9 @@ and a response word with ``cfg_rsp_valid`` and ``cfg_rsp_ready`` both 1. Once ``
 stays 1, with the same data and last, until the word is taken. A request packet is one or more words, the
 last one marked by ``cfg_req_last``. Every request packet gets exactly one response packet, and responses
 leave in the order of the requests. The block may hold ``cfg_req_ready`` low for any number of cycles, for
-example while a counter read waits or a response is not taken.
+example while a counter read waits or a response is not taken. When every earlier response has been taken and
+``cfg_rsp_ready`` stays 1, the response header is presented at most 200 ``sys_clk`` cycles after the last word
+of its request is taken.
 
 Request packets
 ~~~~~~~~~~~~~~~
@@ -784,8 +803,8 @@ Flags
    * - LOA (sticky)
      - a realignment or loss of alignment
    * - DROP (sticky)
-     - the line side is in reset, or its reset has not yet been released to the system side, while the
-       system side is out of reset; words are dropped then
+     - a line reset holds the system side's flush (see Resets) while the system side is out of reset. Words
+       are dropped then. Whether a system reset alone sets it is free.
    * - ABORT (sticky)
      - a pointer pass is aborted
    * - LOP (sticky)
@@ -830,7 +849,8 @@ Requests meeting on one resource
      - The written word is in the new active page
    * - COUNT_READ while the counters are being updated after a pass
      - The read waits for the memory. It returns the slot's counts either before or after this frame's
-       update (the order is free), never a mix of the two
+       update (the order is free), never a mix of the two. A COUNT_READ whose header is taken 250 ``sys_clk``
+       cycles or more after the pass's last H2 word is taken from the FIFO returns the counts after the update
    * - STATUS_READ during a table load
      - Returns the entry before or after the load (the order is free)
    * - FLAGS_READ and a flag being set in the same cycle
@@ -861,15 +881,22 @@ Resets
        the system side is out of reset. ``cfg_req_ready``, ``cfg_rsp_valid`` and ``map_valid`` are 0 during
        reset and during the init sweep that follows, which writes the context and counter memories and both
        map pages. ``cfg_req_ready`` rises at most 100 ``sys_clk`` cycles after the first rising edge at which
-       ``sys_rst_n`` is 1. The block then waits for ``line_frame``. The squelch is cleared.
+       ``sys_rst_n`` is 1. Words are taken during the init sweep as well, so a ``line_frame`` then aligns the
+       block. The squelch is cleared.
    * - ``line_rst_n`` alone
-     - The line side is reset and the FIFO is flushed from both sides. The system side drops alignment,
-       aborts a pass in progress, discards the words not yet sent, sets DROP, and waits for the next
-       ``line_frame`` once the line side is out of reset. Maps, counters, the pointer table, the sticky
-       flags (LOP and AIS too) and configuration (the squelch too) are kept, and configuration goes on being
-       served.
+     - The line side is reset at once, the system side through a synchronizer, and the FIFO is flushed from
+       both sides. The system side drops alignment, aborts a pass in progress, discards the words not yet sent,
+       sets DROP (not LOA), and waits for the next ``line_frame`` once the line side is out of reset. Maps,
+       counters, the pointer table, the sticky flags (LOP and AIS too) and configuration (the squelch too) are
+       kept, and configuration goes on being served.
    * - ``test_mode`` = 1
      - Both resets act directly on the registers, without the synchronizers.
+
+The system side takes a line reset only at rising edges of ``sys_clk``. Its flush asserts at the second or
+third rising edge of ``sys_clk`` after ``line_rst_n`` falls and releases at the third or fourth rising edge after it
+rises. A line reset of any length is seen. ``sys_rst_n`` asserts the flush at once. Words due on the mapper port
+in the cycles before the flush may still leave, and ``map_valid`` is 0 from the fourth rising edge of
+``sys_clk`` after ``line_rst_n`` falls. DROP is set by the same edge.
 
 Line words that arrive while either side is in reset are dropped. After ``line_rst_n`` rises, with the
 system side out of reset, the word sampled at the third rising edge of ``line_clk`` is the first one taken;

@@ -34,17 +34,30 @@ Clocks and resets
 The two clocks are asynchronous. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clock pins
 carry the tester's 25 MHz shift clock. The only crossings are:
 
-- the word FIFO, whose Gray write and read pointers cross through two-flop synchronizers and whose entries
-  are read only after the write pointer that covers them has crossed;
-- the reset synchronizers of ``sys_rst_n`` and ``line_rst_n`` into their own domains;
-- two flush synchronizers, one in each domain, which assert asynchronously when either reset pin is low and
-  release on their own clock.
+- the word FIFO, whose Gray read pointer crosses to the line side through two flops and whose Gray write
+  pointer crosses to the system side through three, and whose entries are read only after the write pointer
+  that covers them has crossed;
+- the system main reset, which ``sys_rst_n`` asserts at once and which is released through two flops on
+  ``sys_clk``;
+- the line flush, which either reset pin asserts at once and which is released through two flops on
+  ``line_clk``;
+- the system flush, which ``sys_rst_n`` asserts at once and which a line reset reaches only at ``sys_clk``
+  edges. A flop cleared by ``line_rst_n`` holds a line reset of any length, and two more flops pass it on, so
+  the flush asserts at the second or third rising edge of ``sys_clk`` after ``line_rst_n`` falls and releases
+  at the third or fourth after it rises.
 
-The flushes empty the FIFO from both sides at once, so neither side ever samples a pointer that jumps back
-to zero. The system side's main reset covers configuration, maps, counters and the pointer table. Its flush
-covers the FIFO read side, alignment, the pass control and the output valid, so a line reset alone keeps the
-configuration and the tables. In ``test_mode`` each synchronizer passes its reset pin straight through, so
-that scan controls every reset.
+The system flush asserts and releases at clock edges so that no register on the main reset, and no memory,
+ever samples a signal that a line reset changes between edges. The write pointer's synchronizer has one stage
+more than the system flush, so the pointer's jump back to zero at a line reset reaches the FIFO read side only
+once the flush holds it. Either reset flushes the FIFO from both sides.
+
+The system side's main reset covers configuration, maps, counters, the pointer table and the mapper port
+registers. Its flush covers the FIFO read side, alignment, the delay line, the pass control and the output
+valid, so a line reset alone keeps the configuration and the tables. The mapper port registers are on the
+main reset so that the port changes only at clock edges, within its output budget. After a line reset they
+load the idle word at the edge after the flush has cleared the output valid, and words due before the flush
+may still leave. In ``test_mode`` each synchronizer passes its reset pins straight through, so that scan
+controls every reset.
 
 Data path
 ---------
@@ -78,9 +91,12 @@ runs the four engines and writes the four contexts back, so reads fall on even c
 ones. The H1 and H2 words come from the capture memories through a small prefetch buffer; capture writes
 win over walk reads.
 
-Each engine runs the pointer interpreter of the interface specification for its slot. The decision (state,
-pointer, increment, decrement) goes into the next bank of the pointer table. After the walk, path
-resolution gives every member its head's pointer and flags and decides each path's validity. In the
+Each engine runs the pointer interpreter of the interface specification for its slot. A slot's context holds
+the state, the pointer, the candidate's kind and value, the match count, the loss count, and one bit that
+says which kind of run a head's loss count belongs to: invalid pointers (INV and NEW, as G.783 counts a new
+pointer as invalid) or NDFs. That is 32 bits. A member counts in a single run and leaves the bit at 0. The
+decision (state, pointer, increment, decrement) goes into the next bank of the pointer table. After the walk,
+path resolution gives every member its head's pointer and flags and decides each path's validity. In the
 standard byte-interleave order each lane holds four STS-3s (numbers ``L``, ``L + 16``, ``L + 32`` and
 ``L + 48``), and STS-1 order runs through the 16 lanes once for each group of 16 STS-3s. The resolution
 therefore works one group a cycle:
@@ -172,9 +188,10 @@ FIFO depth
 ~~~~~~~~~~
 
 The system side reads a word in every cycle in which the FIFO is not empty, so the FIFO only has to cover
-the pointer round trip: one cycle to write, two system cycles to synchronize the write pointer, one to
-read, and two line cycles to synchronize the read pointer back. With the line clock at the system period
-(the full-rate test) that is about seven cycles, so eight entries keep the line bus from ever stalling.
+the pointer round trip. The write pointer takes three system edges to cross, the read one more, and the read
+pointer two line edges to cross back. With the line clock at the system period (the full-rate test) an entry
+can therefore be written again six cycles after it was written, or eight when both synchronizers resolve
+late, so eight entries keep the line bus from stalling with no cycle to spare.
 
 Storage in flops
 ~~~~~~~~~~~~~~~~
@@ -241,8 +258,13 @@ Slot map and swap
 At one word per cycle a map read for every word would leave configuration no cycle, and its data would
 arrive too late for the word. The selects in use are therefore held in flops. A swap copies the new page
 into them one word position at a time during the last 12 words of the output frame, each position after its
-last use in the old frame, so the first word of the next frame is switched by the new page. Outside the copy
-the map memory serves only configuration.
+last use in the old frame, so the first word of the next frame is switched by the new page. While the stream
+is quiet the copy runs at once, one position a cycle. The stream counts as quiet while fewer than 184 words
+have arrived since the aligning word, that word included, and no earlier word is in the delay line's read
+pipeline. A copy started then (12 reads and 3 register stages, about 16 cycles) writes each position's
+selects at least nine words before the first word at that position reaches the select registers, so a swap
+answered before word 180 after an alignment holds from the first output frame. Outside the copy the map
+memory serves only configuration.
 
 Floorplan
 ---------
