@@ -503,9 +503,11 @@ are taken as driven by sg13g2_buf_4.
 Resets and test
 ---------------
 
-- ``sys_rst_n`` and ``line_rst_n`` may be asserted at any time, independently; each is released through a
-  synchronizer in its domain, and either one flushes the FIFO from both sides. The interface specification
-  gives what each does alone.
+- ``sys_rst_n`` and ``line_rst_n`` may be asserted at any time, independently, and for any length of time.
+  Each is released through a synchronizer in its domain, and either one flushes the FIFO from both sides.
+  ``line_rst_n`` reaches the system side only through a synchronizer, two or three ``sys_clk`` edges after it
+  falls, so the mapper and configuration outputs change only after rising edges of ``sys_clk`` at a line reset
+  as at any other time. The interface specification gives what each reset does alone.
 - In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry the 25 MHz shift clock. The reset
   pins then act on the registers directly, through the reset trees, and are timed as shift-clock inputs with
   10 ns of budget.

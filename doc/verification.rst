@@ -196,6 +196,13 @@ the hand-off's ``make handoff-faults``).
      - each stage's slack less its margin against sign-off on the 500 worst endpoints
      - placement constraints with half of every late delay
      - pass; 98.6%, 99.2% and 99.6% within 0.15 ns at margins of 0.60, 0.53 and 0.00 ns
+   * - reset crossings (release 3.2)
+     - no ``sys_clk`` flop, clock gate enable, memory input or output port that a line reset does not clear
+       takes a net that ``line_rst_n`` can change between clock edges, except the listed synchronizer first
+       stages; read from the RTL synthesized to a generic netlist in ``func``
+     - the system flush asserting at once with ``line_rst_n`` (``make reset-crossings-fault``)
+     - not run on s6; pass on release 3.2 with 11,959 elements and five first stages; release 3.1's RTL fails
+       with 7,794 crossings on 4,856 elements
    * - floorplan (integration)
      - macros, keep-outs, pins, read registers, output stages, scan, names, on the placed DEF
      - a layout with one fault of each kind
@@ -509,10 +516,36 @@ spread of a net's capacitance per micron narrowed from 0.114 to 0.213 fF/um to 0
 share within 10% rose from 43.1% to 48.7% with the values then in the flow (run u3). On run s21, with the
 values fitted on u3, it is 48.5% of 12,616 nets. That is the fifth attempt at the target; it stays open.
 
+Release 3.2: function repairs
+-----------------------------
+
+Release 3.2 mends four faults of release 3.1's function. Each has a test that fails on release 3.1's RTL and
+passes on release 3.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+   * - A head's loss count left out new pointers and mixed NDFs with invalid pointers
+     - extra bench runs ``lop_wander`` and ``lop_mixed``, the model's unit tests, and the planted faults
+       ``loss_runs_merged`` and ``head_new_not_lost``
+   * - A swap answered between words 128 and 192 after an alignment missed the first output frame
+     - extra bench run ``swap_early`` and the planted fault ``swap_quiet_fill_128``
+   * - A line reset cleared, between clock edges, registers read by registers and memories that it does not
+       clear
+     - the own check ``reset_crossings`` and its planted fault
+   * - A line reset cleared the mapper port between clock edges
+     - extra bench run ``line_reset_edges`` and the extra bench's output monitor; ``reset_crossings`` on the
+       output ports
+
+The locked bench and its workload and full-rate cases reach none of these cases and pass unchanged, and
+every other case file comes out of the generator as before.
+
 Extra testbench
 ---------------
 
-The main bench and its cases are locked at twelve runs, so three behaviours that its runs leave open have a
+The main bench and its cases are locked at twelve runs, so behaviours that its runs leave open have a
 bench of their own, ``tb/marietta_hpp_extra_tb.sv``. It is the main bench's harness with stricter file reading
 (a missing file, an unknown or short line, or a file that stops before its ``END`` fails the run) and a tally
 of the STATUS_READ and COUNT_READ data it compared. The same generator writes its cases into
@@ -548,6 +581,28 @@ that cell from ``tb/clock_gate_model.sv``.
        that its first changed word is word -4 to 12, 36 or 44 of the output frame on which the swap lands.
        Two more changes inside each frame are held to their exact word (38 planned, 43 held).
      - 10 s
+   * - ``lop_wander``
+     - A NORM head and an AIS head receive a new pointer value one bit away from the last in each of ten
+       frames, no value three times, and go to LOP on the eighth. Eight NDFs in NORM end in LOP with the
+       eighth value, 3 x NEW on the frame of the eighth invalid pointer gives NORM, and a member's mixed run of
+       INV, NDF and NEW reaches LOP-C.
+     - 3 s
+   * - ``lop_mixed``
+     - Four NORM heads receive NDFs and invalid pointers in alternation or short mixes over ten frames. They
+       stay in NORM, the pointer follows each NDF, and no pass raises LOP.
+     - 1 s
+   * - ``swap_early``
+     - Swaps whose responses come 132 to 168 words after an aligning ``line_frame`` (after power-on and after
+       two realignments) switch the first output frame, with each response held to a window of 10 words.
+       Swaps answered at words 184 and 250 take either frame and the next frame.
+     - 1 s
+   * - ``line_reset_edges``
+     - ``line_rst_n`` falls 0.25, 1, 3, 6 and 6.9 ns after a ``sys_clk`` rising edge, each time with a word on
+       the mapper port. No mapper or configuration output may change until the next edge, and status, counts,
+       flags and the squelch are kept while output restarts after the next alignment. In every run of the
+       extra bench a monitor also fails any change of those outputs later than 0.1 ns after a ``sys_clk``
+       rising edge while ``sys_rst_n`` is high.
+     - 1 s
 
 Run times are those of one run on the unpatched RTL, and the build takes about 30 s. The planted faults are
 patches in ``tests/faults``, and ``make extra-bench-faults`` applies each one to a copy of the RTL in the
@@ -573,10 +628,26 @@ build folder, builds it and runs every case. A fault counts as caught when a run
      - ``flags_late``, on reads in region 3 while the next pass runs, and ``count_third``
      - passed all 12 runs while the table lanes had gates of their own; fails six of them on release 3.0
        (``workload``, ``full_rate``, ``alignment``, ``config``, ``pointer_events``, ``reset_line``)
+   * - ``loss_runs_merged``: a head counts NDFs and invalid pointers in one run
+     - ``lop_mixed``
+     - not run
+   * - ``head_new_not_lost``: NEW in a head clears the loss run
+     - ``lop_wander``
+     - not run
+   * - ``swap_quiet_fill_128``: the stream counts as quiet only below 128 words
+     - ``swap_early``, on word 0 of the first output frame
+     - not run
 
 The squelch fault is caught only when a change lands on the one cycle after the page change, which is why
 the landing is swept word by word around the frame boundary. Each run passes under every fault but its own,
 except that ``count_third`` also fails on ``fresh_inverted``.
+
+``tests/extra_bench.sh --rtl DIR`` runs the cases against another RTL folder. On release 3.1's RTL (commit
+730186d) the four runs added with release 3.2 fail and the three before them pass: ``lop_wander`` reads no LOP
+flag and the heads still in NORM and AIS, ``lop_mixed`` reads LOP after the eighth frame, ``swap_early`` sees
+the old page on word 0 of the first output frame, and ``line_reset_edges`` sees the outputs change 0 ns after
+``line_rst_n`` falls. The main bench's ``reset_line`` and ``squelch_resets`` cases, run through the extra
+bench, also fail its monitor on release 3.1 and pass on release 3.2.
 
 What was not run
 ----------------
