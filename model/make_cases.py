@@ -864,7 +864,7 @@ def alarms():
     # Clears placed so that they take effect in the cycle in which the only slot in alarm
     # sets its flag (slot 17 in pass 9, slot 150 in pass 11). These times come from the RTL's
     # pass timing at equal clock periods and must be placed again if that timing changes.
-    on_set = {9: (3325, 0x20), 11: (3283, 0x10)}
+    on_set = {9: (3326, 0x20), 11: (3284, 0x10)}
     for k, fid in enumerate(fids):
         if k in on_set:
             at, bits = on_set[k]
