@@ -2,9 +2,12 @@ Integration notes
 =================
 
 These notes are for the chip team that places Marietta-HPP between the line-overhead block to the north and
-the mapper to the south. Release 3.1 is release 3.0 with fill on Metal1 to Metal5 and Activ, for tape-out,
-with the same ports, pins, outline, abstract and budgets; its figures come from run s21 at commit d9d06b6,
-and the sections on fill, parasitics and supplies say what it changes. Release 3.0 is release 2.3's function, SQUELCH (op 7, see the interface
+the mapper to the south. Release 3.2 is release 3.1 with four faults of its function mended (the interface
+specification states the behaviour: the pointer interpreter's loss runs, a swap before the first output
+frame, and a line reset that reaches the system side only at ``sys_clk`` edges), laid out again with the same
+ports, pins, outline, abstract, budgets and fill; its figures come from run s22 at commit 2fc6e7a, and its
+hand-off from the same build. Release 3.1 is release 3.0 with fill on Metal1 to Metal5 and Activ, for
+tape-out, and the sections on fill, parasitics and supplies say what it changes. Release 3.0 is release 2.3's function, SQUELCH (op 7, see the interface
 specification) included, built again from the sources with clock gating and a clock tree for power. Its
 figures come from run s19 at commit a297ab4 and its hand-off from the same build; figures of releases 2.2
 and 2.3 come from run s14 at commit 05bbe62 and name it. Release 3.0 changes no port, pin, outline, budget
@@ -16,7 +19,8 @@ Views
 -----
 
 ``make handoff`` writes the views below from the release's routed database into ``build/handoff/base``
-(release 3.1: run s21's build, where every view check passed and 12 of 12 planted faults were caught).
+(release 3.2: run s22's build, where every view check passed and 12 of 12 planted faults were caught;
+release 3.1: run s21's, with the same results).
 Figures in this section come from the hand-off of run s19 where they name it, and from the hand-offs of
 releases 2.2 and 2.3 (run s14) where they name that. Releases 2.2 and 2.3 are rebuilt at commit 05bbe62,
 and their views come from ``make handoff`` at 76406ca: ``build/handoff/eco`` for release 2.3 and, with
@@ -61,11 +65,11 @@ TopMetal1 and TopMetal2, which the abstract leaves to the chip. The fill stays 0
 and 1 um from every signal pin, so the chip's wires at the edge and at the pins keep more than the kit's
 0.42 um to it, and off Metal1 to Metal4 over the memories.
 
-The kit's density rules then leave three rules open on the block's GDS (run s21): TopMetal1 at 4.80%
-(TM1.c) and TopMetal2 at 0% (TM2.c) against 25%, and Metal2 at 34.99% against 35% (M2.j). The chip's fill
-must bring TopMetal1 to 25% over the block, about 732,600 um2 between the 84 supply stripes, and TopMetal2
-to 25%, about 906,700 um2; the stripes and the abstract's TopMetal1 pins are where it must keep its
-spacing. Metal2 needs about 440 um2 more over the die, which the block's abstract does not let the chip add.
+The kit's density rules then leave two rules open on the block's GDS (run s22): TopMetal1 at 4.80%
+(TM1.c) and TopMetal2 at 0% (TM2.c) against 25%. Metal2 reads 35.13% (release 3.1: 34.99%, short of its 35%).
+The chip's fill must bring TopMetal1 to 25% over the block, about 732,600 um2 between the 84 supply stripes,
+and TopMetal2 to 25%, about 906,700 um2; the stripes and the abstract's TopMetal1 pins are where it must keep
+its spacing.
 
 Spare cells
 ~~~~~~~~~~~
@@ -124,9 +128,9 @@ model, so each corner is a nominal extraction with its capacitance scaled by 1.1
 extraction does not read fill. From release 3.1 the hand-off therefore extracts twice: the late corners
 (slow and typical) from a copy of the layout with the fill as ground metal, an upper bound on what the
 floating fill adds, and the early corner (fast) from the layout without fill, as sign-off reads it. The
-timing views of each corner come from that corner's file. On run s21 the nominal extraction without fill
-holds 66,441 nets and 975.8 pF, and with the fill as ground 1,031.6 pF (+2.7% median on a net, +112% on the
-most exposed one). Release 3.0 read 974.9 pF (run s19), release 2.3 1,003.9 pF (run s14).
+timing views of each corner come from that corner's file. On run s22 the nominal extraction without fill
+holds 65,411 nets and 962.3 pF, and with the fill as ground 1,019.9 pF (+3.1% median on a net, +110% on the
+most exposed one); run s21 read 975.8 and 1,031.6 pF. Release 3.0 read 974.9 pF (run s19), release 2.3 1,003.9 pF (run s14).
 
 Timing views
 ~~~~~~~~~~~~
@@ -395,8 +399,8 @@ fourfold. Each crossing feeds at most its stripe's 2.0 mA, which a single TopVia
      - 0.096% (1.15 mV)
      - s19
 
-The block uses 0.14% of the 2% limit at the faster grade on release 3.1 (run s21; 0.10% on release 3.0, 0.14%
-on release 2.3), so the chip's grid, straps and pads included, may take the remaining 1.8%.
+The block uses 0.15% of the 2% limit at the faster grade on release 3.2 (run s22; 0.14% on release 3.1,
+0.10% on release 3.0, 0.14% on release 2.3), so the chip's grid, straps and pads included, may take the remaining 1.8%.
 
 The chip should budget the block's supply from the higher of two counts of the workload power. Sign-off
 weighs each memory enable pin's duty on its own, but the RTL drives the two-port memories' A_MEN and A_WEN
@@ -426,9 +430,14 @@ the clock pins. ``make power-budget`` gives both:
      - 58.91
      - 48.33
      - 56.50
+   * - 3.2 (s22)
+     - 49.42
+     - 58.53
+     - 47.94
+     - 56.11
 
-Release 3.1's supply figure is therefore 58.9 mW at 155.52 MHz and 56.5 mW at 140 MHz, 22.3% and 20.7% below
-release 2.3 by the same count (25.3% and 23.3% by sign-off's). The power rests on the kit's memory models and
+Release 3.2's supply figure is therefore 58.5 mW at 155.52 MHz and 56.1 mW at 140 MHz, 22.8% and 21.2% below
+release 2.3 by the same count (25.9% and 24.0% by sign-off's). The power rests on the kit's memory models and
 is an estimate, and sign-off reads the layout without its fill, whose wire capacitance it does not count. The drop of run e1 came from a dense cluster of cells
 at the south-east of the core in the layouts of runs s4 and s5, which later placements no longer have.
 

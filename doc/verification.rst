@@ -201,7 +201,7 @@ the hand-off's ``make handoff-faults``).
        takes a net that ``line_rst_n`` can change between clock edges, except the listed synchronizer first
        stages; read from the RTL synthesized to a generic netlist in ``func``
      - the system flush asserting at once with ``line_rst_n`` (``make reset-crossings-fault``)
-     - not run on s6; pass on release 3.2 with 11,959 elements and five first stages; release 3.1's RTL fails
+     - not run on s6; pass on run s22 with 11,959 elements and five first stages; release 3.1's RTL fails
        with 7,794 crossings on 4,856 elements
    * - floorplan (integration)
      - macros, keep-outs, pins, read registers, output stages, scan, names, on the placed DEF
@@ -540,7 +540,12 @@ passes on release 3.2's:
        output ports
 
 The locked bench and its workload and full-rate cases reach none of these cases and pass unchanged, and
-every other case file comes out of the generator as before.
+every other case file comes out of the generator as before, except two request times of ``alarms``. Its two
+clears that must land in the cycle of a flag's set came a cycle early once the write pointer's third
+synchronizer stage moved each pass a cycle later, so the planted fault ``clear_over_set`` passed the bench on
+run s22's first pass; they moved one line cycle, and all 13 planted faults are caught at both levels (runs n3,
+n4 and s22). Coverage on the repaired RTL is 99.7% of lines and 98.5% of branches, with 29 of 30 and 18 of 20
+mutants caught (run n2).
 
 Extra testbench
 ---------------
