@@ -12,12 +12,12 @@ GATES = {"$_BUF_", "$_NOT_", "$_AND_", "$_NAND_", "$_OR_", "$_NOR_", "$_XOR_", "
          "$_MUX16_"}
 STORAGE = re.compile(r"^\$_(DFF|DFFE|SDFF|SDFFE|SDFFCE|DFFSR|DFFSRE|ALDFF|ALDFFE|DLATCH|DLATCHSR)_[PN01]+_$")
 CLOCK_GATE = {"sg13g2_slgcp_1": ("CLK", "GCLK")}
+MADE_UP = re.compile(r"^_\d+_$")
 
 
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--registers", required=True)
     parser.add_argument("--allow", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", default="sys_clk")
@@ -43,25 +43,24 @@ def finish(errors, violations=0):
 def load(args):
     try:
         with open(args.netlist) as handle:
-            module = json.load(handle)["modules"][args.top]
-        with open(args.registers) as handle:
-            registers = {line.strip().split("/", 1)[-1].removeprefix("$driver$") for line in handle}
+            return json.load(handle)["modules"][args.top]
     except (OSError, ValueError, KeyError) as problem:
         finish([f"cannot read the netlist of {args.top}: {problem}"])
-    return module, registers
 
 
-def bit_names(module, registers):
+# Synthesis names the output net of each register after it, and made-up names
+# (_123_) count as none.
+def bit_names(module):
     candidates = defaultdict(list)
     for wire, net in module["netnames"].items():
-        if net.get("hide_name"):
+        if MADE_UP.match(wire):
             continue
         width = len(net["bits"])
         for position, bit in enumerate(net["bits"]):
             index = net.get("offset", 0) + (width - 1 - position if net.get("upto") else position)
             label = f"{wire}[{index}]" if width > 1 else wire
-            candidates[bit].append((wire not in registers, wire.count("."), label))
-    return {bit: min(labels)[2] for bit, labels in candidates.items()}
+            candidates[bit].append((wire.count("."), label))
+    return {bit: min(labels)[1] for bit, labels in candidates.items()}
 
 
 # CELL ROLES
@@ -110,8 +109,8 @@ def role(cell, macros):
 
 def main():
     args = arguments()
-    module, registers = load(args)
-    names = bit_names(module, registers)
+    module = load(args)
+    names = bit_names(module)
     cells = module["cells"]
     errors = []
 
@@ -198,7 +197,7 @@ def main():
             if record["kind"] in ("flop", "latch"):
                 element = names.get(connections["Q"][0], name)
             else:
-                element = cell.get("attributes", {}).get("hdlname", name).replace(" ", ".")
+                element = name
                 if record["kind"] == "memory":
                     element += f" port {clock[:-len('_CLK')]}"
             examined.append(element)

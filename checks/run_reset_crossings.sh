@@ -72,14 +72,17 @@ done
 need "${liberty[@]}"
 
 # NETLIST
-command -v yosys > /dev/null || fail "yosys is not on PATH"
+# Synthesis writes the flat generic netlist with the test controls tied low. Its
+# command line lives with the other tool commands in tools/.
+script=${CROSSING_NETLIST:-$ROOT/tools/reset_crossings_netlist.sh}
+[ -f "$script" ] || fail "missing file $script, which writes the generic netlist"
 export CROSSING_TOP=$top CROSSING_WORK=$WORK CROSSING_THREADS=$THREADS CROSSING_TIE_LOW="test_mode scan_en"
-export CROSSING_LIBERTY="${liberty[*]}" CROSSING_RTL="${files[*]}"
-run_logged "$WORK/yosys.log" yosys -c "$CHECKS/reset_crossings.tcl" ||
-    fail "yosys stopped with exit $?, see $WORK/yosys.log"
-need "$WORK/netlist.json" "$WORK/registers.txt"
+export CROSSING_LIBERTY="${liberty[*]}" CROSSING_RTL="${files[*]}" PYTHON
+run_logged "$WORK/netlist.log" bash "$script" ||
+    fail "the netlist step stopped with exit $?, see $WORK/netlist.log"
+need "$WORK/netlist.json"
 
 # CROSSINGS
-step $PYTHON "$CHECKS/reset_crossings.py" --netlist "$WORK/netlist.json" --registers "$WORK/registers.txt" \
+step $PYTHON "$CHECKS/reset_crossings.py" --netlist "$WORK/netlist.json" \
     --allow "$CHECKS/reset_crossings_allow.txt" --top "$top" --clock sys_clk --reset line_rst_n --macros $macros
 fail "the judging step gave no verdict"
