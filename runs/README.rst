@@ -722,6 +722,66 @@ that depend on them are estimates.
      - 0 (the stage's check); frozen 7 of 7
      - n/a
      - s21: release 3.1 (the ECO trial)
+   * - h1
+     - 29b111d (repaired RTL)
+     - layout, sign-off's slack and crossings at 155.52 MHz
+     - +0.141 (func slow)
+     - 0
+     - -0.037 (removal, shift, fast)
+     - 0
+     - n/a
+     - n/a
+     - s22: release 3.2 (trials)
+   * - h2
+     - fd3cd1f
+     - layout, sign-off's slack at 155.52 MHz
+     - +0.192 (func slow)
+     - 0
+     - +0.004 (removal, shift, fast)
+     - 0
+     - n/a
+     - n/a
+     - s22: release 3.2 (trials)
+   * - h3
+     - 19ac7b8
+     - layout, sign-off's slack and crossings at 155.52 MHz
+     - +0.087 (func slow)
+     - 0
+     - +0.084 (fast)
+     - 0
+     - n/a
+     - n/a
+     - s22: release 3.2 (trials)
+   * - q1
+     - h3's layout
+     - sign-off's parasitics with and without the DEF's fill
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - s22: release 3.2 (trials)
+   * - s22
+     - 455e768 (layout), 2fc6e7a (sign-off); decks drc again at 5efe927
+     - sign-off of both levels, the extra and density rules beside, hand-off
+     - +0.087 (func slow, 155.52 MHz); +0.799 (140 MHz); +0.075 and +0.787 with the fill as ground
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0 with the main and extra rules; density: TM1.c, TM2.c
+     - 1,484,602
+     - s22: release 3.2, both levels pass; ``fill_timing`` fails on two clock nets
+   * - e2
+     - 5efe927 (``make eco-fill-trial``) on s22's build
+     - the metal-only ECO stage on a copy of the release database with three planted spares, sign-off's frozen check
+     - +0.075 (router, slow)
+     - 0
+     - +0.090 (router, fast)
+     - 0
+     - 0 (the stage's check); frozen 7 of 7
+     - n/a
+     - s22: release 3.2 (the ECO trial)
    * - c4
      - s14's layouts of release 2.2, read with the stage power scripts
      - workload power at placement, after the tree and final, against sign-off
@@ -761,6 +821,18 @@ Sign-off's function checks, run on the RTL and the bench alone:
      - lock, design, bench, coverage, mutants
      - pass; a line reset during the counter update and a failed member 191 of an STS-192c added; 99.7% of
        lines, 98.7% of branches; 29 of 30 and 17 of 20 mutants caught
+   * - n1
+     - 29b111d
+     - lock, design, bench
+     - pass; the locked bench and cases pass the repaired RTL unchanged (16 of 16)
+   * - n2
+     - 29b111d
+     - coverage, mutants
+     - pass; 99.7% of lines, 98.5% of branches; 29 of 30 and 18 of 20 mutants caught
+   * - n3, n4
+     - 2fc6e7a, on h3's build
+     - bench, faults at 155.52 and 140 MHz
+     - pass; 13 of 13 planted faults caught at each level once the ``alarms`` case's two clears moved a cycle
 
 Cell area at placement counts the scan flops, tie cells and the placement repair buffers; the synthesis
 figure does not.
