@@ -201,8 +201,8 @@ the hand-off's ``make handoff-faults``).
        takes a net that ``line_rst_n`` can change between clock edges, except the listed synchronizer first
        stages; read from the RTL synthesized to a generic netlist in ``func``
      - the system flush asserting at once with ``line_rst_n`` (``make reset-crossings-fault``)
-     - not run on s6; pass on run s22 with 11,959 elements and five first stages; release 3.1's RTL fails
-       with 7,794 crossings on 4,856 elements
+     - not run on s6; pass on release 3.2's RTL with 12,006 elements and five first stages; release 3.1's
+       RTL fails with 4,892 crossings on 4,854 elements
    * - floorplan (integration)
      - macros, keep-outs, pins, read registers, output stages, scan, names, on the placed DEF
      - a layout with one fault of each kind

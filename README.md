@@ -9,9 +9,9 @@ flat block, `marietta_hpp`, in IHP SG13G2, with about 41,000 logic cells, 141 is
 ten SRAM macros. One layout is signed off at two grades of the system clock: 140 MHz, and
 155.52 MHz (twice the line rate, for a chip that derives its system clock from the line reference).
 
-![Routed block of release 3.1, run s21](runs/layout.png)
+![Routed block of release 3.2, run s22](runs/layout.png)
 
-The picture is the routed block of release 3.1 (run s21), drawn from its final DEF: standard-cell density in
+The picture is the routed block of release 3.2 (run s22), drawn from its final DEF: standard-cell density in
 green, the six 64x64 memories in facing pairs in the west control region, the four lane quarters (dashed
 lines), each with its upright two-port delay-line memory against the north edge, the south band (yellow), the
 mapper port registers fenced under their pins (orange), and the two clock trunks with their buffers (red).
@@ -19,57 +19,75 @@ The fill is not drawn.
 
 ## Status
 
-Release 3.1 is release 3.0 with fill for tape-out: metal fill on Metal1 to Metal5 in the database and Activ
-fill in the GDS, kept out of the clock wires' reach, with the fill's timing judged by an own check and the
-flow's layer values fitted again with it. It is not closed: one clock net still moves with the fill, and
-Metal2's density is 0.012 points short. `make signoff SIGNOFF_ARGS=--record` at commit d9d06b6
-(run s21, on run s20's clone and build, which it rebuilt from the fill stage on) gives SIGNOFF PASS for both
-levels, `marietta_hpp_155` and `marietta_hpp`, the power goals included; the lock, not applicable in the
-run's clone outside the project's folder, passes with `signoff run --only lock` in the checkout. The kit's
-extra and density rules on the same GDS had not finished when this was landed; the kit's density deck run
-alone on that GDS fails only TM1.c, TM2.c and M2.j (Metal2 34.99%). Of the project's own checks, all pass
-but the capacitance fit, open as before, and `fill_timing`, which meets setup with the fill as ground metal
-at both grades but finds one clock net whose capacitance the fill moves by 0.0017 fF. `make signoff` starts
-the own checks after the density configuration, so they were run by hand on the same build in the same order
-while it ran. The figures below are run s21's. What stays open is listed after the tables.
+Release 3.2 is release 3.1 with four faults of its function mended: a head's loss count, a swap answered just
+before the first output frame, and two ways in which a line reset reached the system side between clock edges.
+It was laid out again in one run. `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 2fc6e7a
+beside the project (run s22; its empty build folder was laid out at 455e768, and 2fc6e7a changes one test
+case's request times only) gives SIGNOFF PASS for both levels, `marietta_hpp_155` and `marietta_hpp`, with the
+lock, the planted faults and the power goals. The configuration with the kit's extra and density rules fails
+only TM1.c and TM2.c, the chip's layers, once the Metal2 row that this layout no longer needs is off the
+pending list (second drc run at 5efe927). Of the project's own checks, all pass but two that stand in the
+pending list: the capacitance fit, and `fill_timing`, which meets setup with the fill as ground metal at both
+grades but finds two clock nets whose capacitance the fill moves (by 0.0175 and 0.0025 fF). The figures below
+are run s22's. What stays open is listed after the tables.
 
 | Target | Specification | 155.52 MHz (`marietta_hpp_155`) | 140 MHz (`marietta_hpp`) | State |
 |---|---|---|---|---|
-| System clock | 6.430 ns and 7.142 ns, slow corner, 5% OCV | setup +0.063 ns; +0.044 ns with the fill as ground (own check) | setup +0.775 ns; +0.756 ns with the fill as ground | met |
+| System clock | 6.430 ns and 7.142 ns, slow corner, 5% OCV | setup +0.087 ns; +0.075 ns with the fill as ground (own check) | setup +0.799 ns; +0.787 ns with the fill as ground | met |
 | Line clock | 77.76 MHz (12.86 ns) | in the worst slack above | in the worst slack above | met |
-| Hold | closes at the fast corner | +0.081 ns (fast), +0.181 ns (slow), without fill | +0.081 ns (fast), +0.181 ns (slow), without fill | met |
-| Scan shift | 25 MHz | setup +4.732 ns, hold +0.081 ns | setup +4.732 ns, hold +0.081 ns | met |
-| Crossings and asynchronous inputs | bound under one system period (6.4 ns, 7.0 ns) | every bound 6.4 ns | every bound 6.4 ns | met |
+| Hold | closes at the fast corner | +0.084 ns (fast), +0.272 ns (slow), without fill | +0.084 ns (fast), +0.272 ns (slow), without fill | met |
+| Scan shift | 25 MHz | setup +4.695 ns, hold +0.084 ns | setup +4.695 ns, hold +0.084 ns | met |
+| Crossings and asynchronous inputs | bound under one system period (6.4 ns, 7.0 ns) | every bound 6.4 ns; no reset-domain crossing of the line reset (own check `reset_crossings`) | every bound 6.4 ns | met |
 | Throughput | 0.99 words per cycle or more | 1.000 (bench `full_rate`) | 1.000 | met |
 | Pointer pass | 100 cycles after the last H2 word at most | 94 (full rate), 83 (line rate) | 94, 86 | met |
-| Power, workload | 59.99 mW at 155.52 MHz and 56.74 mW at 140 MHz (10% below release 2.3) | 49.80 mW as sign-off counts it, 58.91 mW with the memories' enables that share a source as one signal (release 2.3: 66.66 and 75.77) | 48.33 mW, 56.50 mW (63.05 and 71.23) | met on sign-off's count; estimate (kit's memory models) |
-| Static IR drop | 2% per rail, shared with the chip | 0.137%, with the chip's straps as the only feed | 0.123% | met |
-| DC current density | kit's limits | worst 0.243 of the limit (Metal1) | covered by the faster grade's currents | met |
+| Power, workload | 59.99 mW at 155.52 MHz and 56.74 mW at 140 MHz (10% below release 2.3) | 49.42 mW as sign-off counts it, 58.53 mW with the memories' enables that share a source as one signal (release 2.3: 66.66 and 75.77) | 47.94 mW, 56.11 mW (63.05 and 71.23) | met on sign-off's count; estimate (kit's memory models) |
+| Static IR drop | 2% per rail, shared with the chip | 0.149%, with the chip's straps as the only feed | 0.138% | met |
+| DC current density | kit's limits | worst 0.235 of the limit (Metal1) | covered by the faster grade's currents | met |
 
 The rest is one layout, read the same way at both grades:
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Cells | planned 41,000, ceiling 64,000 | 41,461 synthesized (39,499 without buffers and ties, 12,660 registers, 318 clock gates); 2,679 spare cells besides | met |
-| Starting utilization | 50% | 50.2% at the floorplan by the own check, 62.0% final | met |
-| Outline | 4:1 strip; die at most 3,627,000 um2; release 1.0's slot | die 3,762.72 x 963.90 um (3,626,886 um2); pins, order and layers as release 1.1's abstract; the hand-off of run s21 passes every view check | met |
-| Insertion delay | 3.0 ns | 2.892 ns (release 3.0: 2.745; the tree was built again with the refitted layer values) (sys_clk, slow, own check on the 155.52 MHz level's extraction) | met |
-| Skew | 0.6 ns | 0.467 ns (release 3.0: 0.359) (sys_clk, slow, over flops and memories, own check) | met |
-| Clock nets | fanout 8; unchanged by the fill | 0 clock nets over 8 loads after the tree (flow report); one of 5,405 clock nets gains 0.0017 fF (0.02%) with the fill in the router's extraction (own check `fill_timing`) | fanout met; fill open by one net |
-| Reset trees | fanout 8, slew 0.5 ns (slow), recovery and removal closed | fanout 8, slew 0.210 ns, removal +0.438 ns (func, fast), shift closed | met |
+| Cells | planned 41,000, ceiling 64,000 | 41,343 synthesized (39,161 without buffers and ties); 2,679 spare cells besides | met |
+| Starting utilization | 50% | 50.2% at the floorplan by the own check, 61.7% final | met |
+| Outline | 4:1 strip; die at most 3,627,000 um2; release 1.0's slot | die 3,762.72 x 963.90 um (3,626,886 um2); pins, order and layers as release 1.1's abstract; the hand-off of run s22 passes every view check | met |
+| Insertion delay | 3.0 ns | 2.695 ns (sys_clk, slow, own check on the 155.52 MHz level's extraction) | met |
+| Skew | 0.6 ns | 0.416 ns (sys_clk, slow, over flops and memories, own check) | met |
+| Clock nets | fanout 8; unchanged by the fill | 0 clock nets over 8 loads after the tree (flow report); two of 5,246 clock nets gain 0.0175 and 0.0025 fF with the fill in the router's extraction (own check `fill_timing`) | fanout met; fill open by two nets |
+| Reset trees | fanout 8, slew 0.5 ns (slow), recovery and removal closed | fanout 8, recovery and removal closed in both modes at every corner (least removal +0.184 ns, shift, fast) | met |
 | Routing layers | signals on Metal1 to Metal5 | no wire above Metal5 | met |
-| DRC, LVS, antennas | clean | 0 markers with the main rules at both levels; the kit's extra rules on the filled GDS did not finish before this landing, LVS clean on the filled GDS, no antenna violation | met |
-| Density | the kit's density rules | the kit's density deck on run s21's GDS: Activ 38.83%, GatPoly 20.22%, Metal1 43.94%, Metal2 34.99%, Metal3 36.24%, Metal4 39.19%, Metal5 41.79% against 35 to 60%, every 800 um window within its range; TopMetal1 4.80% and TopMetal2 0% against 25% | open: TM1.c and TM2.c are the chip's, M2.j short by 0.012 points |
-| Scan chains | 8 (1 line, 7 system), system chains within 10%, longest within 10% of the mean | line 1,184 flops, system 1,637 to 1,638; longest 3.6% over the mean | met |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 98.8% branches; 29 of 30 and 17 of 20 (release 2.3's four survivors); 13 planted faults caught, five of them of the power enables, and the reset-low check's own fault (44 of 96 runs fail) | met |
-| Spare cells | reach 150 um from every point outside the macros, 100 um from every mapper port register, an ungated flop-only `sys_clk` leaf with a free load within 150 um of every island | 141 islands; farthest point 150 um, farthest port register 88 um; every island within reach of such a leaf | met |
-| RC fitted to extraction | within 10% on 95% of nets over 100 um | 48.5% of 12,616 nets against the router's extraction with fill | open |
-| Stage margins | 0.15 ns on 95% of the 500 worst endpoints | margins of 0.60, 0.53 and 0.00 ns leave 100%, 100% and 100% within; the least margins, with the refitted layer values, are +0.06, -0.13 and -0.10 ns | met |
+| DRC, LVS, antennas | clean | 0 markers with the main rules at both levels and with the kit's extra rules, LVS clean on the filled GDS, no antenna violation | met |
+| Density | the kit's density rules | Activ 38.77%, GatPoly 20.28%, Metal1 44.08%, Metal2 35.13%, Metal3 36.62%, Metal4 39.92%, Metal5 42.52% against 35 to 60%, every 800 um window within its range; TopMetal1 4.80% and TopMetal2 0% against 25% | met but TM1.c and TM2.c, the chip's |
+| Scan chains | 8 (1 line, 7 system), system chains within 10%, longest within 10% of the mean | line 1,184 flops, system 1,639 to 1,640; longest 3.6% over the mean | met |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 98.5% branches; 29 of 30 and 18 of 20 (runs n1, n2); 13 planted faults caught at both levels, the extra bench's seven and the two own checks' faults | met |
+| Spare cells | reach 150 um from every point outside the macros, 100 um from every mapper port register, an ungated flop-only `sys_clk` leaf with a free load within 150 um of every island | 141 islands, held by the floorplan check on the final layout | met |
+| RC fitted to extraction | within 10% on 95% of nets over 100 um | 51.8% of 12,808 nets against the router's extraction with fill | open |
+| Stage margins | 0.15 ns on 95% of the 500 worst endpoints | margins of 0.60, 0.53 and 0.00 ns leave 100%, 100% and 100% within; the least margins are +0.05, -0.11 and -0.13 ns | met |
+
+## Release 3.2
+
+Release 3.2 mends four faults of release 3.1's function and is laid out again from its sources. The record is
+`runs/s22_release_3_2.rst`; each fault has a test that fails on release 3.1's RTL and passes now.
+
+- A head in NORM, AIS or LOP counts invalid pointers (INV and NEW) and NDFs in runs of their own, and goes to
+  LOP on eight of one kind, as G.783 Annex C counts them: a wandering pointer now ends in LOP, and alternating
+  NDFs and invalid pointers no longer do (extra runs `lop_wander` and `lop_mixed`).
+- A swap whose response comes before word 180 after an aligning `line_frame` holds for the first output frame
+  (extra run `swap_early`).
+- The system side takes a line reset only through a synchronizer, at `sys_clk` edges, so no register or
+  memory that the line reset does not clear reads a signal that it changes between edges (own check
+  `reset_crossings`), and the FIFO's write pointer crosses through three flops, one more than the flush.
+- The mapper port registers are on the main reset, so the port changes only after `sys_clk` edges at a line
+  reset as well (extra run `line_reset_edges` and the extra bench's output monitor).
+- The mapper latency grows by one cycle (10 or 11 cycles after the word 192 later arrives) and stays within
+  the specification's 12; the interface specification also closes fourteen places that were open to guessing.
 
 ## Release 3.1
 
 Release 3.1 is release 3.0's function, constraints, floorplan, grid, spare plan and trees with fill on every
-layer that the block's abstract keeps, for tape-out. The record is `runs/s21_release_3_1.rst`.
+layer that the block's abstract keeps, for tape-out. The record is `runs/s21_release_3_1.rst`. Both levels
+passed sign-off on run s21, but it was not closed (one clock net moved by the fill, Metal2 0.012 points short),
+and release 3.2 mends four faults of its function. Release 3.2 keeps its fill and flow.
 
 - Sign-off's extraction does not read fill held in the database, while the router's counts it as floating
   metal (a small case: 39.04 fF with fill and without in sign-off's, 42.08 fF in the router's). The own check
@@ -155,6 +173,7 @@ Releases, each rebuilt from a clean checkout of its commit with an empty `build/
 
 | Release | Commit | Sign-off run | Rebuild |
 |---|---|---|---|
+| 3.2 | 2fc6e7a (pending list 5efe927) | s22 (both grades, extra and density rules beside) | `make signoff`, then `make handoff` |
 | 3.1 | d9d06b6 | s21 (both grades, extra and density rules beside) | `make signoff`, then `make handoff` |
 | 3.0 | a297ab4 | s19 (both grades) | `make signoff`, then `make handoff` |
 | 2.3 | 05bbe62 (hand-off rules 5b7cfae) | s14 (both grades) | `make signoff` at 05bbe62, which builds release 2.2 and the ECO on its database and signs off four levels, then `make handoff` at 76406ca |
@@ -176,7 +195,12 @@ Makefile comment, documents and records; none touches the sources, constraints o
 commits after 6e81710 hold release 3.1: the fill, its checks and trials, the refitted layer values and the
 hand-off's two extractions. Run s20 built af48e8f from an empty folder; d9d06b6 changes only the Activ fill's
 distance to the cell outlines, and run s21 rebuilt from the fill stage on. The commits after d9d06b6 add
-documents and records.
+documents and records. The commits after 730186d hold release 3.2: the repaired RTL, its tests and the own
+check `reset_crossings`, and the documents. Run s22 built 455e768 from an empty folder; 2fc6e7a changes only
+two request times of the `alarms` case, and the commits after it change the pending list, records and
+documents. The ECO trial (`make eco-fill-trial`, `tests/eco/fill_trial.edits`) ran on release 3.1 at 228e010
+(trial e1) and on release 3.2 at 5efe927 (trial e2); the ECOs of releases 2.3 and 1.1 run at their own
+commits above.
 
 The pending rows (`signoff/pending`):
 
@@ -184,21 +208,18 @@ The pending rows (`signoff/pending`):
 |---|---|---|
 | Density TM1.c (`marietta_hpp_decks`) | TopMetal1 4.80% against 25% | the block's TopMetal1 is its supply stripes, and the abstract leaves TopMetal1 between them to the chip |
 | Density TM2.c (`marietta_hpp_decks`) | TopMetal2 0% against 25% | the abstract gives TopMetal2 to the chip |
-| Density M2.j (`marietta_hpp_decks`) | Metal2 34.99% against 35% (run s21) | fill may not come within the router's coupling reach of 689 mm of clock wire; three attempts (trials u1, u6 and run s20) |
-| Timing with fill (own check `fill_timing`, a `tool:` row) | setup +0.044 ns at 155.52 MHz and +0.756 ns at 140 MHz with the fill as ground metal (0.019 ns taken), in every mode and corner; one clock net of 5,405 (`clknet_leaf_31__01277_`, 9.28 fF) gains 0.0017 fF with the fill in the router's extraction, so the check fails | sign-off's extraction reads no fill |
-| Memory enable power (a `tool:` row) | 49.80 and 48.33 mW as sign-off counts them, 58.91 and 56.50 mW with the memories' enables that share a source taken as one signal (release 2.3: 75.77 and 71.23), 22.3% and 20.7% below release 2.3 by that count | sign-off weighs each memory enable pin on its own |
-| RC fitted to extraction (own check `rc_correlation`) | 48.5% of 12,616 nets within 10% against the router's extraction with fill (run s21); 43.1% on release 3.0 without fill | coupling to neighbours spreads a net's capacitance per micron (0.127 to 0.211 fF/um with fill on s21, 0.114 to 0.213 without on s19), which no per-layer constant follows; five attempts |
+| Timing with fill (own check `fill_timing`, a `tool:` row) | setup +0.075 ns at 155.52 MHz and +0.787 ns at 140 MHz with the fill as ground metal (0.012 ns taken), in every mode and corner; two clock nets of 5,246 (`clknet_5_8__f_sys_clk_tap_5_net`, 23.57 fF, and `clknet_8_1__f_sys_clk_tap_2_net`, 39.65 fF) gain 0.0175 and 0.0025 fF with the fill in the router's extraction, so the check fails | sign-off's extraction reads no fill (tried again with sign-off 1.6d on this layout: the same capacitance on all 65,411 nets with and without the fill, trial q1) |
+| Memory enable power (a `tool:` row) | 49.42 and 47.94 mW as sign-off counts them, 58.53 and 56.11 mW with the memories' enables that share a source taken as one signal (release 2.3: 75.77 and 71.23), 22.8% and 21.2% below release 2.3 by that count | sign-off weighs each memory enable pin on its own (tried again with sign-off 1.6d, run s22) |
+| RC fitted to extraction (own check `rc_correlation`) | 51.8% of 12,808 nets within 10% against the router's extraction with fill (run s22); 48.5% on release 3.1 | coupling to neighbours spreads a net's capacitance per micron (0.129 to 0.209 fF/um with fill on s22, 0.114 to 0.213 without on s19), which no per-layer constant follows; five attempts |
 
-Both levels of release 3.1 are signed off, on the layout as sign-off's extraction reads it, which is without
-fill. The own check `fill_timing` meets setup with the fill as ground metal at both grades, but fails on one
-clock net that the fill still reaches: a leaf net beside via metal that a short wire shields, which trial u9
-cleared by giving short shapes no shield, at the cost of 0.5 points of Metal2. Release 3.1 is therefore not
-closed; it is the best routed database so far, and the hand-off and ECO trial come from it. Density stays open: TopMetal1 and
-TopMetal2 until the chip's fill is in, and Metal2 0.012 points short of its global minimum, which the chip
-cannot add, since the abstract blocks Metal2. The capacitance fit is the project's own check and stays
-open. The chip's TopMetal2 straps are an assumption (180 um pitch) until the chip's grid exists. No gate of
-release 3.1 stands behind another gate (trials w4 to w6 of release 3.0). The workload power at 140 MHz
-before routing (`make power-place`) was not run for this release.
+Both levels of release 3.2 are signed off, on the layout as sign-off's extraction reads it, which is without
+fill, and the density configuration fails only the chip's TopMetal1 and TopMetal2. The own check
+`fill_timing` meets setup with the fill as ground metal at both grades, but fails on two clock nets that the
+fill still reaches, by 0.0175 and 0.0025 fF; the fill rules were not changed for this release. Release 3.2 is
+therefore not closed on fill timing; it is the release to integrate, and its hand-off comes from run s22. The
+capacitance fit is the project's own check and stays open. The chip's TopMetal2 straps are an assumption (180
+um pitch) until the chip's grid exists. The metal-only ECO trial on release 3.2's layout (trial e2) passes
+sign-off's frozen check. The workload power before routing (`make power-place`) was not run on release 3.2.
 
 ## Checking out and building
 
@@ -218,7 +239,9 @@ The test command is
 which runs the model's own checks, regenerates the test cases and compares them with the committed ones, runs
 sign-off's lock, design, bench, coverage and mutant checks at 140 MHz, checks that the 155.52 MHz design file
 is what its generator writes and runs that level's lock, design and bench checks, regenerates the extra
-testbench's cases, runs that bench and shows each of its planted faults failing it, runs the flow through
+testbench's cases, runs that bench and shows each of its planted faults failing it, runs the own check
+`reset_crossings` on the RTL and shows it failing on a patched copy whose system flush asserts at once with
+the line reset, runs the flow through
 placement at 6.430 ns, proves the placed netlist equal to the RTL and shows that proof failing on a netlist
 with one gate changed, runs the locked bench on the synthesized netlist with the reset low from time zero and
 shows a netlist without the active bank's reset term failing it, runs sign-off's early check on the placed DEF
@@ -247,6 +270,7 @@ and the totals.
 | `make equivalence` | proofs that the placed and the synthesized netlists equal the RTL |
 | `make extra-bench` | the extra testbench built in Verilator and run on every case in `tests/extra_cases` |
 | `make extra-bench-faults` | the extra testbench on a patched copy of the RTL for each of its planted faults, each of which must fail a run |
+| `make reset-crossings`, `make reset-crossings-fault` | the own check `reset_crossings` on the RTL, and on a patched copy whose system flush asserts at once with the line reset, which must fail it |
 | `make reset-low-fault` | the own check `reset_low` on the synthesized netlist of a patched copy whose active bank gates lack their reset term, which must fail it |
 
 `build/` holds every result and may be a link to a larger disk. A stage is built again when its inputs' content changes,
@@ -265,6 +289,6 @@ the build, or it rebuilds the layout first.
 | `flow/` | technology set-up, floorplan, spare islands, power grid, scan and reset trees, clock trees, stage settings, fill, ECO stages, hand-off, and the power budget and stage power scripts |
 | `tools/` | the tool-specific scripts and their versions |
 | `signoff/` | sign-off configuration of the two levels, the specification's locked limits, the generator of the 155.52 MHz design files, and the pending list |
-| `checks/` | the project's own sign-off checks: scan shift, four-state reset, reset low from time zero, clock tree, cell lists, utilization, current density, timing with fill, RC and stage-margin correlation |
+| `checks/` | the project's own sign-off checks: scan shift, four-state reset, reset low from time zero, reset-domain crossings, clock tree, cell lists, utilization, current density, timing with fill, RC and stage-margin correlation |
 | `doc/` | plan, interface specification, design review, verification, integration notes, flow notes for later blocks |
 | `runs/` | the table of runs and a record of each run that decided something |
