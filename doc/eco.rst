@@ -169,6 +169,8 @@ changes, and runs sign-off's frozen check against the release (``signoff/mariett
 On run s20's build (trial e1) the stage cleared 636 fill shapes around 6 nets and 10 nets routed again, drew
 632 again, and left no conflict. The frozen check passed on all seven items: base layers, pins, pin order,
 outline, ports, TopMetal1 and TopVia1, with no cell added, removed, moved or resized and 11 nets routed
-again. The ECO's GDS holds the release's 20,566 Activ squares exactly. The trial is not a release, and its
-equivalence and the rest of sign-off were not run.
+again. The ECO's GDS holds the release's 20,566 Activ squares exactly. On release 3.2's build (run s22,
+trial e2) the same edit list cleared 927 shapes around 6 nets and 7 routed again, drew 955 again with no
+conflict, carried the release's 20,016 Activ squares over, and passed the frozen check on all seven items.
+The trials are not releases, and their equivalence and the rest of sign-off were not run.
 

@@ -42,8 +42,8 @@ Sign-off
     PASS  lock         3 of 3 items passed        (each level, judged in the run)
     PASS  faults       13 of 13 items passed      (each level)
     PASS  goals        4 of 4 items passed        (power_mw 49.421 at most 59.99; 47.937 at most 56.74)
-    SIGNOFF FAIL marietta_hpp_decks: 29 passed; failed: drc   (first drc: the pending row of M2.j had nothing to hold)
-    FAIL  drc          ... rule/TM1.c, rule/TM2.c                 (second drc at 5efe927, see below)
+    SIGNOFF FAIL marietta_hpp_decks: 29 passed; failed: drc   (the pending row of M2.j had nothing to hold)
+    OPEN  drc          3 of 5 items passed        (--only drc again at 5efe927: fail rule/TM1.c, rule/TM2.c, both pending)
 
 The project's own checks, on the 155.52 MHz level's outputs, in the ``make signoff`` order::
 
